@@ -1,0 +1,78 @@
+Integration of qm_slice
+=======================
+
+The slice sits between the packet writer, the egress crossbar and the chip's APB. It is delivered as a hard macro with its eight banks inside, about 520 x 200 um, with all signal pins on the west, east and north edges. Its ports, registers and resets are specified in the interface specification, and its design and floorplan in the design specification.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Edge
+     - Ports
+     - Budget outside the slice
+   * - packet writer, adjacent
+     - west
+     - ``alloc_*``, ``enq_*``
+     - 500 ps of the ``clk`` period
+   * - egress scheduler and readers, across the egress crossbar
+     - east
+     - ``deq_*``, ``free_*``
+     - 680 ps of the ``clk`` period
+   * - APB master
+     - north, middle
+     - ``apb_*``
+     - 4 ns of the ``pclk`` period
+   * - clocks, resets, test
+     - north, middle
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - shift mode
+
+Each budget holds for inputs and outputs alike and counts from the mean arrival of the slice's clock at its port registers. The chip's clock tree must therefore balance the neighbours' registers against that mean arrival, which the slice's Liberty view gives. Every lane output of the slice comes from a register, and every lane input is registered at the edge.
+
+Traffic rules
+-------------
+
+The slice reaches its stated throughput and keeps its guarantees only while its neighbours keep these rules:
+
+- The writer enqueues only cells that it took from an allocate lane and has not enqueued since, and gives each the number of copies that the readers will free.
+- The writer completes one packet on a queue before it starts another packet on that queue. Lanes of one cycle are taken in lane order, and the cells of one cycle are accepted together by one common ``ready``.
+- The scheduler keeps every queue at or below 0.3 cells a cycle, and spreads each egress port's traffic over its queues. A queue gives at most 0.33 cells a cycle, and six dequeues a cycle need at least 18 busy queues. An empty response is normal and carries no cell.
+- The readers free each cell exactly once per copy, and never free a cell that is still in a queue.
+- A stale free of a cell that is still claimed (in a bank's pool, in the slice's buffers or on an allocate lane) is dropped and counted as event 5. A stale free of a cell that the writer has taken again is taken as a valid free and corrupts the buffer, so the egress side must keep such frees out. A free of a cell that is already free is outside the protocol until the late change, after which it is dropped and counted on a spare event code.
+- Both clocks run while either reset is low. ``rst_n`` and ``presetn`` are held low for at least the minimum lengths of the interface specification, section Resets, and may be applied alone or together, in either order.
+- After ``rst_n`` rises, the neighbours wait for ``STATUS`` bit 0 or for the first cycle in which a ``ready`` or ``alloc_valid`` is high. A transfer in that cycle is accepted.
+
+Clocks and power
+----------------
+
+``clk`` (800 MHz) and ``pclk`` (100 MHz) enter at the north edge, in the middle channel, and are asynchronous to each other. In scan shift both run at 100 MHz with ``scan_en`` and ``test_mode`` high. The root of ``clk`` inside the slice is at the centre of its strip. The slice has no clock generation of its own.
+
+The slice has one supply pair (``VDD`` and ``VSS``), on a grid of M8 and M9 that is fed from above. It needs bumps of each rail 50 um apart over its whole area. Its static IR drop is budgeted at 2.0% in its top grid and 1.0% inside each bank, which together make the chip's 3% per rail.
+
+Hand-off
+--------
+
+``make handoff`` builds the views of both levels, ``qm_bank`` and ``qm_slice``, from a clean checkout and the installed tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - merged layout, the banks and macros included
+   * - LEF
+     - abstract with pins, obstructions and supply pins
+   * - Liberty
+     - timing model at the SS, TT and FF corners
+   * - netlist
+     - final Verilog netlist
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints of the modes ``func`` and ``shift``, with the port budgets
+
+The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``, and ``signoff/qm_bank_eco.toml`` and ``signoff/qm_slice_eco.toml`` for the late change. ``make signoff`` rebuilds every level, the late change included, and runs the command and the project's own checks. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.
