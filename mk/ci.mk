@@ -1,0 +1,12 @@
+# CI: signoff's function checks, the bank flow to global placement, equivalence, early sign-off, floorplan targets
+CI_STEP = BUILD=$(BUILD) scripts/ci_step.sh
+
+.PHONY: ci ci-reset
+ci-reset:
+	rm -f $(BUILD)/ci/results
+
+ci: ci-reset
+	$(CI_STEP) lock signoff lock
+	$(CI_STEP) function_qm_bank signoff run signoff/qm_bank.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank
+	$(CI_STEP) function_qm_slice signoff run signoff/qm_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_slice
+	BUILD=$(BUILD) scripts/ci_summary.sh
