@@ -9,4 +9,10 @@ ci: ci-reset
 	$(CI_STEP) lock signoff lock
 	$(CI_STEP) function_qm_bank signoff run signoff/qm_bank.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank
 	$(CI_STEP) function_qm_slice signoff run signoff/qm_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_slice
+	$(CI_STEP) place_qm_bank $(MAKE) place-qm_bank report-place-qm_bank
+	$(CI_STEP) placement_qm_bank $(MAKE) check-place-qm_bank
+	$(CI_STEP) floorplan_qm_bank $(MAKE) check-floorplan-qm_bank
+	$(CI_STEP) floorplan_check_fails $(MAKE) test-check-floorplan
+	$(CI_STEP) equivalence_qm_bank $(MAKE) equivalence-qm_bank
+	$(CI_STEP) early_qm_bank $(MAKE) early-qm_bank
 	BUILD=$(BUILD) scripts/ci_summary.sh

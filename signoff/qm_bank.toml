@@ -23,3 +23,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched by location"
+
+# port budgets of the bank: every input is registered at its pin and every output
+# comes from a register, so 0.8 ns of each cycle is left to the top's wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
