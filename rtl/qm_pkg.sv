@@ -14,7 +14,7 @@ package qm_pkg;
 `ifdef QM_REQ_DEPTH
   localparam int REQ_DEPTH = `QM_REQ_DEPTH;
 `else
-  localparam int REQ_DEPTH = 8;
+  localparam int REQ_DEPTH = 10;
 `endif
   localparam int SUBBANKS = 4;
   localparam int TAG_W = 6;
