@@ -181,7 +181,7 @@ Each request receives exactly one response on the same lane, exactly four cycles
 
 Requests of one cycle are taken in lane order. Several lanes that name one queue in the same cycle claim consecutive cells of that queue, at most two in a cycle. Once one of them is empty, the higher lanes on that queue are empty too.
 
-A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
+A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
 
 A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time, and the link read of a list takes six cycles without bank contention, so one queue gives at most two cells per six cycles (0.33 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 18 busy queues. Traffic that keeps a queue above 0.3 cells a cycle is outside the sustained figure.
 

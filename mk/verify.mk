@@ -2,7 +2,7 @@
 .PHONY: model sweep function
 
 model:
-	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD)) THREADS=4 model
 
 sweep:
 	BUILD=$(BUILD) scripts/req_depth_sweep.sh
