@@ -21,6 +21,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
 	FLOW_HOME=$$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) \
 	OPENROAD_EXE=$$(LAYOUT) NUM_CORES=$$(THREADS) \
+	LAYOUT_HOOKS=$$(CURDIR)/tools/hooks \
 	DONT_USE_CELLS='$$($(1)_DONT_USE)' \
 	SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
 	$$($(1)_FLOW_VARS) \
@@ -53,7 +54,7 @@ synth-$(1): $$($(1)_NETLIST)
 # the flow's own rules follow its databases only: a changed hook or setting
 # starts the layout again from the synthesized netlist
 $(1)_LAYOUT_SCRIPTS ?= $$(wildcard flow/scripts/*.tcl)
-$$($(1)_DIR)/layout_scripts.stamp: $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/config.mk $$($(1)_MODE_SDCS) | $$($(1)_NETLIST)
+$$($(1)_DIR)/layout_scripts.stamp: $$($(1)_LAYOUT_SCRIPTS) $$(wildcard tools/hooks/*.tcl) flow/$(1)/config.mk $$($(1)_MODE_SDCS) | $$($(1)_NETLIST)
 	rm -f $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc
 	touch $$@
 
@@ -62,6 +63,26 @@ floorplan-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
 
 place-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
 	$$($(1)_FLOW) place place_repair_timing
+
+# clock tree, routing, and the finished layout with its GDS; the final DEF and
+# GDS are copied to the level's final folder, which sign-off reads
+$(1)_FINAL := $$($(1)_DIR)/final
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
+	$$($(1)_FLOW) cts
+
+grt-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
+	$$($(1)_FLOW) grt
+
+route-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
+	$$($(1)_FLOW) route
+
+final-$(1): $$($(1)_NETLIST) $$($(1)_DIR)/layout_scripts.stamp
+	$$($(1)_FLOW) finish
+	mkdir -p $$($(1)_FINAL)
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
 
 # any stage or target of the flow, for example: make flow-qm_bank TARGET=do-3_3_place_gp
 flow-$(1):
@@ -74,7 +95,7 @@ clean-$(1):
 $(1)_PLACED := $$(abspath $$($(1)_DIR))/placed
 $(1)_PLACED_ODB ?= 3_6_place_repair_timing.odb
 
-.PHONY: report-place-$(1) check-place-$(1) views-$(1) picture-$(1) equivalence-$(1) early-$(1)
+.PHONY: report-place-$(1) check-place-$(1) views-$(1) picture-$(1) picture-routed-$(1) equivalence-$(1) early-$(1)
 report-place-$(1):
 	rm -rf $$($(1)_PLACED)
 	mkdir -p $$($(1)_PLACED)
@@ -103,16 +124,18 @@ check-place-$(1):
 	done; \
 	exit $$$$status
 
-# abstract and timing views for the level above, one corner a session, from
-# constraints without the driving cells, which the views would count twice
+# abstract and timing views of the routed level for the level above, one corner
+# a session, from constraints without the driving cells, which the views would
+# count twice
 $(1)_VIEWS := $$(abspath $$($(1)_DIR))/views
+$(1)_VIEW_ODB ?= 6_final.odb
 views-$(1):
 	rm -rf $$($(1)_VIEWS)
 	mkdir -p $$($(1)_VIEWS)
 	grep -v '^set_driving_cell' $$($(1)_SDC) > $$($(1)_VIEWS)/$(1)_views.sdc
 	for corner in $$($(1)_VIEW_CORNERS); do \
 		$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
-			PLACED_ODB=$$($(1)_PLACED_ODB) VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_VIEWS) \
+			VIEW_ODB=$$($(1)_VIEW_ODB) VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_VIEWS) \
 			VIEW_SDC=$$($(1)_VIEWS)/$(1)_views.sdc > $$($(1)_VIEWS)/$$$$corner.log 2>&1; \
 		test -s $$($(1)_VIEWS)/$(1)_$$$$corner.lib || { tail -n 20 $$($(1)_VIEWS)/$$$$corner.log; exit 1; }; \
 	done
@@ -124,6 +147,13 @@ picture-$(1):
 		RUN_LOG_NAME_STEM=picture QT_QPA_PLATFORM=offscreen \
 		PICTURE_DEF=$$($(1)_PLACED)/$(1).def PICTURE_FILE=$$($(1)_PLACED)/$(1)_placed.png > $$($(1)_PLACED)/picture.log 2>&1
 	test -s $$($(1)_PLACED)/$(1)_placed.png
+
+# picture of the routed layout, coarse enough for the documents
+picture-routed-$(1):
+	$$($(1)_FLOW) run OPENROAD_EXE=$$(shell command -v $$(PICTURE)) RUN_SCRIPT=$$(CURDIR)/flow/scripts/picture.tcl \
+		RUN_LOG_NAME_STEM=picture_routed QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$$(ROUTED_PICTURE_RESOLUTION) \
+		PICTURE_DEF=$$(abspath $$($(1)_FINAL))/$(1).def PICTURE_FILE=$$(abspath $$($(1)_FINAL))/$(1)_routed.png > $$($(1)_FINAL)/picture.log 2>&1
+	test -s $$($(1)_FINAL)/$(1)_routed.png
 
 # the placed netlist against the RTL, with scan held off and the scan outputs
 # taken away; the checker refuses links and inputs in its own folder, so it runs
@@ -161,4 +191,5 @@ endef
 comma := ,
 space := $(subst ,, )
 EQCHECK_WALL_S ?= 900
+ROUTED_PICTURE_RESOLUTION ?= 0.35
 
