@@ -43,3 +43,11 @@ ci-flow-bank:
 	$(MAKE) test-check-floorplan
 	$(MAKE) equivalence-qm_bank
 	$(MAKE) early-qm_bank
+
+# sign-off of the routed bank: all checks, or timing alone between layouts
+.PHONY: signoff-qm_bank signoff-timing-qm_bank
+signoff-qm_bank:
+	signoff run signoff/qm_bank.toml -j $(THREADS) --out $(BUILD)/signoff/qm_bank
+
+signoff-timing-qm_bank:
+	signoff run signoff/qm_bank.toml --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/qm_bank_timing

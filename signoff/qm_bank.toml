@@ -18,6 +18,11 @@ sdc = ["constraints/qm_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers of the slice; the bank has a synchronous reset and no synchronizer, and keeps the port so that every bank has the interface's test ports"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

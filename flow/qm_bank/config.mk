@@ -66,4 +66,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 # margins in ps, the unit of the libraries
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# most scan paths meet hold by 20 to 35 ps at the fast corner, so a larger
+# margin buffers nearly every one of them
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree: repair waits for the constraints to be read again behind the tree,
+# because the port budgets count from the registers' mean clock arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(QM_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(QM_SCRIPTS)/cts_post.tcl
+# SDC_FILE is unset in the tree step, so the mode's constraints go by a name of their own
+export TREE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_WIRE_LAYER = M5
+export CTS_SKEW_LIMIT = 40
+export MACRO_CLOCK_PINS = rclk wclk

@@ -1,16 +1,24 @@
-# abstract and timing view of the placed block, for one corner a session, so
+# abstract and timing view of the routed block, for one corner a session, so
 # that each view keeps its own clock-to-output times
 source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(VIEW_CORNER)
 set ::env(CORNERS) $view_corner
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(PLACED_ODB)
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
 
+# the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+# timing takes the extracted wires from a SPEF read back
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set name $::env(DESIGN_NAME)
+set spef $::env(RESULTS_DIR)/6_final_$view_corner.spef
+write_spef $spef
+read_spef $spef
+
 write_timing_model -corner $view_corner -library_name ${name}_$view_corner $::env(VIEW_DIR)/${name}_$view_corner.lib
 if {![file exists $::env(VIEW_DIR)/$name.lef]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
