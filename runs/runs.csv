@@ -11,9 +11,10 @@ qm_slice-04,2026-12-23,qm_slice,uncommitted,place,-0.054,-1.115,,0.0989,,17316.6
 qm_slice-05,2026-12-23,qm_slice,uncommitted,place,-0.052,-9.547,,0.0994,,18115.6,,no macro halo and density 0.65; -0.728 ns before repair against -0.405; halo of 10 um kept
 qm_slice-06,2026-12-23,qm_slice,uncommitted,place,-0.084,-24.264,,0.0987,,19421.6,,scan swap and stitch; pclk bus bits fell into the clk chains; barred cells in all repairs; hold margin 15 ps
 qm_slice-07,2026-12-23,qm_slice,uncommitted,place,-0.045,-4.092,0.003,0.0999,,19513.7,148397,scan chains 8 x 2047 and 87 on pclk; 30% low-threshold cells; local APB copy and stand-in abstract
-qm_slice-08,2026-12-23,qm_slice,uncommitted,place,-2.980,-454.413,0.000,0.0997,,20037.0,150048,bank views from the placed bank; RTL as written, with the raw rst_n path; core clock -0.735 ns; synthesis 113184 cells
+qm_slice-08,2026-12-23,qm_slice,uncommitted,place,-2.980,-454.413,0.000,0.0997,,20037.0,150048,bank views from the placed bank; RTL as written with the raw rst_n path; core clock -0.735 ns; synthesis 113184 cells
 qm_bank-06,2026-12-23,qm_bank,uncommitted,route,0.000,0.000,0.008,0,0,,,first route; register file clock pins on leaf nets; clock slew 94 ps at TT on 135 pins (limit 60); setup slack +0.051 ns at SS
 qm_bank-07,2026-12-23,qm_bank,uncommitted,signoff,0.000,0.000,0.012,0,0,3730.9,25578,own clock buffer for each register file; every layout and timing check passes; setup slack +0.074 ns at SS; IR drop 0.70%; die 128.034 x 65.340 um
 qm_slice-09,2026-12-23,qm_slice,uncommitted,place,-0.302,-170.896,0.003,0.0988,,20755.7,156300,bank views; local APB copy with the synchronized core reset; repair judged the clock out of reach and stopped early
 qm_slice-10,2026-12-23,qm_slice,uncommitted,place,-0.165,-23.768,0.003,0.0994,,20903.8,156569,repair priced at 20% of area for 1% of period and closing ends within reach
 qm_slice-11,2026-12-23,qm_slice,uncommitted,place,-0.080,-1.573,0.001,0.0984,,21801.4,165296,RTL of qm_slice-07 (REQ_DEPTH 8) on the bank views; core logic -0.047 ns; worst is bank7 scan_out[7] to its port
+qm_slice-12,2026-12-23,qm_slice,uncommitted,place,-2.968,-1556.702,0.003,0.0987,,20382.9,154557,RTL as written from the design description; the repair took itself back behind the raw rst_n path; alloc_ready paths -0.879 ns

@@ -1,0 +1,77 @@
+QM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+QM_SCRIPTS := $(QM_ROOT)/flow/scripts
+
+export DESIGN_NAME = qm_slice
+export PLATFORM = asap7
+
+# synthesis runs ahead of the flow, which takes its netlist
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(QM_ROOT)/constraints/qm_slice_func.sdc
+
+# bank views, from the placed bank
+BANK_VIEWS ?= $(QM_ROOT)/build/qm_bank/views
+export BANK_LEF ?= $(BANK_VIEWS)/qm_bank.lef
+export BANK_SLOW_LIB ?= $(BANK_VIEWS)/qm_bank_slow.lib
+export BANK_FAST_LIB ?= $(BANK_VIEWS)/qm_bank_fast.lib
+
+# libraries: flops and clock buffers take the first flavour
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB)
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export GDS_ALLOW_EMPTY = qm_bank fake.*
+
+# the flow's floorplan and post-placement repairs set no cell limits of their own,
+# and the layout tool takes its optimization settings at the floorplan
+export PRE_FLOORPLAN_TCL = $(QM_SCRIPTS)/top_settings.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(QM_SCRIPTS)/dont_use.tcl
+
+# floorplan: bank rows line the top and bottom of the core, the strip lies between
+export DIE_AREA = 0 0 520 200
+export CORE_AREA = 0.54 4.05 519.48 196.29
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# banks, placed from the die and the bank outline
+export MACRO_PLACEMENT_TCL = $(QM_SCRIPTS)/top_banks.tcl
+export BANK_CHANNEL = 9.504
+
+# cells keep 10 um off the bank pin edges, which leaves the pin fan-out to the
+# router and keeps the strip logic together
+export MACRO_PLACE_HALO = 10 10
+
+# taps and rows only in the strip, clear of the bank pin edges
+export TAPCELL_TCL = $(QM_SCRIPTS)/top_tapcell.tcl
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 1.08
+export ROW_MIN_WIDTH = 14
+
+# supply grid up to M9
+export PDN_TCL = $(QM_SCRIPTS)/top_pdn.tcl
+
+# scan: plain flops become scan flops after the floorplan, and the chains are
+# stitched by location after the first global placement
+export POST_FLOORPLAN_TCL = $(QM_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QM_SCRIPTS)/top_scan_stitch.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 8
+export SCAN_FIRST_BANK = u_bank0
+export SCAN_SYNC_STAGE = *sync.stage*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R A Y
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(QM_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# placement
+export PLACE_DENSITY = 0.61
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+# margins in ps, the unit of the libraries
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
