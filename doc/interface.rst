@@ -172,7 +172,7 @@ Enqueue
 
 An enqueue appends the cell to the tail of its queue. The cell must be one that the writer took from an allocate lane and has not enqueued since. ``enq_copies`` gives the number of times that the readers will free the cell.
 
-Lanes of one cycle are taken in lane order. Two lanes that enqueue to one queue in the same cycle leave the lower lane's cell ahead of the higher lane's. The writer completes one packet on a queue before it starts another packet on that queue, so a queue holds whole packets one after another, each ending with a cell whose ``enq_last`` was high.
+Lanes of one cycle are taken in lane order, and any number of them may name one queue. Two lanes that enqueue to one queue in the same cycle leave the lower lane's cell ahead of the higher lane's. The writer completes one packet on a queue before it starts another packet on that queue, so a queue holds whole packets one after another, each ending with a cell whose ``enq_last`` was high.
 
 Dequeue
 ~~~~~~~
@@ -190,7 +190,7 @@ The bench measures ``deq_refetch_cycles`` as the interval between two cells of t
 Free
 ~~~~
 
-A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A free of a cell that is still in a queue, or of a cell whose copies are all freed, is outside the protocol.
+A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A free of a cell that is still in a queue, or of a cell whose copies are all freed, is outside the protocol.
 
 A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free.
 
@@ -226,7 +226,7 @@ Collisions
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. A read of an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about six ``pclk`` cycles).
+Registers are 32 bits at word-aligned byte addresses. An access to an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about six ``pclk`` cycles).
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +314,11 @@ Resets
      - 4 ``pclk`` cycles
      - APB slave idle, ``SCRATCH`` 0
 
-The core reset takes hold at most four ``clk`` cycles after ``rst_n`` falls. Transfers in those cycles are lost, and so are responses still due. From then until the end of the clear, ``alloc_valid``, every ``ready`` and ``deq_rsp_valid`` are low and ``deq_avail`` is 0. After ``rst_n`` rises, each bank clears its cell states (128 cycles), and the lanes open together at most 160 ``clk`` cycles after the rise, with ``STATUS`` bit 0 set. A transfer in the first cycle in which ``ready`` is high is accepted normally.
+The core reset takes hold at most four ``clk`` cycles after ``rst_n`` falls. Transfers in those cycles are lost, and so are responses still due. From then until the end of the clear, ``alloc_valid``, every ``ready`` and ``deq_rsp_valid`` are low and ``deq_avail`` is 0. After ``rst_n`` rises, each bank clears its cell states (128 cycles), and the lanes open at most 160 ``clk`` cycles after the rise, with ``STATUS`` bit 0 set. ``enq_ready``, ``deq_ready`` and ``free_ready`` rise in the same cycle, and ``alloc_valid`` rises on a lane once it has a cell. A transfer in the first cycle in which ``ready`` is high is accepted normally. For APB, the core leaves reset when its synchronizer releases it, before the clear ends, and ``STATUS`` reads 0 during the clear.
 
 A core reset alone leaves ``SCRATCH`` and the APB block as they are. An APB access to a core register that is in progress ends with ``apb_pslverr`` once the core leaves reset. A request raised before or during the core reset is answered with an error and no effect.
 
-An APB reset alone leaves the core running and its counters counting. A core access in progress is abandoned. After the APB reset the slave starts no new core access until the previous handshake has ended in the ``clk`` domain. An access may start in the first ``pclk`` cycle after ``presetn`` rises, and ``apb_pready`` stays low until the slave leaves reset.
+An APB reset alone leaves the core running and its counters counting. A core access in progress is abandoned and does not complete, also when the core is reset at the same time. After the APB reset the slave starts no new core access until the previous handshake has ended in the ``clk`` domain. An access may start in the first ``pclk`` cycle after ``presetn`` rises, and ``apb_pready`` stays low until the slave leaves reset.
 
 Test ports
 ----------

@@ -1,0 +1,2042 @@
+module qm_slice_tb;
+
+  import qm_ref_model::*;
+
+  localparam int LANES = 8;
+  localparam int CELL_W = 14;
+  localparam int QUEUE_W = 5;
+  localparam int RSP_LATENCY = 4;
+  localparam int OPEN_LIMIT = 160;
+
+  // clocks and resets
+
+  real  clk_period = 1.25;
+  real  pclk_period = 10.0;
+  real  core_reset_ns = 40.0;
+  real  apb_reset_ns = 40.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // ports
+
+  logic [LANES-1:0]          alloc_valid;
+  logic [LANES-1:0]          alloc_ready = '0;
+  logic [LANES*CELL_W-1:0]   alloc_cell;
+  logic [LANES-1:0]          enq_ready;
+  logic [LANES-1:0]          deq_ready;
+  logic [LANES-1:0]          deq_rsp_valid;
+  logic [LANES-1:0]          deq_rsp_empty;
+  logic [LANES*CELL_W-1:0]   deq_rsp_cell;
+  logic [LANES-1:0]          deq_rsp_last;
+  logic [31:0]               deq_avail;
+  logic [LANES-1:0]          free_ready;
+  logic                      apb_psel = 1'b0;
+  logic                      apb_penable = 1'b0;
+  logic                      apb_pwrite = 1'b0;
+  logic [11:0]               apb_paddr = '0;
+  logic [31:0]               apb_pwdata = '0;
+  logic [31:0]               apb_prdata;
+  logic                      apb_pready;
+  logic                      apb_pslverr;
+  logic [8:0]                scan_out;
+
+  typedef struct packed {
+    logic [LANES-1:0]              valid;
+    logic [LANES-1:0][CELL_W-1:0]  cell_id;
+    logic [LANES-1:0][QUEUE_W-1:0] queue;
+    logic [LANES-1:0]              last;
+    logic [LANES-1:0][3:0]         copies;
+  } enq_bundle_t;
+
+  typedef struct packed {
+    logic [LANES-1:0]              valid;
+    logic [LANES-1:0][QUEUE_W-1:0] queue;
+  } deq_bundle_t;
+
+  typedef struct packed {
+    logic [LANES-1:0]             valid;
+    logic [LANES-1:0][CELL_W-1:0] cell_id;
+  } free_bundle_t;
+
+  enq_bundle_t  enq_drive = '0;
+  deq_bundle_t  deq_drive = '0;
+  free_bundle_t free_drive = '0;
+
+  qm_slice dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .alloc_valid   (alloc_valid),
+    .alloc_ready   (alloc_ready),
+    .alloc_cell    (alloc_cell),
+    .enq_valid     (enq_drive.valid),
+    .enq_ready     (enq_ready),
+    .enq_cell      (enq_drive.cell_id),
+    .enq_queue     (enq_drive.queue),
+    .enq_last      (enq_drive.last),
+    .enq_copies    (enq_drive.copies),
+    .deq_valid     (deq_drive.valid),
+    .deq_ready     (deq_ready),
+    .deq_queue     (deq_drive.queue),
+    .deq_rsp_valid (deq_rsp_valid),
+    .deq_rsp_empty (deq_rsp_empty),
+    .deq_rsp_cell  (deq_rsp_cell),
+    .deq_rsp_last  (deq_rsp_last),
+    .deq_avail     (deq_avail),
+    .free_valid    (free_drive.valid),
+    .free_ready    (free_ready),
+    .free_cell     (free_drive.cell_id),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // bench state
+
+  slice_model model;
+  string      test_name = "workload";
+  int         seed = 1;
+  longint     cycle = 0;
+  int         errors = 0;
+  bit         finished = 1'b0;
+
+  typedef enum logic [2:0] {
+    PH_PRE,
+    PH_HOLD,
+    PH_RESET,
+    PH_CLEAR,
+    PH_OPEN
+  } phase_e;
+
+  phase_e phase = PH_PRE;
+  int     reset_edges = 0;
+  int     rise_edges = 0;
+  int     opens = 0;
+  longint open_cycle = 0;
+  int     worst_open_latency = 0;
+
+  // writer
+  int     held [$];
+  bit [LANES-1:0] take_mask = '1;
+  int     held_limit = 64;
+  bit     enq_auto = 1'b0;
+  real    enq_rate = 6.5;
+  real    enq_credit = 0.0;
+  real    queue_rate = 0.28;
+  real    token_cap = 2.0;
+  real    token [32];
+  int     packet_left [32];
+  int     packet_max = 8;
+  real    multicast_share = 0.02;
+  int     copies_max = 3;
+  bit [31:0] enq_allowed = '1;
+  int     port_next = 0;
+  enq_bundle_t enq_script [$];
+
+  // scheduler
+  bit     deq_auto = 1'b0;
+  int     deq_lanes = 8;
+  bit [31:0] deq_allowed = '1;
+  int     deq_next = 0;
+  longint last_request [32];
+  deq_bundle_t deq_script [$];
+  bit     probe_reset = 1'b0;
+
+  // readers
+  typedef struct {
+    int     cell_id;
+    longint due;
+  } pending_free_t;
+
+  bit     reader_auto = 1'b1;
+  int     free_delay_min = 1;
+  int     free_delay_max = 10;
+  int     free_lanes = 8;
+  pending_free_t pending_free [$];
+  int     out_cells [$];
+  free_bundle_t free_script [$];
+
+  // stale free of a cell that stays on its allocate lane
+  bit     stale_probe = 1'b0;
+  int     stale_lane = 7;
+  int     stale_frees = 0;
+  int     stale_cell = 0;
+  int     stale_sent = 0;
+  longint stale_cycle = 0;
+
+  // dequeue requests in flight, by cycle modulo 8
+  typedef struct packed {
+    logic [LANES-1:0]              valid;
+    logic [LANES-1:0][QUEUE_W-1:0] queue;
+    logic [LANES-1:0]              required;
+  } request_record_t;
+
+  request_record_t request_ring [8];
+  longint          request_cycle [8];
+  logic [31:0]     named_ring [8];
+  logic [31:0]     avail_ring [8];
+
+  // allocate lane history
+  bit [LANES-1:0] lane_offered = '0;
+  bit [LANES-1:0] lane_taken = '0;
+  int             lane_cell [LANES];
+  int             lane_bank [LANES];
+  longint         lane_since [LANES];
+
+  // counts
+  longint enq_total = 0;
+  longint deq_total = 0;
+  longint empty_total = 0;
+  longint required_total = 0;
+  longint free_total = 0;
+  longint offer_total = 0;
+  bit     probe_taken = 1'b0;
+
+  typedef struct {
+    int     q;
+    int     cell_id;
+    longint cycle;
+  } claim_t;
+
+  bit     log_claims = 1'b0;
+  claim_t claim_log [$];
+
+  // APB master
+  bit     apb_busy = 1'b0;
+  bit     apb_active = 1'b0;
+  bit     apb_abort = 1'b0;
+  realtime apb_done_time = 0;
+  int     apb_wait_limit = 400;
+  int     apb_reset_edges = 0;
+
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    end
+    if (errors == 200) begin
+      finish_bench();
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("cycles %0d, enqueued %0d, dequeued %0d, empty responses %0d, guaranteed requests %0d, frees %0d, offers %0d, lane openings %0d, slowest opening %0d cycles",
+             cycle, enq_total, deq_total, empty_total, required_total, free_total, offer_total, opens, worst_open_latency);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  // random helpers
+
+  function automatic int pick(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(real p);
+    return real'($urandom % 100000) < p * 100000.0;
+  endfunction
+
+  function automatic void shuffle_lanes(ref int lanes [$], input int count);
+    int order [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      order[i] = i;
+    end
+    for (int i = LANES - 1; i > 0; i--) begin
+      int j = pick(0, i);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    lanes.delete();
+    for (int i = 0; i < count; i++) begin
+      lanes.push_back(order[i]);
+    end
+    lanes.sort();
+  endfunction
+
+  // lane fields
+
+  function automatic int lane_field(logic [LANES*CELL_W-1:0] bus, int lane);
+    return int'(bus[lane*CELL_W +: CELL_W]);
+  endfunction
+
+  // core reset bookkeeping
+
+  function automatic void flush_core();
+    model.reset_core();
+    held.delete();
+    pending_free.delete();
+    out_cells.delete();
+    enq_script.delete();
+    deq_script.delete();
+    free_script.delete();
+    claim_log.delete();
+    for (int i = 0; i < 8; i++) begin
+      request_ring[i] = '0;
+      request_cycle[i] = -1;
+      named_ring[i] = '0;
+      avail_ring[i] = '0;
+    end
+    for (int q = 0; q < 32; q++) begin
+      packet_left[q] = 0;
+      last_request[q] = -100;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_cell[i] = 0;
+      lane_bank[i] = -1;
+      lane_since[i] = 0;
+    end
+    lane_offered = '0;
+    lane_taken = '0;
+    enq_credit = 0.0;
+    probe_taken = 1'b0;
+  endfunction
+
+  function automatic void check_closed(string when);
+    if (alloc_valid !== '0 || enq_ready !== '0 || deq_ready !== '0 || free_ready !== '0 ||
+        deq_rsp_valid !== '0 || deq_avail !== '0) begin
+      fail($sformatf("%s: alloc_valid %h enq_ready %h deq_ready %h free_ready %h deq_rsp_valid %h deq_avail %h",
+                     when, alloc_valid, enq_ready, deq_ready, free_ready, deq_rsp_valid, deq_avail));
+    end
+  endfunction
+
+  function automatic void drive_idle();
+    enq_drive <= '0;
+    free_drive <= '0;
+    if (probe_reset) begin
+      deq_bundle_t probe = '0;
+      for (int i = 0; i < LANES; i++) begin
+        probe.valid[i] = 1'b1;
+        probe.queue[i] = QUEUE_W'(pick(0, 31));
+      end
+      deq_drive <= probe;
+    end else begin
+      deq_drive <= '0;
+    end
+    alloc_ready <= take_mask;
+  endfunction
+
+  // lane checks
+
+  function automatic void check_ready_lanes();
+    if (enq_ready !== '0 && enq_ready !== '1) begin
+      fail($sformatf("enq_ready differs between lanes: %b", enq_ready));
+    end
+    if (deq_ready !== '0 && deq_ready !== '1) begin
+      fail($sformatf("deq_ready differs between lanes: %b", deq_ready));
+    end
+    if (free_ready !== '0 && free_ready !== '1) begin
+      fail($sformatf("free_ready differs between lanes: %b", free_ready));
+    end
+    if ($isunknown({alloc_valid, deq_rsp_valid, deq_avail})) begin
+      fail("unknown value on alloc_valid, deq_rsp_valid or deq_avail");
+    end
+  endfunction
+
+  function automatic void monitor_alloc();
+    bit [7:0] new_banks = '0;
+    for (int i = 0; i < LANES; i++) begin
+      int cell_id = lane_field(alloc_cell, i);
+      bit taken = alloc_valid[i] && alloc_ready[i];
+      if (lane_offered[i] && !lane_taken[i]) begin
+        if (!alloc_valid[i]) begin
+          fail($sformatf("allocate lane %0d dropped cell 0x%04h before it was taken", i, lane_cell[i]));
+        end else if (cell_id != lane_cell[i]) begin
+          fail($sformatf("allocate lane %0d changed its cell from 0x%04h to 0x%04h before it was taken",
+                         i, lane_cell[i], cell_id));
+        end
+      end else if (alloc_valid[i]) begin
+        int bank = slice_model::bank_of(cell_id);
+        string message;
+        if (new_banks[bank]) begin
+          fail($sformatf("allocate lane %0d: cell 0x%04h is a second new cell from bank %0d in one cycle",
+                         i, cell_id, bank));
+        end
+        new_banks[bank] = 1'b1;
+        if (lane_bank[i] == bank) begin
+          fail($sformatf("allocate lane %0d: cell 0x%04h from bank %0d follows a cell of the same bank",
+                         i, cell_id, bank));
+        end
+        lane_bank[i] = bank;
+        lane_since[i] = cycle;
+        message = model.offer(cell_id);
+        if (message != "") begin
+          fail($sformatf("allocate lane %0d: %s", i, message));
+        end
+        offer_total++;
+      end
+      if (taken) begin
+        string message = model.take(cell_id);
+        if (message != "") begin
+          fail($sformatf("allocate lane %0d: %s", i, message));
+        end
+        held.push_back(cell_id);
+      end
+      lane_offered[i] = alloc_valid[i];
+      lane_taken[i] = taken;
+      lane_cell[i] = cell_id;
+    end
+  endfunction
+
+  function automatic void monitor_enqueues();
+    if (!enq_ready[0] || enq_drive.valid == '0) begin
+      return;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (enq_drive.valid[i]) begin
+        string message = model.enqueue(int'(enq_drive.cell_id[i]), int'(enq_drive.queue[i]), enq_drive.last[i],
+                                       int'(enq_drive.copies[i]), cycle);
+        if (message != "") begin
+          fail($sformatf("enqueue lane %0d: %s", i, message));
+        end
+        enq_total++;
+      end
+    end
+  endfunction
+
+  // deq_avail[q] high, with no request on q in the two cycles before, promises an unclaimed cell
+  function automatic void check_avail(longint request_cycle_seen);
+    int slot = int'(request_cycle_seen % 8);
+    int before1 = int'((request_cycle_seen + 7) % 8);
+    int before2 = int'((request_cycle_seen + 6) % 8);
+    logic [31:0] promised;
+    if (request_cycle[slot] != request_cycle_seen) begin
+      return;
+    end
+    promised = avail_ring[slot] & ~named_ring[before1] & ~named_ring[before2];
+    for (int q = 0; q < 32; q++) begin
+      if (promised[q] && !model.visible(q, request_cycle_seen)) begin
+        fail($sformatf("deq_avail[%0d] high in cycle %0d without an unclaimed cell in the queue",
+                       q, request_cycle_seen));
+      end
+    end
+  endfunction
+
+  function automatic void take_claim(int cell_id);
+    if (reader_auto) begin
+      int copies = model.copies_total[cell_id];
+      longint due = cycle + pick(free_delay_min, free_delay_max);
+      for (int k = 0; k < copies; k++) begin
+        pending_free_t item;
+        item.cell_id = cell_id;
+        item.due = (k > 0 && chance(0.5)) ? due : cycle + pick(free_delay_min, free_delay_max);
+        pending_free.push_back(item);
+      end
+    end else begin
+      out_cells.push_back(cell_id);
+    end
+  endfunction
+
+  function automatic void monitor_responses();
+    longint request_cycle_seen = cycle - RSP_LATENCY;
+    int slot = int'(request_cycle_seen % 8);
+    request_record_t record = '0;
+    int claimed_now [32];
+    bit [31:0] emptied = '0;
+    if (request_cycle_seen >= 0 && request_cycle[slot] == request_cycle_seen) begin
+      record = request_ring[slot];
+    end
+    for (int q = 0; q < 32; q++) begin
+      claimed_now[q] = 0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      int q = int'(record.queue[i]);
+      int cell_id = lane_field(deq_rsp_cell, i);
+      if (deq_rsp_valid[i] !== record.valid[i]) begin
+        fail($sformatf("dequeue lane %0d: deq_rsp_valid %b, expected %b for the request of cycle %0d",
+                       i, deq_rsp_valid[i], record.valid[i], request_cycle_seen));
+        continue;
+      end
+      if (!record.valid[i]) begin
+        continue;
+      end
+      if (deq_rsp_empty[i]) begin
+        empty_total++;
+        if (cell_id != 0 || deq_rsp_last[i] != 1'b0) begin
+          fail($sformatf("dequeue lane %0d: empty response carries cell 0x%04h last %b", i, cell_id, deq_rsp_last[i]));
+        end
+        if (record.required[i]) begin
+          fail($sformatf("dequeue lane %0d: empty response for queue %0d although deq_avail was high in cycle %0d, the lane was the lowest on it and no request came in the two cycles before (queue holds %0d cells)",
+                         i, q, request_cycle_seen, model.length(q)));
+        end
+        emptied[q] = 1'b1;
+      end else begin
+        string message;
+        if (emptied[q]) begin
+          fail($sformatf("dequeue lane %0d: queue %0d gave cell 0x%04h after a lower lane was empty", i, q, cell_id));
+        end
+        if (claimed_now[q] == 2) begin
+          fail($sformatf("dequeue lane %0d: queue %0d gave a third cell 0x%04h in one cycle", i, q, cell_id));
+        end
+        message = model.claim(q, request_cycle_seen, cell_id, deq_rsp_last[i]);
+        if (message != "") begin
+          fail($sformatf("dequeue lane %0d, request of cycle %0d: %s", i, request_cycle_seen, message));
+        end else begin
+          take_claim(cell_id);
+          if (log_claims) begin
+            claim_t entry;
+            entry.q = q;
+            entry.cell_id = cell_id;
+            entry.cycle = cycle;
+            claim_log.push_back(entry);
+          end
+        end
+        claimed_now[q]++;
+        deq_total++;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_requests();
+    int slot = int'(cycle % 8);
+    int before1 = int'((cycle + 7) % 8);
+    int before2 = int'((cycle + 6) % 8);
+    request_record_t record = '0;
+    logic [31:0] named = '0;
+    if (deq_ready[0] && deq_drive.valid != '0) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (deq_drive.valid[i]) begin
+          int q = int'(deq_drive.queue[i]);
+          record.valid[i] = 1'b1;
+          record.queue[i] = deq_drive.queue[i];
+          record.required[i] = deq_avail[q] && !named[q] && !named_ring[before1][q] && !named_ring[before2][q];
+          if (record.required[i]) begin
+            required_total++;
+          end
+          named[q] = 1'b1;
+          last_request[q] = cycle;
+          if (cycle == open_cycle) begin
+            probe_taken = 1'b1;
+          end
+        end
+      end
+    end
+    request_ring[slot] = record;
+    request_cycle[slot] = cycle;
+    named_ring[slot] = named;
+    avail_ring[slot] = deq_avail;
+  endfunction
+
+  function automatic void monitor_frees();
+    if (!free_ready[0] || free_drive.valid == '0) begin
+      return;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (free_drive.valid[i]) begin
+        string message = model.release_copy(int'(free_drive.cell_id[i]));
+        if (message != "") begin
+          fail($sformatf("free lane %0d: %s", i, message));
+        end
+        free_total++;
+      end
+    end
+  endfunction
+
+  // writer, scheduler and readers
+
+  function automatic int pick_queue(ref int used [32]);
+    for (int k = 0; k < 8; k++) begin
+      int port = (port_next + k) % 8;
+      int choices [$];
+      for (int j = 0; j < 4; j++) begin
+        int q = port * 4 + j;
+        if (enq_allowed[q] && token[q] >= 1.0 && used[q] < 2) begin
+          choices.push_back(q);
+        end
+      end
+      if (choices.size() > 0) begin
+        port_next = (port + 1) % 8;
+        return choices[pick(0, choices.size() - 1)];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic enq_bundle_t writer_bundle();
+    enq_bundle_t bundle = '0;
+    int used [32];
+    int lanes [$];
+    int count = int'($floor(enq_credit));
+    if (count > LANES) begin
+      count = LANES;
+    end
+    if (count > held.size()) begin
+      count = held.size();
+    end
+    for (int q = 0; q < 32; q++) begin
+      used[q] = 0;
+    end
+    shuffle_lanes(lanes, count);
+    foreach (lanes[k]) begin
+      int lane = lanes[k];
+      int q = pick_queue(used);
+      int copies;
+      if (q < 0) begin
+        break;
+      end
+      if (packet_left[q] == 0) begin
+        packet_left[q] = pick(1, packet_max);
+      end
+      if (chance(multicast_share)) begin
+        copies = pick(2, copies_max);
+      end else begin
+        copies = chance(0.25) ? 0 : 1;
+      end
+      bundle.valid[lane] = 1'b1;
+      bundle.cell_id[lane] = CELL_W'(held.pop_front());
+      bundle.queue[lane] = QUEUE_W'(q);
+      bundle.last[lane] = packet_left[q] == 1;
+      bundle.copies[lane] = 4'(copies);
+      packet_left[q]--;
+      token[q] -= 1.0;
+      used[q]++;
+      enq_credit -= 1.0;
+    end
+    return bundle;
+  endfunction
+
+  function automatic deq_bundle_t scheduler_bundle();
+    deq_bundle_t bundle = '0;
+    int chosen [$];
+    int lanes [$];
+    for (int k = 0; k < 32 && chosen.size() < deq_lanes; k++) begin
+      int q = (deq_next + k) % 32;
+      if (deq_allowed[q] && deq_avail[q] && last_request[q] <= cycle - 2) begin
+        chosen.push_back(q);
+      end
+    end
+    deq_next = (deq_next + pick(1, 5)) % 32;
+    shuffle_lanes(lanes, chosen.size());
+    foreach (lanes[k]) begin
+      bundle.valid[lanes[k]] = 1'b1;
+      bundle.queue[lanes[k]] = QUEUE_W'(chosen[k]);
+    end
+    return bundle;
+  endfunction
+
+  function automatic free_bundle_t reader_bundle();
+    free_bundle_t bundle = '0;
+    int cells [$];
+    int lanes [$];
+    int i = 0;
+    while (i < pending_free.size() && cells.size() < free_lanes) begin
+      if (pending_free[i].due <= cycle + 1) begin
+        cells.push_back(pending_free[i].cell_id);
+        pending_free.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    shuffle_lanes(lanes, cells.size());
+    foreach (lanes[k]) begin
+      bundle.valid[lanes[k]] = 1'b1;
+      bundle.cell_id[lanes[k]] = CELL_W'(cells[k]);
+    end
+    return bundle;
+  endfunction
+
+  function automatic void drive_next();
+    bit enq_done = enq_drive.valid == '0 || enq_ready[0];
+    bit deq_done = deq_drive.valid == '0 || deq_ready[0];
+    bit free_done = free_drive.valid == '0 || free_ready[0];
+    bit [LANES-1:0] ready_next = take_mask;
+
+    for (int q = 0; q < 32; q++) begin
+      token[q] = (token[q] + queue_rate > token_cap) ? token_cap : token[q] + queue_rate;
+    end
+    if (enq_auto) begin
+      enq_credit = (enq_credit + enq_rate > 16.0) ? 16.0 : enq_credit + enq_rate;
+    end
+
+    if (held.size() + LANES > held_limit) begin
+      ready_next = '0;
+    end
+    alloc_ready <= ready_next;
+
+    if (enq_done) begin
+      enq_bundle_t bundle = '0;
+      if (enq_script.size() > 0) begin
+        bundle = enq_script.pop_front();
+      end else if (enq_auto) begin
+        bundle = writer_bundle();
+      end
+      enq_drive <= bundle;
+    end
+
+    if (deq_done) begin
+      deq_bundle_t bundle = '0;
+      if (deq_script.size() > 0) begin
+        bundle = deq_script.pop_front();
+      end else if (deq_auto) begin
+        bundle = scheduler_bundle();
+      end
+      deq_drive <= bundle;
+    end
+
+    if (free_done) begin
+      free_bundle_t bundle = '0;
+      if (stale_probe && alloc_valid[stale_lane] && !alloc_ready[stale_lane]) begin
+        int lane = pick(0, LANES - 1);
+        bundle.valid[lane] = 1'b1;
+        bundle.cell_id[lane] = CELL_W'(lane_field(alloc_cell, stale_lane));
+        stale_probe = 1'b0;
+        stale_frees++;
+        stale_cell = lane_field(alloc_cell, stale_lane);
+        stale_cycle = cycle + 1;
+        $display("cycle %0d: stale free of cell 0x%04h on free lane %0d, offered on allocate lane %0d since cycle %0d",
+                 cycle + 1, lane_field(alloc_cell, stale_lane), lane, stale_lane, lane_since[stale_lane]);
+      end else if (free_script.size() > 0) begin
+        bundle = free_script.pop_front();
+      end else begin
+        bundle = reader_bundle();
+      end
+      free_drive <= bundle;
+    end
+  endfunction
+
+  // the cycle
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      if (phase != PH_HOLD && phase != PH_RESET) begin
+        flush_core();
+        phase = PH_HOLD;
+        reset_edges = 0;
+      end
+      reset_edges++;
+      // the reset takes hold within four cycles of the fall
+      if (reset_edges > 4) begin
+        phase = PH_RESET;
+        check_closed("core reset");
+      end
+      drive_idle();
+    end else if (phase == PH_PRE) begin
+      drive_idle();
+    end else begin
+      if (phase == PH_HOLD || phase == PH_RESET) begin
+        phase = PH_CLEAR;
+        rise_edges = 0;
+      end
+      if (phase == PH_CLEAR) begin
+        rise_edges++;
+        if (enq_ready !== '0 || deq_ready !== '0 || free_ready !== '0) begin
+          if (enq_ready !== '1 || deq_ready !== '1 || free_ready !== '1) begin
+            fail($sformatf("lanes did not open together: enq_ready %b deq_ready %b free_ready %b",
+                           enq_ready, deq_ready, free_ready));
+          end
+          if (rise_edges > OPEN_LIMIT + 1) begin
+            fail($sformatf("lanes opened %0d cycles after rst_n rose", rise_edges));
+          end
+          if (rise_edges > worst_open_latency) begin
+            worst_open_latency = rise_edges;
+          end
+          phase = PH_OPEN;
+          open_cycle = cycle;
+          opens++;
+        end else begin
+          check_closed("clear after core reset");
+          if (rise_edges == OPEN_LIMIT + 2) begin
+            fail("lanes still closed 160 cycles after rst_n rose");
+          end
+        end
+      end
+      if (phase == PH_OPEN) begin
+        check_ready_lanes();
+        monitor_alloc();
+        check_avail(cycle - RSP_LATENCY);
+        monitor_responses();
+        monitor_enqueues();
+        monitor_requests();
+        monitor_frees();
+        if (cycle == open_cycle) begin
+          probe_reset = 1'b0;
+        end
+        drive_next();
+      end else begin
+        drive_idle();
+      end
+    end
+  end
+
+  // APB monitor
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      apb_reset_edges++;
+      // three edges of synchronizer and stages, then the slave must hold pready low
+      if (apb_reset_edges > 4 && apb_pready !== 1'b0) begin
+        fail("apb_pready high while presetn is low");
+      end
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  // clocks
+
+  initial begin
+    int phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(real'((phase_seed * 7919) % 1000) / 1000.0 * pclk_period);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #(0.1);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // test helpers
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_open();
+    while (phase != PH_OPEN) begin
+      tick();
+    end
+    tick();
+  endtask
+
+  task automatic pause_random(real span_ns);
+    #(real'($urandom % 10000) / 10000.0 * span_ns);
+  endtask
+
+  function automatic int queued_cells();
+    int total = 0;
+    for (int q = 0; q < 32; q++) begin
+      total += model.length(q);
+    end
+    return total;
+  endfunction
+
+  function automatic bit lanes_idle();
+    return enq_script.size() == 0 && deq_script.size() == 0 && free_script.size() == 0 &&
+           enq_drive.valid == '0 && deq_drive.valid == '0 && free_drive.valid == '0 &&
+           pending_free.size() == 0;
+  endfunction
+
+  task automatic quiesce(int extra = 48);
+    int waited = 0;
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    while (!lanes_idle()) begin
+      tick();
+      waited++;
+      if (waited > 20000) begin
+        fail("lanes did not go idle");
+        return;
+      end
+    end
+    tick(extra);
+  endtask
+
+  // every held cell goes into a queue, then every queue is drained and every copy freed
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    take_mask = '0;
+    tick(2);
+    enq_allowed = '1;
+    queue_rate = 1.0;
+    enq_rate = 8.0;
+    enq_auto = held.size() > 0;
+    reader_auto = 1'b1;
+    // frees in random order, so the banks share them
+    out_cells.shuffle();
+    foreach (out_cells[i]) begin
+      pending_free_t item;
+      item.cell_id = out_cells[i];
+      item.due = cycle + pick(1, 8);
+      for (int k = 0; k < model.copies_left[out_cells[i]]; k++) begin
+        pending_free.push_back(item);
+      end
+    end
+    out_cells.delete();
+    deq_allowed = '1;
+    deq_auto = 1'b1;
+    while (held.size() > 0 || queued_cells() > 0 || !lanes_idle()) begin
+      if (held.size() == 0) begin
+        enq_auto = 1'b0;
+      end
+      tick();
+      waited++;
+      if (waited == limit) begin
+        for (int q = 0; q < 32; q++) begin
+          if (model.length(q) > 0) begin
+            fail($sformatf("drain stuck: queue %0d holds %0d cells, deq_avail %b", q, model.length(q), deq_avail[q]));
+          end
+        end
+        fail($sformatf("drain did not finish: %0d cells held, %0d frees waiting, enq_ready %b deq_ready %b free_ready %b",
+                       held.size(), pending_free.size(), enq_ready[0], deq_ready[0], free_ready[0]));
+        break;
+      end
+    end
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    tick(48);
+  endtask
+
+  // APB master
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits,
+                            output bit aborted, input bit at_edge = 1'b0);
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1'b1;
+    if (!at_edge) begin
+      @(posedge pclk);
+    end
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    apb_active = 1'b1;
+    aborted = 1'b0;
+    waits = 0;
+    rdata = '0;
+    error = 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits == apb_wait_limit) begin
+        fail($sformatf("APB access to 0x%03h did not end", addr));
+        break;
+      end
+    end
+    apb_active = 1'b0;
+    apb_abort = 1'b0;
+    apb_done_time = $realtime;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit error, output int waits);
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, waits, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit error, output int waits);
+    logic [31:0] unused;
+    bit aborted;
+    apb_access(1'b1, addr, data, unused, error, waits, aborted);
+    if (!error) begin
+      model.write_register(addr, data);
+    end
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_read(addr, data, error, waits);
+    if (error) begin
+      fail($sformatf("read of %s (0x%03h) ended with pslverr", name, addr));
+    end else if (data !== expected) begin
+      fail($sformatf("read of %s (0x%03h) gave 0x%08h, expected 0x%08h", name, addr, data, expected));
+    end
+  endtask
+
+  task automatic expect_error_read(logic [11:0] addr);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_read(addr, data, error, waits);
+    if (!error || data !== '0) begin
+      fail($sformatf("read of 0x%03h gave pslverr %b data 0x%08h, expected pslverr with data 0", addr, error, data));
+    end
+  endtask
+
+  task automatic check_status();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_read(12'h008, data, error, waits);
+    if (error || data[1:0] !== 2'b01) begin
+      fail($sformatf("STATUS read gave pslverr %b data 0x%08h, expected ready without parity error", error, data));
+    end
+  endtask
+
+  task automatic check_queue_lengths(int count = 32);
+    for (int k = 0; k < count; k++) begin
+      int q = (count == 32) ? k : pick(0, 31);
+      expect_read(slice_model::qlen_address(q), 32'(model.length(q)), $sformatf("QLEN[%0d]", q));
+    end
+  endtask
+
+  task automatic check_events();
+    for (int b = 0; b < 8; b++) begin
+      logic [31:0] count [8];
+      for (int c = 1; c < 8; c++) begin
+        bit error;
+        int waits;
+        apb_read(slice_model::event_address(b, c), count[c], error, waits);
+        if (error) begin
+          fail($sformatf("read of EVENT[%0d][%0d] ended with pslverr", b, c));
+        end
+      end
+      if (count[1] + count[2] !== 32'(model.events[b][1])) begin
+        fail($sformatf("bank %0d: EVENT codes 1 and 2 sum to %0d, expected %0d last frees",
+                       b, count[1] + count[2], model.events[b][1]));
+      end
+      for (int c = 3; c < 8; c++) begin
+        if (count[c] !== 32'(model.events[b][c])) begin
+          fail($sformatf("bank %0d: EVENT code %0d is %0d, expected %0d", b, c, count[c], model.events[b][c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_registers(int queue_count = 32);
+    check_queue_lengths(queue_count);
+    check_events();
+    check_status();
+  endtask
+
+  // resets at their minimum lengths
+
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    #(core_reset_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset();
+    presetn = 1'b0;
+    model.reset_apb();
+    #(apb_reset_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model.reset_apb();
+    #(core_reset_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // traffic profiles
+
+  task automatic traffic_profile(real rate, real multicast, int copies);
+    take_mask = '1;
+    held_limit = 64;
+    enq_rate = rate;
+    queue_rate = 0.28;
+    token_cap = 2.0;
+    multicast_share = multicast;
+    copies_max = copies;
+    packet_max = 8;
+    enq_allowed = '1;
+    deq_allowed = '1;
+    deq_lanes = 8;
+    reader_auto = 1'b1;
+    free_delay_min = 1;
+    free_delay_max = 10;
+    enq_auto = 1'b1;
+    deq_auto = 1'b1;
+  endtask
+
+  task automatic random_traffic(int cycles);
+    traffic_profile(real'(pick(20, 75)) / 10.0, real'(pick(0, 30)) / 100.0, pick(2, 15));
+    tick(cycles);
+  endtask
+
+  // takes cells until the writer holds the given number
+  task automatic collect(int count, int limit = 20000);
+    int waited = 0;
+    held_limit = count + 16;
+    take_mask = '1;
+    while (held.size() < count) begin
+      tick();
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("writer holds %0d cells after %0d cycles, wanted %0d", held.size(), limit, count));
+        return;
+      end
+    end
+    take_mask = '0;
+    tick(2);
+  endtask
+
+  function automatic enq_bundle_t one_enqueue(int lane, int cell_id, int q, bit last, int copies = 1);
+    enq_bundle_t bundle = '0;
+    bundle.valid[lane] = 1'b1;
+    bundle.cell_id[lane] = CELL_W'(cell_id);
+    bundle.queue[lane] = QUEUE_W'(q);
+    bundle.last[lane] = last;
+    bundle.copies[lane] = 4'(copies);
+    return bundle;
+  endfunction
+
+  function automatic deq_bundle_t one_request(int lane, int q);
+    deq_bundle_t bundle = '0;
+    bundle.valid[lane] = 1'b1;
+    bundle.queue[lane] = QUEUE_W'(q);
+    return bundle;
+  endfunction
+
+  // puts a list of held cells into queue q as packets, up to lanes_per_cycle a cycle
+  task automatic script_packets(int q, int count, int lanes_per_cycle, int packet_length);
+    enq_bundle_t bundle = '0;
+    int placed = 0;
+    int in_packet = 0;
+    while (placed < count) begin
+      int lane = placed % lanes_per_cycle;
+      int cell_id = held.pop_front();
+      in_packet++;
+      bundle.valid[lane] = 1'b1;
+      bundle.cell_id[lane] = CELL_W'(cell_id);
+      bundle.queue[lane] = QUEUE_W'(q);
+      bundle.last[lane] = in_packet == packet_length || placed == count - 1;
+      bundle.copies[lane] = 4'd1;
+      if (bundle.last[lane]) begin
+        in_packet = 0;
+      end
+      placed++;
+      if (lane == lanes_per_cycle - 1 || placed == count) begin
+        enq_script.push_back(bundle);
+        bundle = '0;
+      end
+    end
+  endtask
+
+  task automatic wait_scripts(int limit = 5000);
+    int waited = 0;
+    while (enq_script.size() > 0 || deq_script.size() > 0 || free_script.size() > 0) begin
+      tick();
+      waited++;
+      if (waited == limit) begin
+        fail("scripted transfers were not accepted");
+        return;
+      end
+    end
+    tick(RSP_LATENCY + 2);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint enq_start;
+    longint deq_start;
+    longint cycle_start;
+    real enq_per_cycle;
+    real deq_per_cycle;
+    traffic_profile(6.5, 0.02, 3);
+    free_delay_min = 2;
+    free_delay_max = 12;
+    tick(400);
+    enq_start = enq_total;
+    deq_start = deq_total;
+    cycle_start = cycle;
+    tick(2000);
+    enq_per_cycle = real'(enq_total - enq_start) / real'(cycle - cycle_start);
+    deq_per_cycle = real'(deq_total - deq_start) / real'(cycle - cycle_start);
+    $display("FIGURE enq_per_cycle %0.3f", enq_per_cycle);
+    $display("FIGURE deq_per_cycle %0.3f", deq_per_cycle);
+    $display("FIGURE cycles %0d", cycle - cycle_start);
+    if (enq_per_cycle < 6.0) begin
+      fail($sformatf("sustained enqueue rate %0.3f a cycle is below 6.0", enq_per_cycle));
+    end
+    if (deq_per_cycle < 6.0) begin
+      fail($sformatf("sustained dequeue rate %0.3f a cycle is below 6.0", deq_per_cycle));
+    end
+    drain();
+    check_registers(8);
+  endtask
+
+  task automatic test_deq_loop();
+    int q = pick(0, 31);
+    int count = 120;
+    int worst = 0;
+    real mean = 0.0;
+    real rate;
+    int waited = 0;
+    collect(count);
+    script_packets(q, count, 8, 5);
+    wait_scripts();
+    tick(40);
+    log_claims = 1'b1;
+    claim_log.delete();
+    while (claim_log.size() < count) begin
+      if (deq_script.size() < 4) begin
+        deq_script.push_back(one_request(pick(0, 7), q));
+      end
+      tick();
+      waited++;
+      if (waited == count * 12) begin
+        fail($sformatf("queue %0d gave %0d of %0d cells", q, claim_log.size(), count));
+        break;
+      end
+    end
+    deq_script.delete();
+    log_claims = 1'b0;
+    if (claim_log.size() == count) begin
+      for (int k = 2; k < count; k++) begin
+        int interval = int'(claim_log[k].cycle - claim_log[k - 2].cycle);
+        mean += real'(interval);
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+      mean /= real'(count - 2);
+      rate = real'(count - 1) / real'(claim_log[count - 1].cycle - claim_log[0].cycle);
+      $display("FIGURE deq_refetch_cycles %0d", worst);
+      $display("FIGURE deq_refetch_mean_cycles %0.2f", mean);
+      $display("FIGURE deq_single_queue_per_cycle %0.3f", rate);
+      if (worst > 10) begin
+        fail($sformatf("a list of queue %0d took %0d cycles between two cells, limit 10", q, worst));
+      end
+    end
+    drain();
+    check_registers(4);
+  endtask
+
+  // a stale free of the cell on one allocate lane, which stays there until the bank has counted the drop
+  task automatic stale_arm();
+    stale_lane = pick(0, 7);
+    take_mask[stale_lane] = 1'b0;
+    stale_sent = stale_frees;
+    tick(3);
+    stale_probe = 1'b1;
+  endtask
+
+  task automatic stale_confirm(int limit = 2000);
+    int waited = 0;
+    int bank;
+    logic [31:0] count = '0;
+    bit error = 1'b0;
+    int waits;
+    while (stale_frees == stale_sent && waited < 50) begin
+      tick();
+      waited++;
+    end
+    stale_probe = 1'b0;
+    if (stale_frees != stale_sent) begin
+      bank = slice_model::bank_of(stale_cell);
+      waited = 0;
+      while (waited < limit) begin
+        apb_read(slice_model::event_address(bank, 5), count, error, waits);
+        if (error || count === 32'(model.events[bank][5])) begin
+          break;
+        end
+        tick(20);
+        waited += 84;
+      end
+      if (error || count !== 32'(model.events[bank][5])) begin
+        fail($sformatf("stale free of cell 0x%04h in cycle %0d, offered on allocate lane %0d since cycle %0d: EVENT[%0d][5] is %0d, expected %0d",
+                       stale_cell, stale_cycle, stale_lane, lane_since[stale_lane], bank, count, model.events[bank][5]));
+      end
+    end
+    take_mask[stale_lane] = 1'b1;
+  endtask
+
+  task automatic test_multicast();
+    traffic_profile(2.5, 0.5, 15);
+    for (int round = 0; round < 16; round++) begin
+      tick(pick(20, 80));
+      stale_arm();
+      stale_confirm();
+    end
+    if (stale_frees < 8) begin
+      fail($sformatf("only %0d stale frees were sent", stale_frees));
+    end
+    drain();
+    check_registers(8);
+  endtask
+
+  task automatic test_full();
+    int waited = 0;
+    traffic_profile(8.0, 0.0, 1);
+    deq_auto = 1'b0;
+    held_limit = 16384 + 64;
+    queue_rate = 1.0;
+    token_cap = 8.0;
+    packet_max = 16;
+    while (model.cells_in_use < 16384 || held.size() > 0) begin
+      tick();
+      waited++;
+      if (waited == 6000) begin
+        fail($sformatf("only %0d cells were allocated", model.cells_in_use));
+        break;
+      end
+    end
+    tick(100);
+    if (alloc_valid !== '0) begin
+      fail($sformatf("alloc_valid %b with every cell allocated", alloc_valid));
+    end
+    $display("all %0d cells allocated by cycle %0d, %0d queued", model.cells_in_use, cycle, queued_cells());
+    check_queue_lengths();
+    drain(8000);
+    // dequeues of empty queues
+    for (int k = 0; k < 12; k++) begin
+      deq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.queue[i] = QUEUE_W'(pick(0, 31));
+      end
+      deq_script.push_back(bundle);
+    end
+    wait_scripts();
+    if (deq_avail !== '0) begin
+      fail($sformatf("deq_avail %h with every queue empty", deq_avail));
+    end
+    check_registers(8);
+    occupied_workload();
+  endtask
+
+  // the sustained traffic with nine tenths of the cells held aside
+  task automatic occupied_workload();
+    int reserve [$];
+    longint enq_start;
+    longint deq_start;
+    longint cycle_start;
+    collect(14746);
+    reserve = held;
+    held.delete();
+    traffic_profile(6.5, 0.02, 3);
+    tick(300);
+    enq_start = enq_total;
+    deq_start = deq_total;
+    cycle_start = cycle;
+    tick(1000);
+    $display("FIGURE occupied_cells %0d", model.cells_in_use);
+    $display("FIGURE occupied_enq_per_cycle %0.3f", real'(enq_total - enq_start) / real'(cycle - cycle_start));
+    $display("FIGURE occupied_deq_per_cycle %0.3f", real'(deq_total - deq_start) / real'(cycle - cycle_start));
+    foreach (reserve[i]) begin
+      held.push_back(reserve[i]);
+    end
+    drain(8000);
+    check_events();
+  endtask
+
+  task automatic test_lanes();
+    int q_a = pick(0, 7);
+    int q_b = q_a + 8;
+    int q_c = q_a + 16;
+    int q_d = q_a + 24;
+    int remaining [32];
+    collect(300);
+    // eight lanes on one queue, then two queues interleaved
+    script_packets(q_a, 24, 8, 6);
+    for (int k = 0; k < 3; k++) begin
+      enq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(held.pop_front());
+        bundle.queue[i] = QUEUE_W'((i % 2 == 0) ? q_b : q_c);
+        bundle.last[i] = (k == 2 && i >= 6);
+        bundle.copies[i] = 4'd1;
+      end
+      enq_script.push_back(bundle);
+    end
+    wait_scripts();
+    tick(20);
+    // every lane on one queue: at most two cells, then empty
+    for (int k = 0; k < 3; k++) begin
+      deq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.queue[i] = QUEUE_W'(q_a);
+      end
+      deq_script.push_back(bundle);
+      deq_script.push_back('0);
+      deq_script.push_back('0);
+      deq_script.push_back('0);
+    end
+    // two queues on alternate lanes
+    for (int k = 0; k < 4; k++) begin
+      deq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.queue[i] = QUEUE_W'((i % 2 == 0) ? q_b : q_c);
+      end
+      deq_script.push_back(bundle);
+      deq_script.push_back('0);
+    end
+    wait_scripts();
+    // enqueue and dequeue of an empty queue in one cycle
+    for (int k = 0; k < 4; k++) begin
+      enq_script.push_back(one_enqueue(pick(0, 7), held.pop_front(), q_d, 1'b1));
+      deq_script.push_back(one_request(pick(0, 7), q_d));
+      enq_script.push_back('0);
+      deq_script.push_back('0);
+    end
+    wait_scripts();
+    tick(20);
+    // random lanes over four queues, with packets kept whole
+    for (int q = 0; q < 32; q++) begin
+      remaining[q] = 0;
+    end
+    for (int k = 0; k < 150 && held.size() >= LANES; k++) begin
+      enq_bundle_t enq_bundle = '0;
+      deq_bundle_t deq_bundle = '0;
+      int queues [4];
+      queues[0] = q_a;
+      queues[1] = q_b;
+      queues[2] = q_c;
+      queues[3] = q_d;
+      for (int i = 0; i < LANES; i++) begin
+        int q = queues[pick(0, 3)];
+        if (chance(0.3)) begin
+          if (remaining[q] == 0) begin
+            remaining[q] = pick(1, 4);
+          end
+          enq_bundle.valid[i] = 1'b1;
+          enq_bundle.cell_id[i] = CELL_W'(held.pop_front());
+          enq_bundle.queue[i] = QUEUE_W'(q);
+          enq_bundle.last[i] = remaining[q] == 1;
+          enq_bundle.copies[i] = 4'd1;
+          remaining[q]--;
+        end
+        if (chance(0.5)) begin
+          deq_bundle.valid[i] = 1'b1;
+          deq_bundle.queue[i] = QUEUE_W'(queues[pick(0, 3)]);
+        end
+      end
+      enq_script.push_back(enq_bundle);
+      deq_script.push_back(deq_bundle);
+    end
+    // close open packets
+    foreach (remaining[q]) begin
+      if (remaining[q] > 0) begin
+        script_packets(q, remaining[q], 1, remaining[q]);
+      end
+    end
+    wait_scripts();
+    drain();
+    check_registers(8);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    logic [31:0] pattern;
+    int addresses [$];
+
+    apb_read(12'h000, data, error, waits);
+    if (error || data !== ID_VALUE || waits != 0) begin
+      fail($sformatf("ID read gave 0x%08h pslverr %b after %0d wait states", data, error, waits));
+    end
+    for (int k = 0; k < 4; k++) begin
+      pattern = $urandom;
+      apb_write(12'h004, pattern, error, waits);
+      if (error || waits != 0) begin
+        fail($sformatf("SCRATCH write ended with pslverr %b after %0d wait states", error, waits));
+      end
+      apb_read(12'h004, data, error, waits);
+      if (error || data !== pattern || waits != 0) begin
+        fail($sformatf("SCRATCH read gave 0x%08h pslverr %b after %0d wait states, expected 0x%08h",
+                       data, error, waits, pattern));
+      end
+    end
+    expect_read(12'h00C, 32'h0, "CONTROL");
+    check_status();
+
+    // errors
+    addresses = '{12'h001, 12'h002, 12'h007, 12'h105, 12'h20A, 12'h27F,
+                  12'h010, 12'h014, 12'h0FC, 12'h100, 12'h120, 12'h1E0, 12'h280, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+    foreach (addresses[k]) begin
+      expect_error_read(12'(addresses[k]));
+    end
+    addresses = '{12'h000, 12'h008, 12'h124, 12'h1FC, 12'h200, 12'h27C};
+    foreach (addresses[k]) begin
+      apb_write(12'(addresses[k]), 32'hFFFF_FFFF, error, waits);
+      if (!error) begin
+        fail($sformatf("write to read-only 0x%03h ended without pslverr", addresses[k]));
+      end
+    end
+    // writes outside the map must have no effect
+    addresses = '{12'h005, 12'h010, 12'h100, 12'h280, 12'hFFC};
+    foreach (addresses[k]) begin
+      apb_write(12'(addresses[k]), 32'h0000_0001, error, waits);
+    end
+    expect_read(12'h000, ID_VALUE, "ID");
+    expect_read(12'h004, model.scratch, "SCRATCH");
+
+    // counters and lengths after traffic
+    traffic_profile(5.0, 0.3, 6);
+    for (int round = 0; round < 4; round++) begin
+      tick(150);
+      stale_arm();
+      stale_confirm();
+    end
+    // counters read under traffic never run ahead of the model or back, and spare codes stay 0
+    for (int b = 0; b < 8; b++) begin
+      logic [31:0] count [8];
+      logic [31:0] again;
+      bit error;
+      int waits;
+      for (int c = 3; c < 8; c++) begin
+        apb_read(slice_model::event_address(b, c), count[c], error, waits);
+        if (error || count[c] > 32'(model.events[b][c]) || (c > 5 && count[c] != 0)) begin
+          fail($sformatf("EVENT[%0d][%0d] read under traffic gave %0d pslverr %b, the model has %0d",
+                         b, c, count[c], error, model.events[b][c]));
+        end
+      end
+      apb_read(slice_model::event_address(b, 3), again, error, waits);
+      if (error || again < count[3] || again > 32'(model.events[b][3])) begin
+        fail($sformatf("EVENT[%0d][3] went from %0d to %0d under traffic, the model has %0d",
+                       b, count[3], again, model.events[b][3]));
+      end
+    end
+    // stop the scheduler first, so the queues keep cells
+    deq_auto = 1'b0;
+    tick(40);
+    take_mask = '0;
+    quiesce();
+    check_registers();
+    apb_write(12'h00C, 32'h0000_0002, error, waits);
+    if (error) begin
+      fail("CONTROL write ended with pslverr");
+    end
+    check_events();
+    apb_write(12'h00C, 32'h0000_0001, error, waits);
+    if (error) begin
+      fail("CONTROL write ended with pslverr");
+    end
+    check_events();
+    random_traffic(400);
+    drain();
+    check_registers();
+  endtask
+
+  // the core reset falls in cycle 'edges' of an APB transfer to a core register
+  task automatic core_reset_in_transfer(int edges, logic [11:0] addr, bit write);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    bit cut = 1'b0;
+    realtime rise_time = 0;
+    fork
+      apb_access(write, addr, 32'h0, data, error, waits, aborted);
+      begin
+        wait (apb_active);
+        repeat (edges) @(posedge pclk);
+        pause_random(pclk_period * 0.98);
+        cut = apb_active && apb_pready !== 1'b1;
+        probe_reset = 1'b1;
+        pulse_core_reset();
+        rise_time = $realtime;
+      end
+    join
+    if (cut && !error) begin
+      fail($sformatf("APB %s of 0x%03h cut by rst_n in its cycle %0d ended without pslverr",
+                     write ? "write" : "read", addr, edges));
+    end
+    if (cut && apb_done_time < rise_time) begin
+      fail($sformatf("APB access to 0x%03h cut by rst_n in its cycle %0d ended while rst_n was low", addr, edges));
+    end
+    wait_open();
+  endtask
+
+  task automatic after_core_reset();
+    wait_open();
+    // a core access right after the lanes open
+    check_status();
+    if (!probe_taken) begin
+      fail("no dequeue request was taken in the first cycle after the core reset");
+    end
+    random_traffic(pick(50, 200));
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int length;
+    logic [11:0] targets [4];
+    apb_write(12'h004, 32'hC0DE_0001, error, waits);
+    // rst_n alone in mid-traffic, lanes probed in the first open cycle
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(pick(100, 500));
+      stale_arm();
+      pause_random(clk_period);
+      probe_reset = 1'b1;
+      pulse_core_reset();
+      wait_open();
+      stale_confirm();
+      after_core_reset();
+      expect_read(12'h004, 32'hC0DE_0001, "SCRATCH after a core reset");
+    end
+    // rst_n in each cycle of a core access
+    apb_read(slice_model::qlen_address(3), data, error, waits);
+    length = waits + 2;
+    targets[0] = 12'h008;
+    targets[1] = slice_model::event_address(pick(0, 7), 1);
+    targets[2] = slice_model::qlen_address(pick(0, 31));
+    targets[3] = 12'h00C;
+    for (int edges = 0; edges <= length; edges++) begin
+      random_traffic(pick(20, 120));
+      core_reset_in_transfer(edges, targets[edges % 4], edges % 4 == 3);
+      after_core_reset();
+    end
+    drain();
+    check_registers(8);
+    expect_read(12'h004, 32'hC0DE_0001, "SCRATCH after core resets");
+  endtask
+
+  task automatic apb_reset_in_transfer(int edges, bit hold, int q, int length_expected);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    bit cut = 1'b0;
+    fork
+      apb_access(1'b0, slice_model::qlen_address(q), 32'h0, data, error, waits, aborted);
+      begin
+        wait (apb_active);
+        repeat (edges) @(posedge pclk);
+        pause_random(pclk_period * 0.98);
+        cut = apb_active && apb_pready !== 1'b1;
+        if (!hold && cut) begin
+          apb_abort = 1'b1;
+        end
+        pulse_apb_reset();
+      end
+    join
+    if (!aborted && (error || data !== 32'(length_expected))) begin
+      fail($sformatf("QLEN[%0d] read with presetn in its cycle %0d gave 0x%08h pslverr %b, expected %0d",
+                     q, edges, data, error, length_expected));
+    end
+    if (aborted) begin
+      // a new access in the first pclk cycle after presetn rises
+      while (presetn !== 1'b1) begin
+        @(posedge pclk);
+      end
+      @(posedge pclk);
+      apb_access(1'b0, slice_model::qlen_address(q), 32'h0, data, error, waits, aborted, 1'b1);
+      if (error || data !== 32'(length_expected)) begin
+        fail($sformatf("QLEN[%0d] read in the first cycle after presetn gave 0x%08h pslverr %b, expected %0d",
+                       q, data, error, length_expected));
+      end
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int q_static = 31;
+    int length;
+    longint opens_before = opens;
+    collect(7);
+    script_packets(q_static, 7, 2, 3);
+    wait_scripts();
+    traffic_profile(5.0, 0.2, 4);
+    enq_allowed[q_static] = 1'b0;
+    deq_allowed[q_static] = 1'b0;
+    tick(100);
+    apb_write(12'h004, 32'h5A5A_0001, error, waits);
+    // presetn alone in mid-traffic, then an access in the first pclk cycle after it
+    for (int round = 0; round < 3; round++) begin
+      tick(pick(20, 200));
+      pause_random(pclk_period);
+      pulse_apb_reset();
+      @(posedge pclk);
+      case (round)
+        0: begin
+          apb_access(1'b0, 12'h000, 32'h0, data, error, waits, aborted, 1'b1);
+          if (error || data !== ID_VALUE) begin
+            fail($sformatf("ID read in the first cycle after presetn gave 0x%08h pslverr %b", data, error));
+          end
+        end
+        1: begin
+          apb_access(1'b0, slice_model::qlen_address(q_static), 32'h0, data, error, waits, aborted, 1'b1);
+          if (error || data !== 32'd7) begin
+            fail($sformatf("QLEN read in the first cycle after presetn gave 0x%08h pslverr %b", data, error));
+          end
+        end
+        default: begin
+          apb_access(1'b1, 12'h004, 32'h1234_5678, data, error, waits, aborted, 1'b1);
+          if (error) begin
+            fail("SCRATCH write in the first cycle after presetn ended with pslverr");
+          end
+          model.write_register(12'h004, 32'h1234_5678);
+        end
+      endcase
+      expect_read(12'h004, model.scratch, "SCRATCH after presetn");
+    end
+    // presetn in each cycle of a core access
+    apb_read(slice_model::qlen_address(q_static), data, error, waits);
+    length = waits + 2;
+    for (int edges = 0; edges <= length + 1; edges++) begin
+      tick(pick(10, 60));
+      apb_reset_in_transfer(edges, edges % 2 == 0, q_static, 7);
+    end
+    if (opens != opens_before) begin
+      fail("the core went through a reset during APB resets alone");
+    end
+    drain();
+    check_registers(8);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    for (int round = 0; round < 6; round++) begin
+      apb_write(12'h004, 32'hB0B0_0000 + round, error, waits);
+      random_traffic(pick(100, 300));
+      probe_reset = 1'b1;
+      if (round % 2 == 1) begin
+        // both resets while a core access is under way
+        fork
+          apb_access(1'b0, slice_model::event_address(pick(0, 7), 3), 32'h0, data, error, waits, aborted);
+          begin
+            wait (apb_active);
+            repeat (pick(0, 6)) @(posedge pclk);
+            pause_random(pclk_period);
+            pulse_both_resets();
+          end
+        join
+      end else begin
+        pause_random(pclk_period);
+        pulse_both_resets();
+        @(posedge pclk);
+        apb_access(1'b0, 12'h000, 32'h0, data, error, waits, aborted, 1'b1);
+        if (error || data !== ID_VALUE) begin
+          fail($sformatf("ID read in the first cycle after both resets gave 0x%08h pslverr %b", data, error));
+        end
+      end
+      expect_read(12'h004, 32'h0, "SCRATCH after both resets");
+      after_core_reset();
+    end
+    drain();
+    check_registers(8);
+  endtask
+
+  // frees of cells in a state word while the refill sweep reaches that word
+  task automatic test_state_word();
+    int front [8];
+    int lead [8];
+    int word_cells [1024][$];
+    int waited = 0;
+    longint quiet = 0;
+    longint offers = 0;
+    longint chase_from = 8192 + 256;
+    longint chase_to = 8192 + 6000;
+    int chased = 0;
+    traffic_profile(8.0, 0.0, 1);
+    held_limit = 16384 + 64;
+    queue_rate = 1.0;
+    token_cap = 8.0;
+    reader_auto = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      front[b] = 0;
+      lead[b] = pick(1, 3);
+    end
+    // the first sweep takes half of every word, and the frees then run just ahead of the second sweep
+    while (quiet < 300 && waited < 6000) begin
+      tick();
+      waited++;
+      quiet = (offer_total == offers) ? quiet + 1 : 0;
+      offers = offer_total;
+      foreach (out_cells[k]) begin
+        word_cells[out_cells[k] >> 4].push_back(out_cells[k]);
+      end
+      out_cells.delete();
+      for (int i = 0; i < LANES; i++) begin
+        if (alloc_valid[i]) begin
+          front[slice_model::bank_of(lane_field(alloc_cell, i))] = slice_model::state_word_of(lane_field(alloc_cell, i));
+        end
+      end
+      if (offer_total < chase_from || offer_total > chase_to) begin
+        continue;
+      end
+      // one free a bank and cycle, of a cell in the word that the refills reach next
+      for (int b = 0; b < 8; b++) begin
+        int target = b * 128 + (front[b] + lead[b]) % 128;
+        if (word_cells[target].size() > 0) begin
+          pending_free_t item;
+          item.cell_id = word_cells[target].pop_front();
+          item.due = cycle;
+          pending_free.push_back(item);
+          chased++;
+        end
+        if (chance(0.05)) begin
+          lead[b] = pick(1, 3);
+        end
+      end
+    end
+    $display("state word run: %0d offers, %0d frees ahead of the refills, %0d cells in use at cycle %0d",
+             offer_total, chased, model.cells_in_use, cycle);
+    if (offer_total < 16384 || chased < 500) begin
+      fail($sformatf("the run offered %0d cells and freed %0d ahead of the refills", offer_total, chased));
+    end
+    foreach (word_cells[w]) begin
+      foreach (word_cells[w][k]) begin
+        out_cells.push_back(word_cells[w][k]);
+      end
+    end
+    drain(8000);
+    check_registers(8);
+  endtask
+
+  // a link read and a link write of two cells in one link word
+  task automatic test_link_word();
+    int pairs_a [$];
+    int pairs_b [$];
+    int trial = 0;
+    collect(600);
+    // pairs of held cells with the same bank, sub-bank and word
+    for (int i = 0; i < held.size() && pairs_a.size() < 17; i++) begin
+      for (int j = i + 1; j < held.size(); j++) begin
+        if ((held[i] >> 4) == (held[j] >> 4) && slice_model::subbank_of(held[i]) == slice_model::subbank_of(held[j])) begin
+          pairs_a.push_back(held[i]);
+          pairs_b.push_back(held[j]);
+          held.delete(j);
+          held.delete(i);
+          i--;
+          break;
+        end
+      end
+    end
+    $display("link word run: %0d pairs", pairs_a.size());
+    if (pairs_a.size() < 17) begin
+      fail("too few cells share a link word");
+      return;
+    end
+    for (int offset = -8; offset <= 8; offset++) begin
+      int cell_a = pairs_a[trial];
+      int cell_b = pairs_b[trial];
+      int q_a = trial % 16;
+      int q_b = 16 + trial % 16;
+      int others [$];
+      deq_bundle_t request = one_request(pick(0, 7), q_a);
+      enq_bundle_t tail_bundle = '0;
+      for (int k = 0; k < 6; k++) begin
+        others.push_back(held.pop_front());
+      end
+      trial++;
+      // list 0 of q_a holds filler, A and filler, and list 0 of q_b holds filler and B
+      enq_script.push_back(one_enqueue(0, others[0], q_a, 1'b0));
+      enq_script.push_back(one_enqueue(1, others[1], q_a, 1'b0));
+      enq_script.push_back(one_enqueue(2, cell_a, q_a, 1'b0));
+      enq_script.push_back(one_enqueue(3, others[2], q_a, 1'b0));
+      enq_script.push_back(one_enqueue(4, others[3], q_a, 1'b1));
+      enq_script.push_back(one_enqueue(5, others[4], q_b, 1'b0));
+      enq_script.push_back(one_enqueue(6, others[5], q_b, 1'b0));
+      enq_script.push_back(one_enqueue(7, cell_b, q_b, 1'b0));
+      wait_scripts();
+      tick(30);
+      // the request makes A the head and fetches its link, and the enqueue behind B writes the link of B
+      tail_bundle.valid = 8'b0000_0011;
+      tail_bundle.cell_id[0] = CELL_W'(held.pop_front());
+      tail_bundle.queue[0] = QUEUE_W'(q_b);
+      tail_bundle.copies[0] = 4'd1;
+      tail_bundle.cell_id[1] = CELL_W'(held.pop_front());
+      tail_bundle.queue[1] = QUEUE_W'(q_b);
+      tail_bundle.last[1] = 1'b1;
+      tail_bundle.copies[1] = 4'd1;
+      for (int k = 0; k < 17; k++) begin
+        enq_script.push_back((k == 8 + offset) ? tail_bundle : enq_bundle_t'('0));
+        deq_script.push_back((k == 8) ? request : deq_bundle_t'('0));
+      end
+      wait_scripts();
+      tick(20);
+      for (int k = 0; k < 6; k++) begin
+        deq_script.push_back(one_request(pick(0, 7), q_a));
+        deq_script.push_back(one_request(pick(0, 7), q_b));
+        deq_script.push_back('0);
+        deq_script.push_back('0);
+        deq_script.push_back('0);
+        deq_script.push_back('0);
+      end
+      wait_scripts();
+    end
+    drain();
+    check_registers(8);
+  endtask
+
+  // link writes whose cells all lie in one bank and sub-bank, with dequeues right behind them
+  task automatic test_link_credit();
+    int group_count [64];
+    int best;
+    for (int round = 0; round < 2; round++) begin
+      int cells [$];
+      int queues = (round == 0) ? 8 : 4;
+      int waited = 0;
+      collect(2200);
+      for (int g = 0; g < 64; g++) begin
+        group_count[g] = 0;
+      end
+      foreach (held[i]) begin
+        group_count[slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i])]++;
+      end
+      best = 0;
+      for (int g = 0; g < 64; g++) begin
+        if (group_count[g] > group_count[best]) begin
+          best = g;
+        end
+      end
+      for (int i = 0; i < held.size(); ) begin
+        if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == best && cells.size() < 64) begin
+          cells.push_back(held[i]);
+          held.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      while (cells.size() % LANES != 0) begin
+        held.push_back(cells.pop_back());
+      end
+      $display("link credit run: %0d cells of bank %0d sub-bank %0d", cells.size(), best >> 2, best & 3);
+      if (cells.size() < 40) begin
+        fail("too few cells in one sub-bank");
+      end
+      // every lane enqueues each cycle, and every queue is requested each cycle
+      while (cells.size() > 0) begin
+        enq_bundle_t bundle = '0;
+        deq_bundle_t request = '0;
+        for (int i = 0; i < LANES && cells.size() > 0; i++) begin
+          bundle.valid[i] = 1'b1;
+          bundle.cell_id[i] = CELL_W'(cells.pop_front());
+          bundle.queue[i] = QUEUE_W'(i % queues);
+          bundle.last[i] = chance(0.3);
+          bundle.copies[i] = 4'd1;
+        end
+        // close every packet in the last bundle
+        if (cells.size() == 0) begin
+          for (int i = 0; i < LANES; i++) begin
+            bundle.last[i] = bundle.valid[i];
+          end
+        end
+        for (int q = 0; q < queues; q++) begin
+          request.valid[q] = 1'b1;
+          request.queue[q] = QUEUE_W'(q);
+        end
+        enq_script.push_back(bundle);
+        deq_script.push_back(request);
+      end
+      wait_scripts();
+      while (queued_cells() > 0 && waited < 2000) begin
+        if (deq_script.size() < 2) begin
+          deq_bundle_t request = '0;
+          for (int q = 0; q < queues; q++) begin
+            request.valid[q] = 1'b1;
+            request.queue[q] = QUEUE_W'(q);
+          end
+          deq_script.push_back(request);
+        end
+        tick();
+        waited++;
+      end
+      deq_script.delete();
+      if (queued_cells() > 0) begin
+        fail($sformatf("%0d cells stuck in the queues after a burst on one sub-bank", queued_cells()));
+      end
+      drain();
+    end
+    check_registers(8);
+  endtask
+
+  // run control
+
+  initial begin
+    real watchdog_ns;
+    model = new();
+    flush_core();
+    for (int q = 0; q < 32; q++) begin
+      token[q] = 0.0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    core_reset_ns = (32.0 * clk_period > 4.0 * pclk_period) ? 32.0 * clk_period : 4.0 * pclk_period;
+    apb_reset_ns = 4.0 * pclk_period;
+    $display("test %s seed %0d", test_name, seed);
+    watchdog_ns = (test_name == "full" || test_name == "state_word" || test_name == "apb") ? 100000.0 : 60000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        finish_bench();
+      end
+    join_none
+
+    // first reset of both domains
+    #(1.0 + real'($urandom % 1000) / 1000.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(core_reset_ns + 10.0);
+    pause_random(pclk_period);
+    presetn = 1'b1;
+    pause_random(pclk_period);
+    rst_n = 1'b1;
+    wait_open();
+
+    case (test_name)
+      "workload": test_workload();
+      "deq_loop": test_deq_loop();
+      "multicast": test_multicast();
+      "full": test_full();
+      "lanes": test_lanes();
+      "apb": test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "state_word": test_state_word();
+      "link_word": test_link_word();
+      "link_credit": test_link_credit();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
