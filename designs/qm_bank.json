@@ -35,8 +35,8 @@
       "rtl/qm_dequeue.sv",
       "rtl/qm_free.sv",
       "rtl/qm_bank_router.sv",
-      "rtl/qm_apb.sv",
       "rtl/qm_core_regs.sv",
+      "rtl/qm_apb.sv",
       "rtl/qm_event_counters.sv",
       "rtl/qm_slice.sv",
       "model/fakeregfile_128x64.sv",
@@ -45,7 +45,18 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=deq_loop +seed=2",
+      "+test=multicast +seed=3",
+      "+test=full +seed=4",
+      "+test=lanes +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=state_word +seed=10",
+      "+test=link_word +seed=11",
+      "+test=link_credit +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
