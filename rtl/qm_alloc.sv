@@ -3,6 +3,7 @@ module qm_alloc
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                lanes_open,
 
   input  logic [BANKS-1:0]                    pool_valid,
@@ -15,19 +16,14 @@ module qm_alloc
   output logic [LANES*CELL_W-1:0]             alloc_cell
 );
 
-  localparam int BUFFER_W = $clog2(POOL_SLOTS);
-
   // pool stream from the banks
   logic [BANKS-1:0]                                       stream_valid;
   logic [BANKS-1:0][LOCAL_W-1:0]                          stream_cell;
   logic [BANKS-1:0][SLOT_W-1:0]                           stream_slot;
 
-  // claimed cells per bank, never more than the bank's slots
+  // claimed cells per bank, kept at the bank's slot number
+  logic [BANKS-1:0][POOL_SLOTS-1:0]                       buffer_valid;
   logic [BANKS-1:0][POOL_SLOTS-1:0][LOCAL_W-1:0]          buffer_cell;
-  logic [BANKS-1:0][POOL_SLOTS-1:0][SLOT_W-1:0]           buffer_slot;
-  logic [BANKS-1:0][BUFFER_W-1:0]                         buffer_head;
-  logic [BANKS-1:0][BUFFER_W-1:0]                         buffer_tail;
-  logic [BANKS-1:0][BUFFER_W:0]                           buffer_count;
   logic [BANKS-1:0]                                       buffer_pop;
 
   // lanes
@@ -39,7 +35,6 @@ module qm_alloc
   logic [LANES-1:0][BANK_W-1:0]                           lane_bank;
   logic [LANES-1:0]                                       lane_load;
   logic [LANES-1:0]                                       lane_taken;
-  logic [BANKS-1:0][POOL_SLOTS-1:0]                       taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,39 +49,58 @@ module qm_alloc
     stream_slot <= pool_slot;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
-      buffer_count <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        buffer_head[b]  <= buffer_head[b] + BUFFER_W'(buffer_pop[b]);
-        buffer_tail[b]  <= buffer_tail[b] + BUFFER_W'(stream_valid[b]);
-        buffer_count[b] <= buffer_count[b] + (BUFFER_W + 1)'(stream_valid[b]) - (BUFFER_W + 1)'(buffer_pop[b]);
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_slot
+      logic               slot_clk;
+      logic [LOCAL_W-1:0] stored;
+
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stream_valid[b] && stream_slot[b] == SLOT_W'(s)),
+        .test_enable (scan_en),
+        .clk_gated   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= stream_cell[b];
       end
+
+      assign buffer_cell[b][s] = stored;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (stream_valid[b]) begin
-        buffer_cell[b][buffer_tail[b]] <= stream_cell[b];
-        buffer_slot[b][buffer_tail[b]] <= stream_slot[b];
-      end
-    end
-  end
-
-  // oldest cell of each bank
+  // lowest filled slot of each bank
   logic [BANKS-1:0]                                       offer_valid;
   logic [BANKS-1:0][LOCAL_W-1:0]                          offer_cell;
   logic [BANKS-1:0][SLOT_W-1:0]                           offer_slot;
+  logic [BANKS-1:0][POOL_SLOTS-1:0]                       offer_hot;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      offer_valid[b] = buffer_count[b] != '0;
-      offer_cell[b]  = buffer_cell[b][buffer_head[b]];
-      offer_slot[b]  = buffer_slot[b][buffer_head[b]];
+      logic found;
+      found         = 1'b0;
+      offer_slot[b] = '0;
+      offer_cell[b] = '0;
+      for (int s = 0; s < POOL_SLOTS; s++) begin
+        offer_hot[b][s] = buffer_valid[b][s] && !found;
+        found = found || buffer_valid[b][s];
+        if (offer_hot[b][s]) begin
+          offer_slot[b] = offer_slot[b] | SLOT_W'(s);
+          offer_cell[b] = offer_cell[b] | buffer_cell[b][s];
+        end
+      end
+      offer_valid[b] = found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        buffer_valid[b] <= (buffer_valid[b] & ~(offer_hot[b] & {POOL_SLOTS{buffer_pop[b]}})) |
+                           (POOL_SLOTS'(stream_valid[b]) << stream_slot[b]);
+      end
     end
   end
 
@@ -135,25 +149,30 @@ module qm_alloc
     end
   end
 
-  // slot release towards the banks, one register here and one on the way
-  always_comb begin
-    taken = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (lane_taken[i]) begin
-        taken[lane_cell[i][CELL_W-1 -: BANK_W]][lane_slot[i]] = 1'b1;
-      end
-    end
-  end
-
-  logic [BANKS-1:0][POOL_SLOTS-1:0] taken_q;
+  // slot release towards the banks, one register a lane here and the decoded
+  // slots on the way
+  logic [LANES-1:0]               release_valid;
+  logic [LANES-1:0][BANK_W-1:0]   release_bank;
+  logic [LANES-1:0][SLOT_W-1:0]   release_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q    <= '0;
-      pool_taken <= '0;
+      release_valid <= '0;
+      release_bank  <= '0;
+      release_slot  <= '0;
+      pool_taken    <= '0;
     end else begin
-      taken_q    <= taken;
-      pool_taken <= taken_q;
+      release_valid <= lane_taken;
+      for (int i = 0; i < LANES; i++) begin
+        release_bank[i] <= lane_cell[i][CELL_W-1 -: BANK_W];
+        release_slot[i] <= lane_slot[i];
+      end
+      pool_taken <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (release_valid[i]) begin
+          pool_taken[release_bank[i]][release_slot[i]] <= 1'b1;
+        end
+      end
     end
   end
 

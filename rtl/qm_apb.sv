@@ -88,10 +88,10 @@ module qm_apb
   end
 
   // completion: local registers without wait states, core registers once the
-  // handshake has ended; a core access never completes while rst_n is low, so
-  // one cut by a core reset ends after it with an error (asynchronous path)
+  // handshake has ended; an access that sees the core's synchronized reset
+  // before it ends is cut, and ends with an error once the core is back
   assign local_ready = state == IDLE && !core_access;
-  assign core_ready  = state == DONE && core_rst_n;
+  assign core_ready  = state == DONE && core_up_sync;
   assign apb_pready  = apb_psel && apb_penable && (local_ready || core_ready);
   assign apb_pslverr = apb_pready && (state == DONE ? core_error || core_reset_seen : local_error);
   assign apb_prdata  = !apb_pready || apb_pslverr ? '0 : (state == DONE ? core_data : local_data);

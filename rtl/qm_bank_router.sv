@@ -3,13 +3,15 @@ module qm_bank_router
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_en,
 
-  input  logic                                         row_write,
-  input  logic [LANES-1:0]                             row_link_valid,
-  input  logic [LANES-1:0][CELL_W-1:0]                 row_link_cell,
-  input  logic [LANES-1:0][LINK_W-1:0]                 row_link,
-  input  logic [LANES-1:0]                             row_copy_valid,
-  input  logic [LANES-1:0][OP_W-1:0]                   row_copy_op,
+  input  logic [LANES-1:0]                             push_link_valid,
+  input  logic [LANES-1:0]                             push_copy_valid,
+  input  logic [LANES-1:0][CELL_W-1:0]                 push_cell,
+  input  logic [LANES-1:0][LINK_W-1:0]                 push_link,
+  input  logic [LANES-1:0][OP_W-1:0]                   push_op,
+  input  logic [LANES-1:0]                             enq_stage_valid,
+  input  logic [LANES-1:0]                             enq_batch_valid,
   output logic                                         enq_room,
 
   input  logic [LANES-1:0]                             free_valid,
@@ -21,9 +23,9 @@ module qm_bank_router
   input  logic [FETCH_GROUPS-1:0][TAG_W-1:0]           fetch_tag,
   output logic [FETCH_GROUPS-1:0]                      fetch_grant,
 
-  output logic [BANKS-1:0]                             resp_valid,
-  output logic [BANKS-1:0][TAG_W-1:0]                  resp_tag,
-  output logic [BANKS-1:0][LINK_W-1:0]                 resp_link,
+  output logic [FETCH_GROUPS-1:0]                      resp_valid,
+  output logic [FETCH_GROUPS-1:0][2:0]                 resp_member,
+  output logic [FETCH_GROUPS-1:0][LINK_W-1:0]          resp_link,
   output logic                                         parity_error,
 
   output logic [BANKS-1:0][LANES-1:0]                  lrd_valid,
@@ -38,19 +40,18 @@ module qm_bank_router
   output logic [BANKS-1:0][LANES-1:0]                  upd_valid,
   output logic [BANKS-1:0][LANES-1:0][LOCAL_W-1:0]     upd_cell,
   output logic [BANKS-1:0][LANES-1:0][OP_W-1:0]        upd_op,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [BANKS-1:0][SUBBANKS-1:0]               credit_lrd,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [BANKS-1:0][SUBBANKS-1:0]               credit_lwr,
   input  logic [BANKS-1:0]                             credit_upd
 );
 
-  localparam int WINDOW = 2;
   localparam int QUEUE_ID_W = BANK_W + 2;
   localparam int LINK_QUEUES = BANKS * SUBBANKS;
-  localparam int ENQ_PTR_W = $clog2(ENQ_ROWS);
-  localparam int FREE_PTR_W = $clog2(FREE_ROWS);
-  localparam int WAIT_W = $clog2(ENQ_ROWS * LANES + 1);
+  localparam int ENQ_PTR_W = $clog2(ENQ_FIFO_DEPTH);
+  localparam int FREE_PTR_W = $clog2(FREE_FIFO_DEPTH);
   localparam int HOLD_W = $clog2(FETCH_LIMIT + 1);
-  localparam int RANK_LIMIT = 4;
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic [QUEUE_ID_W-1:0] link_queue(input logic [CELL_W-1:0] pointer);
@@ -62,155 +63,149 @@ module qm_bank_router
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // credits of the bank request queues
-  logic [LINK_QUEUES-1:0][CREDIT_W-1:0] read_credit;
+  function automatic logic [3:0] count_ones(input logic [LANES-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int k = 0; k < LANES; k++) begin
+      total = total + {3'd0, bits[k]};
+    end
+    return total;
+  endfunction
+
+  // credits of the bank request queues; link reads need none, because a
+  // sub-bank never has more than FETCH_LIMIT reads outstanding, below every
+  // REQ_DEPTH, and a read holds its place until its response is delivered
   logic [LINK_QUEUES-1:0][CREDIT_W-1:0] write_credit;
   logic [BANKS-1:0][CREDIT_W-1:0]       update_credit;
 
-  // enqueue staging: link writes and copy updates, one row a cycle
-  logic [ENQ_ROWS-1:0][LANES-1:0]             link_pending;
-  logic [ENQ_ROWS-1:0][LANES-1:0]             copy_pending;
-  logic [ENQ_ROWS-1:0][LANES-1:0][CELL_W-1:0] link_cell_mem;
-  logic [ENQ_ROWS-1:0][LANES-1:0][LINK_W-1:0] link_mem;
-  logic [ENQ_ROWS-1:0][LANES-1:0][OP_W-1:0]   op_mem;
-  logic [ENQ_PTR_W-1:0]                       enq_head;
-  logic [ENQ_PTR_W-1:0]                       enq_tail;
-  logic [ENQ_PTR_W:0]                         enq_count;
-  logic [ENQ_PTR_W:0]                         enq_count_next;
+  // enqueue lane queues: a link write and a copy update per entry
+  logic [LANES-1:0][ENQ_FIFO_DEPTH-1:0]             link_wait;
+  logic [LANES-1:0][ENQ_FIFO_DEPTH-1:0]             copy_wait;
+  logic [LANES-1:0][ENQ_FIFO_DEPTH-1:0][CELL_W-1:0] entry_cell;
+  logic [LANES-1:0][ENQ_FIFO_DEPTH-1:0][LINK_W-1:0] entry_link;
+  logic [LANES-1:0][ENQ_FIFO_DEPTH-1:0][OP_W-1:0]   entry_op;
+  logic [LANES-1:0][ENQ_PTR_W-1:0]                  enq_head;
+  logic [LANES-1:0][ENQ_PTR_W-1:0]                  enq_tail;
+  logic [LANES-1:0][ENQ_PTR_W:0]                    enq_count;
+  logic [LANES-1:0]                                 enq_push;
+  logic [LANES-1:0]                                 enq_pop;
 
-  logic [WINDOW-1:0][ENQ_PTR_W-1:0]           enq_row;
-  logic [WINDOW-1:0][LANES-1:0]               window_link;
-  logic [WINDOW-1:0][LANES-1:0]               window_copy;
-  logic [WINDOW-1:0][LANES-1:0][CELL_W-1:0]   window_link_cell;
-  logic [WINDOW-1:0][LANES-1:0][LINK_W-1:0]   window_link_data;
-  logic [WINDOW-1:0][LANES-1:0][OP_W-1:0]     window_op;
-  logic [WINDOW-1:0][LANES-1:0]               link_issue;
-  logic [WINDOW-1:0][LANES-1:0]               copy_issue;
-  logic [WINDOW-1:0]                          enq_row_done;
-  logic [1:0]                                 enq_pops;
+  // free lane queues
+  logic [LANES-1:0][FREE_FIFO_DEPTH-1:0][CELL_W-1:0] free_entry;
+  logic [LANES-1:0][FREE_PTR_W-1:0]                  free_head;
+  logic [LANES-1:0][FREE_PTR_W-1:0]                  free_tail;
+  logic [LANES-1:0][FREE_PTR_W:0]                    free_count;
 
-  // free staging
-  logic [FREE_ROWS-1:0][LANES-1:0]             free_pending;
-  logic [FREE_ROWS-1:0][LANES-1:0][CELL_W-1:0] free_cell_mem;
-  logic [FREE_PTR_W-1:0]                       free_head;
-  logic [FREE_PTR_W-1:0]                       free_tail;
-  logic [FREE_PTR_W:0]                         free_count;
-  logic [FREE_PTR_W:0]                         free_count_next;
-  logic                                        free_write;
+  // heads of the lane queues
+  logic [LANES-1:0]                    head_link;
+  logic [LANES-1:0]                    head_copy;
+  logic [LANES-1:0][CELL_W-1:0]        head_cell;
+  logic [LANES-1:0][LINK_W-1:0]        head_data;
+  logic [LANES-1:0][OP_W-1:0]          head_op;
+  logic [LANES-1:0]                    head_free;
+  logic [LANES-1:0][CELL_W-1:0]        head_free_cell;
 
-  logic [WINDOW-1:0][FREE_PTR_W-1:0]           free_row;
-  logic [WINDOW-1:0][LANES-1:0]                window_free;
-  logic [WINDOW-1:0][LANES-1:0][CELL_W-1:0]    window_free_cell;
-  logic [WINDOW-1:0][LANES-1:0]                free_issue;
-  logic [WINDOW-1:0]                           free_row_done;
-  logic [1:0]                                  free_pops;
-
-  // staged entries per request queue
-  logic [LINK_QUEUES-1:0][WAIT_W-1:0] link_waiting;
-  logic [BANKS-1:0][WAIT_W-1:0]       copy_waiting;
-  logic [LINK_QUEUES-1:0][3:0]        link_arriving;
-  logic [BANKS-1:0][3:0]              copy_arriving;
-  logic [LINK_QUEUES-1:0]             link_leaving;
-  logic [BANKS-1:0][2:0]              copy_leaving;
-  logic [BANKS-1:0][2:0]              free_leaving;
-
-  // window of the two oldest rows
   always_comb begin
-    for (int r = 0; r < WINDOW; r++) begin
-      enq_row[r]          = enq_head + ENQ_PTR_W'(r);
-      window_link[r]      = enq_count > (ENQ_PTR_W + 1)'(r) ? link_pending[enq_row[r]] : '0;
-      window_copy[r]      = enq_count > (ENQ_PTR_W + 1)'(r) ? copy_pending[enq_row[r]] : '0;
-      window_link_cell[r] = link_cell_mem[enq_row[r]];
-      window_link_data[r] = link_mem[enq_row[r]];
-      window_op[r]        = op_mem[enq_row[r]];
-      free_row[r]         = free_head + FREE_PTR_W'(r);
-      window_free[r]      = free_count > (FREE_PTR_W + 1)'(r) ? free_pending[free_row[r]] : '0;
-      window_free_cell[r] = free_cell_mem[free_row[r]];
+    for (int i = 0; i < LANES; i++) begin
+      head_link[i]      = link_wait[i][enq_head[i]];
+      head_copy[i]      = copy_wait[i][enq_head[i]];
+      head_cell[i]      = entry_cell[i][enq_head[i]];
+      head_data[i]      = entry_link[i][enq_head[i]];
+      head_op[i]        = entry_op[i][enq_head[i]];
+      head_free[i]      = free_count[i] != '0;
+      head_free_cell[i] = free_entry[i][free_head[i]];
     end
   end
 
-  // link writes: one a sub-bank each cycle, oldest first, lane i on slot i
+  // waiting link writes by sub-bank queue and waiting copy updates by bank
+  logic [LINK_QUEUES-1:0] link_pending;
+  logic [BANKS-1:0]       copy_pending;
+
   always_comb begin
-    for (int r = 0; r < WINDOW; r++) begin
-      for (int i = 0; i < LANES; i++) begin
-        logic [QUEUE_ID_W-1:0] queue;
-        logic                  blocked;
-        queue   = link_queue(window_link_cell[r][i]);
-        blocked = write_credit[queue] == '0;
-        for (int r2 = 0; r2 <= r; r2++) begin
-          for (int i2 = 0; i2 < LANES; i2++) begin
-            if ((r2 < r || i2 < i) && window_link[r2][i2] &&
-                link_queue(window_link_cell[r2][i2]) == queue) begin
-              blocked = 1'b1;
-            end
-          end
+    link_pending = '0;
+    copy_pending = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int e = 0; e < ENQ_FIFO_DEPTH; e++) begin
+        if (link_wait[i][e]) begin
+          link_pending[link_queue(entry_cell[i][e])] = 1'b1;
         end
-        if (r != 0 && window_link[0][i] && bank_of(window_link_cell[0][i]) == bank_of(window_link_cell[r][i])) begin
-          blocked = 1'b1;
+        if (copy_wait[i][e]) begin
+          copy_pending[bank_of(entry_link[i][e][CELL_W-1:0])] = 1'b1;
         end
-        link_issue[r][i] = window_link[r][i] && !blocked;
       end
     end
   end
 
-  // copy updates and frees: up to four a bank each cycle, within its credit
+  // link writes: lane i on slot i, granted in lane order within the credits
+  logic [LANES-1:0][QUEUE_ID_W-1:0] write_queue;
+  logic [LANES-1:0]                 link_grant;
+  logic [LINK_QUEUES-1:0][3:0]      write_requests;
+  logic [LINK_QUEUES-1:0]           write_returned;
+
   always_comb begin
-    for (int r = 0; r < WINDOW; r++) begin
-      for (int i = 0; i < LANES; i++) begin
-        logic [BANK_W-1:0] copy_bank;
-        logic [BANK_W-1:0] free_bank;
-        logic [2:0]        copy_rank;
-        logic [2:0]        free_rank;
-        logic              copy_slot;
-        logic              free_slot;
-        copy_bank = bank_of(window_link_data[r][i][CELL_W-1:0]);
-        free_bank = bank_of(window_free_cell[r][i]);
-        copy_rank = '0;
-        free_rank = '0;
-        for (int r2 = 0; r2 <= r; r2++) begin
-          for (int i2 = 0; i2 < LANES; i2++) begin
-            if (r2 < r || i2 < i) begin
-              if (window_copy[r2][i2] && bank_of(window_link_data[r2][i2][CELL_W-1:0]) == copy_bank &&
-                  copy_rank != 3'(RANK_LIMIT)) begin
-                copy_rank = copy_rank + 3'd1;
-              end
-              if (window_free[r2][i2] && bank_of(window_free_cell[r2][i2]) == free_bank &&
-                  free_rank != 3'(RANK_LIMIT)) begin
-                free_rank = free_rank + 3'd1;
-              end
-            end
-          end
+    for (int i = 0; i < LANES; i++) begin
+      logic [3:0] ahead;
+      write_queue[i] = link_queue(head_cell[i]);
+      ahead = '0;
+      for (int j = 0; j < i; j++) begin
+        if (head_link[j] && write_queue[j] == write_queue[i]) begin
+          ahead = ahead + 4'd1;
         end
-        copy_slot = r != 0 && window_copy[0][i] && bank_of(window_link_data[0][i][CELL_W-1:0]) == copy_bank;
-        free_slot = r != 0 && window_free[0][i] && bank_of(window_free_cell[0][i]) == free_bank;
-        copy_issue[r][i] = window_copy[r][i] && !copy_slot && copy_rank != 3'(RANK_LIMIT) &&
-                           update_credit[copy_bank] > CREDIT_W'(copy_rank);
-        // a free waits while a copy update of its bank is staged, so that the
-        // copy update of a cell always reaches the bank ahead of its frees
-        free_issue[r][i] = window_free[r][i] && !free_slot && free_rank != 3'(RANK_LIMIT) &&
-                           copy_waiting[free_bank] == '0 &&
-                           update_credit[free_bank] > CREDIT_W'(free_rank);
       end
+      link_grant[i] = head_link[i] && CREDIT_W'(ahead) < write_credit[write_queue[i]];
+    end
+    for (int q = 0; q < LINK_QUEUES; q++) begin
+      logic [LANES-1:0] hit;
+      for (int i = 0; i < LANES; i++) begin
+        hit[i] = head_link[i] && write_queue[i] == QUEUE_ID_W'(q);
+      end
+      write_requests[q] = count_ones(hit);
+      write_returned[q] = credit_lwr[q / SUBBANKS][q % SUBBANKS];
     end
   end
 
-  // rows leave once every entry has issued
+  // updates: slot i takes the copy update of enqueue lane i, else the free of
+  // free lane i; a free waits while a copy update of its bank waits, so that a
+  // copy update always reaches the bank ahead of the frees that it covers
+  logic [LANES-1:0]              update_request;
+  logic [LANES-1:0][BANK_W-1:0]  update_bank;
+  logic [LANES-1:0]              update_grant;
+  logic [LANES-1:0]              copy_grant;
+  logic [LANES-1:0]              free_grant;
+  logic [BANKS-1:0][3:0]         update_requests;
+
   always_comb begin
-    for (int r = 0; r < WINDOW; r++) begin
-      enq_row_done[r]  = (window_link[r] & ~link_issue[r]) == '0 && (window_copy[r] & ~copy_issue[r]) == '0;
-      free_row_done[r] = (window_free[r] & ~free_issue[r]) == '0;
+    for (int i = 0; i < LANES; i++) begin
+      update_request[i] = head_copy[i] || (head_free[i] && !copy_pending[bank_of(head_free_cell[i])]);
+      update_bank[i]    = head_copy[i] ? bank_of(head_data[i][CELL_W-1:0]) : bank_of(head_free_cell[i]);
     end
-    enq_pops = '0;
-    if (enq_count != '0 && enq_row_done[0]) begin
-      enq_pops = (enq_count > (ENQ_PTR_W + 1)'(1) && enq_row_done[1]) ? 2'd2 : 2'd1;
+    for (int i = 0; i < LANES; i++) begin
+      logic [3:0] ahead;
+      ahead = '0;
+      for (int j = 0; j < i; j++) begin
+        if (update_request[j] && update_bank[j] == update_bank[i]) begin
+          ahead = ahead + 4'd1;
+        end
+      end
+      update_grant[i] = update_request[i] && CREDIT_W'(ahead) < update_credit[update_bank[i]];
+      copy_grant[i]   = update_grant[i] && head_copy[i];
+      free_grant[i]   = update_grant[i] && !head_copy[i];
     end
-    free_pops = '0;
-    if (free_count != '0 && free_row_done[0]) begin
-      free_pops = (free_count > (FREE_PTR_W + 1)'(1) && free_row_done[1]) ? 2'd2 : 2'd1;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [LANES-1:0] hit;
+      for (int i = 0; i < LANES; i++) begin
+        hit[i] = update_request[i] && update_bank[i] == BANK_W'(b);
+      end
+      update_requests[b] = count_ones(hit);
     end
-    free_write      = free_valid != '0;
-    enq_count_next  = enq_count + (ENQ_PTR_W + 1)'(row_write) - (ENQ_PTR_W + 1)'(enq_pops);
-    free_count_next = free_count + (FREE_PTR_W + 1)'(free_write) - (FREE_PTR_W + 1)'(free_pops);
+  end
+
+  // lane queue pointers; an entry leaves once its link write and copy update have gone
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      enq_push[i] = push_link_valid[i] || push_copy_valid[i];
+      enq_pop[i]  = enq_count[i] != '0 && !(head_link[i] && !link_grant[i]) && !(head_copy[i] && !copy_grant[i]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -218,94 +213,106 @@ module qm_bank_router
       enq_head   <= '0;
       enq_tail   <= '0;
       enq_count  <= '0;
+      link_wait  <= '0;
+      copy_wait  <= '0;
       free_head  <= '0;
       free_tail  <= '0;
       free_count <= '0;
-      enq_room   <= 1'b0;
-      free_room  <= 1'b0;
     end else begin
-      enq_head   <= enq_head + ENQ_PTR_W'(enq_pops);
-      enq_tail   <= enq_tail + ENQ_PTR_W'(row_write);
-      enq_count  <= enq_count_next;
-      free_head  <= free_head + FREE_PTR_W'(free_pops);
-      free_tail  <= free_tail + FREE_PTR_W'(free_write);
-      free_count <= free_count_next;
-      enq_room   <= enq_count_next <= (ENQ_PTR_W + 1)'(ENQ_ROWS - ENQ_ROWS_AHEAD);
-      free_room  <= free_count_next <= (FREE_PTR_W + 1)'(FREE_ROWS - FREE_ROWS_AHEAD);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_pending <= '0;
-      copy_pending <= '0;
-      free_pending <= '0;
-    end else begin
-      for (int r = 0; r < WINDOW; r++) begin
-        link_pending[enq_row[r]] <= link_pending[enq_row[r]] & ~link_issue[r];
-        copy_pending[enq_row[r]] <= copy_pending[enq_row[r]] & ~copy_issue[r];
-        free_pending[free_row[r]] <= free_pending[free_row[r]] & ~free_issue[r];
-      end
-      if (row_write) begin
-        link_pending[enq_tail] <= row_link_valid;
-        copy_pending[enq_tail] <= row_copy_valid;
-      end
-      if (free_write) begin
-        free_pending[free_tail] <= free_valid;
+      for (int i = 0; i < LANES; i++) begin
+        enq_head[i]  <= enq_head[i] + ENQ_PTR_W'(enq_pop[i]);
+        enq_tail[i]  <= enq_tail[i] + ENQ_PTR_W'(enq_push[i]);
+        enq_count[i] <= enq_count[i] + (ENQ_PTR_W + 1)'(enq_push[i]) - (ENQ_PTR_W + 1)'(enq_pop[i]);
+        if (link_grant[i]) begin
+          link_wait[i][enq_head[i]] <= 1'b0;
+        end
+        if (copy_grant[i]) begin
+          copy_wait[i][enq_head[i]] <= 1'b0;
+        end
+        if (enq_push[i]) begin
+          link_wait[i][enq_tail[i]] <= push_link_valid[i];
+          copy_wait[i][enq_tail[i]] <= push_copy_valid[i];
+        end
+        free_head[i]  <= free_head[i] + FREE_PTR_W'(free_grant[i]);
+        free_tail[i]  <= free_tail[i] + FREE_PTR_W'(free_valid[i]);
+        free_count[i] <= free_count[i] + (FREE_PTR_W + 1)'(free_valid[i]) - (FREE_PTR_W + 1)'(free_grant[i]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_write) begin
-      link_cell_mem[enq_tail] <= row_link_cell;
-      link_mem[enq_tail]      <= row_link;
-      op_mem[enq_tail]        <= row_copy_op;
+  // entry storage, one clock gate an entry
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    for (genvar e = 0; e < ENQ_FIFO_DEPTH; e++) begin : g_enq_entry
+      logic entry_clk;
+
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enq_push[i] && enq_tail[i] == ENQ_PTR_W'(e)),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      logic [CELL_W-1:0] stored_cell;
+      logic [LINK_W-1:0] stored_link;
+      logic [OP_W-1:0]   stored_op;
+
+      always_ff @(posedge entry_clk) begin
+        stored_cell <= push_cell[i];
+        stored_link <= push_link[i];
+        stored_op   <= push_op[i];
+      end
+
+      assign entry_cell[i][e] = stored_cell;
+      assign entry_link[i][e] = stored_link;
+      assign entry_op[i][e]   = stored_op;
     end
-    if (free_write) begin
-      free_cell_mem[free_tail] <= free_cell;
+
+    for (genvar e = 0; e < FREE_FIFO_DEPTH; e++) begin : g_free_entry
+      logic entry_clk;
+
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (free_valid[i] && free_tail[i] == FREE_PTR_W'(e)),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      logic [CELL_W-1:0] stored_cell;
+
+      always_ff @(posedge entry_clk) begin
+        stored_cell <= free_cell[i];
+      end
+
+      assign free_entry[i][e] = stored_cell;
     end
   end
 
-  // staged entries per queue, for the fetch order and the copy-before-free order
+  // room for every transfer that can still arrive before the next ready
+  // update: the stages in flight and two more cycles of lanes; the answers
+  // with and without this cycle's pop are formed first, because the pop comes
+  // late from the grants
   always_comb begin
-    link_arriving = '0;
-    copy_arriving = '0;
-    link_leaving  = '0;
-    copy_leaving  = '0;
-    free_leaving  = '0;
+    enq_room  = 1'b1;
+    free_room = 1'b1;
     for (int i = 0; i < LANES; i++) begin
-      if (row_link_valid[i]) begin
-        link_arriving[link_queue(row_link_cell[i])] = link_arriving[link_queue(row_link_cell[i])] + 4'd1;
+      logic [ENQ_PTR_W+2:0]  enq_need;
+      logic [FREE_PTR_W+2:0] free_need;
+      logic                  enq_fits;
+      logic                  enq_fits_after_pop;
+      logic                  free_fits;
+      logic                  free_fits_after_pop;
+      enq_need  = (ENQ_PTR_W + 3)'(enq_count[i]) + (ENQ_PTR_W + 3)'(enq_batch_valid[i]) +
+                  (ENQ_PTR_W + 3)'(enq_stage_valid[i]) + (ENQ_PTR_W + 3)'(2);
+      free_need = (FREE_PTR_W + 3)'(free_count[i]) + (FREE_PTR_W + 3)'(free_valid[i]) + (FREE_PTR_W + 3)'(2);
+      enq_fits            = enq_need <= (ENQ_PTR_W + 3)'(ENQ_FIFO_DEPTH);
+      enq_fits_after_pop  = enq_need <= (ENQ_PTR_W + 3)'(ENQ_FIFO_DEPTH + 1);
+      free_fits           = free_need <= (FREE_PTR_W + 3)'(FREE_FIFO_DEPTH);
+      free_fits_after_pop = free_need <= (FREE_PTR_W + 3)'(FREE_FIFO_DEPTH + 1);
+      if (!(enq_pop[i] ? enq_fits_after_pop : enq_fits)) begin
+        enq_room = 1'b0;
       end
-      if (row_copy_valid[i]) begin
-        copy_arriving[bank_of(row_link[i][CELL_W-1:0])] = copy_arriving[bank_of(row_link[i][CELL_W-1:0])] + 4'd1;
-      end
-      for (int r = 0; r < WINDOW; r++) begin
-        if (link_issue[r][i]) begin
-          link_leaving[link_queue(window_link_cell[r][i])] = 1'b1;
-        end
-        if (copy_issue[r][i]) begin
-          copy_leaving[bank_of(window_link_data[r][i][CELL_W-1:0])] =
-            copy_leaving[bank_of(window_link_data[r][i][CELL_W-1:0])] + 3'd1;
-        end
-        if (free_issue[r][i]) begin
-          free_leaving[bank_of(window_free_cell[r][i])] = free_leaving[bank_of(window_free_cell[r][i])] + 3'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_waiting <= '0;
-      copy_waiting <= '0;
-    end else begin
-      for (int q = 0; q < LINK_QUEUES; q++) begin
-        link_waiting[q] <= link_waiting[q] + WAIT_W'(link_arriving[q]) - WAIT_W'(link_leaving[q]);
-      end
-      for (int b = 0; b < BANKS; b++) begin
-        copy_waiting[b] <= copy_waiting[b] + WAIT_W'(copy_arriving[b]) - WAIT_W'(copy_leaving[b]);
+      if (!(free_grant[i] ? free_fits_after_pop : free_fits)) begin
+        free_room = 1'b0;
       end
     end
   end
@@ -314,7 +321,18 @@ module qm_bank_router
   // sub-bank waits here, so that a fetch never overtakes the write of its link
   logic [LINK_QUEUES-1:0][HOLD_W-1:0] outstanding;
   logic [LINK_QUEUES-1:0]             read_granted;
+  logic [LINK_QUEUES-1:0]             read_issued;
+  logic [LINK_QUEUES-1:0]             read_full;
   logic [LINK_QUEUES-1:0]             read_delivered;
+
+  // the counter takes a read one cycle after its grant, from the request
+  // registers, so that the grant path ends at those registers
+  always_comb begin
+    for (int q = 0; q < LINK_QUEUES; q++) begin
+      read_full[q] = outstanding[q] == HOLD_W'(FETCH_LIMIT) ||
+                     (outstanding[q] == HOLD_W'(FETCH_LIMIT - 1) && read_issued[q]);
+    end
+  end
 
   always_comb begin
     read_granted = '0;
@@ -322,8 +340,7 @@ module qm_bank_router
       logic [QUEUE_ID_W-1:0] queue;
       logic                  blocked;
       queue   = link_queue(fetch_cell[g]);
-      blocked = read_credit[queue] == '0 || outstanding[queue] == HOLD_W'(FETCH_LIMIT) ||
-                link_waiting[queue] != '0;
+      blocked = read_full[queue] || link_pending[queue];
       for (int g2 = 0; g2 < g; g2++) begin
         if (fetch_valid[g2] && link_queue(fetch_cell[g2]) == queue) begin
           blocked = 1'b1;
@@ -336,68 +353,68 @@ module qm_bank_router
     end
   end
 
-  // credit counters
+  // credit counters; the grants of a queue in one cycle are the fewer of its
+  // requests and its credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_credit   <= {LINK_QUEUES{CREDIT_W'(REQ_DEPTH)}};
       write_credit  <= {LINK_QUEUES{CREDIT_W'(REQ_DEPTH)}};
       update_credit <= {BANKS{CREDIT_W'(REQ_DEPTH)}};
     end else begin
       for (int q = 0; q < LINK_QUEUES; q++) begin
-        read_credit[q]  <= read_credit[q] + CREDIT_W'(credit_lrd[q / SUBBANKS][q % SUBBANKS]) -
-                           CREDIT_W'(read_granted[q]);
-        write_credit[q] <= write_credit[q] + CREDIT_W'(credit_lwr[q / SUBBANKS][q % SUBBANKS]) -
-                           CREDIT_W'(link_leaving[q]);
+        if (CREDIT_W'(write_requests[q]) >= write_credit[q]) begin
+          write_credit[q] <= CREDIT_W'(write_returned[q]);
+        end else begin
+          write_credit[q] <= write_credit[q] - CREDIT_W'(write_requests[q]) + CREDIT_W'(write_returned[q]);
+        end
       end
       for (int b = 0; b < BANKS; b++) begin
-        update_credit[b] <= update_credit[b] + CREDIT_W'(credit_upd[b]) - CREDIT_W'(copy_leaving[b]) -
-                            CREDIT_W'(free_leaving[b]);
+        if (CREDIT_W'(update_requests[b]) >= update_credit[b]) begin
+          update_credit[b] <= CREDIT_W'(credit_upd[b]);
+        end else begin
+          update_credit[b] <= update_credit[b] - CREDIT_W'(update_requests[b]) + CREDIT_W'(credit_upd[b]);
+        end
       end
     end
   end
 
-  // request registers, one set a lane or group, decoded onto the bank slots
-  logic [WINDOW-1:0][LANES-1:0]                 write_out_valid;
-  logic [WINDOW-1:0][LANES-1:0][BANK_W-1:0]     write_out_bank;
-  logic [WINDOW-1:0][LANES-1:0][LOCAL_W-1:0]    write_out_cell;
-  logic [WINDOW-1:0][LANES-1:0][LINK_W-1:0]     write_out_link;
-  logic [WINDOW-1:0][LANES-1:0]                 copy_out_valid;
-  logic [WINDOW-1:0][LANES-1:0][BANK_W-1:0]     copy_out_bank;
-  logic [WINDOW-1:0][LANES-1:0][LOCAL_W-1:0]    copy_out_cell;
-  logic [WINDOW-1:0][LANES-1:0][OP_W-1:0]       copy_out_op;
-  logic [WINDOW-1:0][LANES-1:0]                 free_out_valid;
-  logic [WINDOW-1:0][LANES-1:0][BANK_W-1:0]     free_out_bank;
-  logic [WINDOW-1:0][LANES-1:0][LOCAL_W-1:0]    free_out_cell;
-  logic [FETCH_GROUPS-1:0]                      read_out_valid;
-  logic [FETCH_GROUPS-1:0][BANK_W-1:0]          read_out_bank;
-  logic [FETCH_GROUPS-1:0][LOCAL_W-1:0]         read_out_cell;
-  logic [FETCH_GROUPS-1:0][TAG_W-1:0]           read_out_tag;
+  // request registers, one set a slot, decoded onto the banks
+  logic [LANES-1:0]                     write_out_valid;
+  logic [LANES-1:0][BANK_W-1:0]         write_out_bank;
+  logic [LANES-1:0][LOCAL_W-1:0]        write_out_cell;
+  logic [LANES-1:0][LINK_W-1:0]         write_out_link;
+  logic [LANES-1:0]                     update_out_valid;
+  logic [LANES-1:0][BANK_W-1:0]         update_out_bank;
+  logic [LANES-1:0][LOCAL_W-1:0]        update_out_cell;
+  logic [LANES-1:0][OP_W-1:0]           update_out_op;
+  logic [FETCH_GROUPS-1:0]              read_out_valid;
+  logic [FETCH_GROUPS-1:0][BANK_W-1:0]  read_out_bank;
+  logic [FETCH_GROUPS-1:0][LOCAL_W-1:0] read_out_cell;
+  logic [FETCH_GROUPS-1:0][TAG_W-1:0]   read_out_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_out_valid <= '0;
-      copy_out_valid  <= '0;
-      free_out_valid  <= '0;
-      read_out_valid  <= '0;
+      write_out_valid  <= '0;
+      update_out_valid <= '0;
+      read_out_valid   <= '0;
     end else begin
-      write_out_valid <= link_issue;
-      copy_out_valid  <= copy_issue;
-      free_out_valid  <= free_issue;
-      read_out_valid  <= fetch_grant;
+      write_out_valid  <= link_grant;
+      update_out_valid <= update_grant;
+      read_out_valid   <= fetch_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < WINDOW; r++) begin
-      for (int i = 0; i < LANES; i++) begin
-        write_out_bank[r][i] <= bank_of(window_link_cell[r][i]);
-        write_out_cell[r][i] <= window_link_cell[r][i][LOCAL_W-1:0];
-        write_out_link[r][i] <= window_link_data[r][i];
-        copy_out_bank[r][i]  <= bank_of(window_link_data[r][i][CELL_W-1:0]);
-        copy_out_cell[r][i]  <= window_link_data[r][i][LOCAL_W-1:0];
-        copy_out_op[r][i]    <= window_op[r][i];
-        free_out_bank[r][i]  <= bank_of(window_free_cell[r][i]);
-        free_out_cell[r][i]  <= window_free_cell[r][i][LOCAL_W-1:0];
+    for (int i = 0; i < LANES; i++) begin
+      write_out_bank[i] <= bank_of(head_cell[i]);
+      write_out_cell[i] <= head_cell[i][LOCAL_W-1:0];
+      write_out_link[i] <= head_data[i];
+      update_out_bank[i] <= update_bank[i];
+      if (head_copy[i]) begin
+        update_out_cell[i] <= head_data[i][LOCAL_W-1:0];
+        update_out_op[i]   <= head_op[i];
+      end else begin
+        update_out_cell[i] <= head_free_cell[i][LOCAL_W-1:0];
+        update_out_op[i]   <= OP_FREE;
       end
     end
     for (int g = 0; g < FETCH_GROUPS; g++) begin
@@ -413,53 +430,64 @@ module qm_bank_router
         lrd_valid[b][i] = read_out_valid[i] && read_out_bank[i] == BANK_W'(b);
         lrd_cell[b][i]  = read_out_cell[i];
         lrd_tag[b][i]   = read_out_tag[i];
-        lwr_valid[b][i] = 1'b0;
-        lwr_cell[b][i]  = '0;
-        lwr_link[b][i]  = '0;
-        upd_valid[b][i] = 1'b0;
-        upd_cell[b][i]  = '0;
-        upd_op[b][i]    = '0;
-        for (int r = 0; r < WINDOW; r++) begin
-          if (write_out_valid[r][i] && write_out_bank[r][i] == BANK_W'(b)) begin
-            lwr_valid[b][i] = 1'b1;
-            lwr_cell[b][i]  = lwr_cell[b][i] | write_out_cell[r][i];
-            lwr_link[b][i]  = lwr_link[b][i] | write_out_link[r][i];
-          end
-          if (copy_out_valid[r][i] && copy_out_bank[r][i] == BANK_W'(b)) begin
-            upd_valid[b][i] = 1'b1;
-            upd_cell[b][i]  = upd_cell[b][i] | copy_out_cell[r][i];
-            upd_op[b][i]    = upd_op[b][i] | copy_out_op[r][i];
-          end
-          if (free_out_valid[r][i] && free_out_bank[r][i] == BANK_W'(b)) begin
-            upd_valid[b][i] = 1'b1;
-            upd_cell[b][i]  = upd_cell[b][i] | free_out_cell[r][i];
-          end
-        end
+        lwr_valid[b][i] = write_out_valid[i] && write_out_bank[i] == BANK_W'(b);
+        lwr_cell[b][i]  = write_out_cell[i];
+        lwr_link[b][i]  = write_out_link[i];
+        upd_valid[b][i] = update_out_valid[i] && update_out_bank[i] == BANK_W'(b);
+        upd_cell[b][i]  = update_out_cell[i];
+        upd_op[b][i]    = update_out_op[i];
       end
     end
   end
 
-  // link responses: two held a sub-bank, one delivered a bank each cycle
-  logic [BANKS-1:0][SUBBANKS-1:0][HOLD_W-1:0]             hold_count;
+  // link responses: two held a sub-bank, one offered a bank, one delivered a
+  // fetch group each cycle; parity is checked as they arrive
+  logic [BANKS-1:0][SUBBANKS-1:0][HOLD_W-1:0]                  hold_count;
+  logic [BANKS-1:0][SUBBANKS-1:0]                              hold_read;
+  logic [BANKS-1:0][SUBBANKS-1:0]                              hold_write;
   logic [BANKS-1:0][SUBBANKS-1:0][FETCH_LIMIT-1:0][LINK_W-1:0] hold_link;
   logic [BANKS-1:0][SUBBANKS-1:0][FETCH_LIMIT-1:0][TAG_W-1:0]  hold_tag;
-  logic [BANKS-1:0][SUBBANKS-1:0]                          hold_pop;
-  logic [1:0]                                              deliver_pointer;
+  logic [BANKS-1:0][SUBBANKS-1:0]                              hold_pop;
+  logic [BANKS-1:0]                                            offer_valid;
+  logic [BANKS-1:0][1:0]                                       offer_sub;
+  logic [BANKS-1:0][TAG_W-1:0]                                 offer_tag;
+  logic [BANKS-1:0][LINK_W-1:0]                                offer_link;
+  logic [FETCH_GROUPS-1:0][BANKS-1:0]                          deliver;
+
+  // the lowest sub-bank with a held response is offered; a sub-bank holds at
+  // most FETCH_LIMIT responses and refills only after a new round trip, so
+  // none waits for long
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      offer_valid[b] = 1'b0;
+      offer_sub[b]   = '0;
+      for (int k = SUBBANKS - 1; k >= 0; k--) begin
+        if (hold_count[b][k] != '0) begin
+          offer_valid[b] = 1'b1;
+          offer_sub[b]   = 2'(k);
+        end
+      end
+      offer_tag[b]  = hold_tag[b][offer_sub[b]][hold_read[b][offer_sub[b]]];
+      offer_link[b] = hold_link[b][offer_sub[b]][hold_read[b][offer_sub[b]]];
+    end
+  end
 
   always_comb begin
     hold_pop = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      logic [1:0] sub;
-      resp_valid[b] = 1'b0;
-      resp_tag[b]   = '0;
-      resp_link[b]  = '0;
-      for (int k = 0; k < SUBBANKS; k++) begin
-        sub = deliver_pointer + 2'(k);
-        if (!resp_valid[b] && hold_count[b][sub] != '0) begin
-          resp_valid[b]    = 1'b1;
-          resp_tag[b]      = hold_tag[b][sub][0];
-          resp_link[b]     = hold_link[b][sub][0];
-          hold_pop[b][sub] = 1'b1;
+    for (int g = 0; g < FETCH_GROUPS; g++) begin
+      logic taken;
+      taken = 1'b0;
+      resp_valid[g]  = 1'b0;
+      resp_member[g] = '0;
+      resp_link[g]   = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        deliver[g][b] = !taken && offer_valid[b] && offer_tag[b][2:0] == 3'(g);
+        taken = taken || deliver[g][b];
+        if (deliver[g][b]) begin
+          resp_valid[g]  = 1'b1;
+          resp_member[g] = resp_member[g] | offer_tag[b][TAG_W-1:3];
+          resp_link[g]   = resp_link[g] | offer_link[b];
+          hold_pop[b][offer_sub[b]] = 1'b1;
         end
       end
     end
@@ -468,44 +496,55 @@ module qm_bank_router
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_count      <= '0;
-      outstanding     <= '0;
-      deliver_pointer <= '0;
-      parity_error    <= 1'b0;
+      hold_count    <= '0;
+      hold_read     <= '0;
+      hold_write    <= '0;
+      outstanding   <= '0;
+      read_issued   <= '0;
+      parity_error  <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SUBBANKS; s++) begin
           hold_count[b][s] <= hold_count[b][s] + HOLD_W'(lrs_valid[b][s]) - HOLD_W'(hold_pop[b][s]);
+          hold_read[b][s]  <= hold_read[b][s] ^ hold_pop[b][s];
+          hold_write[b][s] <= hold_write[b][s] ^ lrs_valid[b][s];
         end
       end
       for (int q = 0; q < LINK_QUEUES; q++) begin
-        outstanding[q] <= outstanding[q] + HOLD_W'(read_granted[q]) - HOLD_W'(read_delivered[q]);
+        outstanding[q] <= outstanding[q] + HOLD_W'(read_issued[q]) - HOLD_W'(read_delivered[q]);
       end
-      deliver_pointer <= deliver_pointer + 2'd1;
+      read_issued   <= read_granted;
       for (int b = 0; b < BANKS; b++) begin
-        if (resp_valid[b] && ^resp_link[b]) begin
-          parity_error <= 1'b1;
+        for (int s = 0; s < SUBBANKS; s++) begin
+          if (lrs_valid[b][s] && ^lrs_link[b][s]) begin
+            parity_error <= 1'b1;
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < SUBBANKS; s++) begin
-        if (hold_pop[b][s]) begin
-          hold_link[b][s][0] <= hold_link[b][s][1];
-          hold_tag[b][s][0]  <= hold_tag[b][s][1];
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar s = 0; s < SUBBANKS; s++) begin : g_sub
+      for (genvar k = 0; k < FETCH_LIMIT; k++) begin : g_hold
+        logic              hold_clk;
+        logic [LINK_W-1:0] stored_link;
+        logic [TAG_W-1:0]  stored_tag;
+
+        qm_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (lrs_valid[b][s] && hold_write[b][s] == 1'(k)),
+          .test_enable (scan_en),
+          .clk_gated   (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+          stored_link <= lrs_link[b][s];
+          stored_tag  <= lrs_tag[b][s];
         end
-        if (lrs_valid[b][s]) begin
-          if (hold_count[b][s] == HOLD_W'(hold_pop[b][s])) begin
-            hold_link[b][s][0] <= lrs_link[b][s];
-            hold_tag[b][s][0]  <= lrs_tag[b][s];
-          end else begin
-            hold_link[b][s][1] <= lrs_link[b][s];
-            hold_tag[b][s][1]  <= lrs_tag[b][s];
-          end
-        end
+
+        assign hold_link[b][s][k] = stored_link;
+        assign hold_tag[b][s][k]  = stored_tag;
       end
     end
   end

@@ -23,29 +23,29 @@ module qm_dequeue
   input  logic [QUEUES-1:0]              queue_avail
 );
 
-  logic                         ready_q;
+  logic [LANES-1:0]             ready_q;
   logic [LANES-1:0]             mid_valid;
   logic [LANES-1:0]             mid_hit;
   logic [LANES-1:0][CELL_W-1:0] mid_cell;
   logic [LANES-1:0]             mid_last;
 
-  // common ready
+  // common ready, one register a lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      ready_q <= '0;
     end else begin
-      ready_q <= lanes_open;
+      ready_q <= {LANES{lanes_open}};
     end
   end
 
-  assign deq_ready = {LANES{ready_q}};
+  assign deq_ready = ready_q;
 
   // east lane registers, read by the queue table in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= '0;
     end else begin
-      request_valid <= deq_valid & {LANES{ready_q}};
+      request_valid <= deq_valid & ready_q;
     end
   end
 

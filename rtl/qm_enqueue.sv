@@ -3,6 +3,7 @@ module qm_enqueue
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            lanes_open,
   input  logic                            enq_room,
 
@@ -18,51 +19,92 @@ module qm_enqueue
   output logic [LANES-1:0][QUEUE_W-1:0]   batch_queue,
   output logic [LANES-1:0]                batch_last,
   output logic [LANES-1:0][COPIES_W-1:0]  batch_copies,
-  output logic [LANES-1:0][2:0]           batch_rank,
-  output logic [LANES-1:0]                batch_tail,
-  output logic [LANES-1:0][2:0]           batch_prev
+  output logic [LANES-1:0]                batch_parity,
+  output logic [LANES-1:0]                batch_pending,
+  output logic [LANES-1:0]                stage_valid
 );
 
-  logic                           ready_q;
+  logic [LANES-1:0]               ready_q;
 
   logic [LANES-1:0]               west_valid;
   logic [LANES-1:0][CELL_W-1:0]   west_cell;
   logic [LANES-1:0][QUEUE_W-1:0]  west_queue;
   logic [LANES-1:0]               west_last;
   logic [LANES-1:0][COPIES_W-1:0] west_copies;
+  logic [LANES-1:0][2:0]          west_rank;
+  logic [1:0]                     west_phases;
 
-  logic [LANES-1:0]               mid_valid;
-  logic [LANES-1:0][CELL_W-1:0]   mid_cell;
-  logic [LANES-1:0][QUEUE_W-1:0]  mid_queue;
-  logic [LANES-1:0]               mid_last;
-  logic [LANES-1:0][COPIES_W-1:0] mid_copies;
+  logic [LANES-1:0]               held_valid;
+  logic [LANES-1:0][2:0]          held_rank;
+  logic [1:0]                     phase;
+  logic [1:0]                     last_phase;
+  logic                           batch_done;
+  logic                           west_move;
+  logic                           west_load;
+  logic                           ready_next;
 
-  logic [LANES-1:0][2:0]          rank;
-  logic [LANES-1:0][2:0]          later;
-  logic [LANES-1:0][2:0]          nearest;
-  logic [LANES-1:0][2:0]          prev;
-
-  // common ready
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= lanes_open & enq_room;
+  // lane order within a cycle: lanes of one queue are taken two a cycle, one
+  // on each list, so that a list gains at most one cell in a table cycle
+  always_comb begin
+    west_phases = '0;
+    for (int i = 0; i < LANES; i++) begin
+      west_rank[i] = '0;
+      for (int k = 0; k < i; k++) begin
+        if (west_valid[k] && west_queue[k] == west_queue[i]) begin
+          west_rank[i] = west_rank[i] + 3'd1;
+        end
+      end
+      if (west_valid[i] && west_rank[i][2:1] > west_phases) begin
+        west_phases = west_rank[i][2:1];
+      end
     end
   end
 
-  assign enq_ready = {LANES{ready_q}};
+  // the batch register holds a cycle of lanes for as many table cycles as it
+  // needs, and the west register waits behind it
+  assign batch_done = held_valid == '0 || phase == last_phase;
+  assign west_move  = batch_done;
+  assign west_load  = west_move || west_valid == '0;
+
+  // ready stays low while a waiting cycle of lanes could not leave the west
+  // register in time for the next transfer
+  always_comb begin
+    if (batch_done) begin
+      ready_next = west_valid == '0 || west_phases == '0 || !ready_q[0];
+    end else begin
+      ready_next = (west_valid == '0 && !ready_q[0]) || phase + 2'd1 == last_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= {LANES{lanes_open & enq_room & ready_next}};
+    end
+  end
+
+  assign enq_ready = ready_q;
 
   // west lane registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= '0;
-    end else begin
-      west_valid <= enq_valid & {LANES{ready_q}};
+    end else if (west_load) begin
+      west_valid <= enq_valid & ready_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic west_clk;
+
+  qm_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_load),
+    .test_enable (scan_en),
+    .clk_gated   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     for (int i = 0; i < LANES; i++) begin
       west_cell[i]   <= enq_cell[i*CELL_W +: CELL_W];
       west_queue[i]  <= enq_queue[i*QUEUE_W +: QUEUE_W];
@@ -71,62 +113,45 @@ module qm_enqueue
     west_last <= enq_last;
   end
 
-  // towards the queue table
+  assign stage_valid   = west_valid;
+  assign batch_pending = held_valid;
+
+  // batch towards the queue table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mid_valid <= '0;
+      held_valid <= '0;
+      phase      <= '0;
+      last_phase <= '0;
+    end else if (west_move) begin
+      held_valid <= west_valid;
+      phase      <= '0;
+      last_phase <= west_phases;
     end else begin
-      mid_valid <= west_valid;
+      phase <= phase + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    mid_cell   <= west_cell;
-    mid_queue  <= west_queue;
-    mid_last   <= west_last;
-    mid_copies <= west_copies;
+  logic batch_clk;
+
+  qm_clock_gate u_batch_gate (
+    .clk         (clk),
+    .enable      (west_move),
+    .test_enable (scan_en),
+    .clk_gated   (batch_clk)
+  );
+
+  always_ff @(posedge batch_clk) begin
+    batch_cell   <= west_cell;
+    batch_queue  <= west_queue;
+    batch_last   <= west_last;
+    batch_copies <= west_copies;
+    held_rank    <= west_rank;
   end
 
-  // lane order within the batch
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      rank[i]    = '0;
-      later[i]   = '0;
-      nearest[i] = '0;
-      prev[i]    = '0;
-      for (int k = 0; k < LANES; k++) begin
-        if (mid_valid[k] && mid_queue[k] == mid_queue[i]) begin
-          if (k < i) begin
-            rank[i]    = rank[i] + 3'd1;
-            prev[i]    = nearest[i];
-            nearest[i] = 3'(k);
-          end
-          if (k > i) begin
-            later[i] = later[i] + 3'd1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      batch_valid <= '0;
-    end else begin
-      batch_valid <= mid_valid;
-    end
-  end
-
-  // a lane is the tail of its list unless two later lanes name its queue
-  always_ff @(posedge clk) begin
-    batch_cell   <= mid_cell;
-    batch_queue  <= mid_queue;
-    batch_last   <= mid_last;
-    batch_copies <= mid_copies;
-    batch_rank   <= rank;
-    batch_prev   <= prev;
-    for (int i = 0; i < LANES; i++) begin
-      batch_tail[i] <= later[i] < 3'd2;
+      batch_valid[i]  = held_valid[i] && held_rank[i][2:1] == phase;
+      batch_parity[i] = held_rank[i][0];
     end
   end
 

@@ -14,25 +14,25 @@ module qm_free
   output logic [LANES-1:0][CELL_W-1:0]  release_cell
 );
 
-  logic ready_q;
+  logic [LANES-1:0] ready_q;
 
-  // common ready
+  // common ready, one register a lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      ready_q <= '0;
     end else begin
-      ready_q <= lanes_open & free_room;
+      ready_q <= {LANES{lanes_open & free_room}};
     end
   end
 
-  assign free_ready = {LANES{ready_q}};
+  assign free_ready = ready_q;
 
-  // east lane registers, written into the staging in the next cycle
+  // east lane registers, written into the lane queues in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= '0;
     end else begin
-      release_valid <= free_valid & {LANES{ready_q}};
+      release_valid <= free_valid & ready_q;
     end
   end
 

@@ -69,4 +69,8 @@ package qm_pkg;
   localparam int LENGTH_W = CELL_W + 1;
   localparam logic [31:0] SLICE_ID = 32'h514D0100;
 
+  // lane queues of the top, one a lane and kind; depths are powers of two
+  localparam int ENQ_FIFO_DEPTH = 4;
+  localparam int FREE_FIFO_DEPTH = 4;
+
 endpackage

@@ -3,22 +3,20 @@ module qm_queue_table
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic [LANES-1:0]                    enq_valid,
   input  logic [LANES-1:0][CELL_W-1:0]        enq_cell,
   input  logic [LANES-1:0][QUEUE_W-1:0]       enq_queue,
   input  logic [LANES-1:0]                    enq_last,
   input  logic [LANES-1:0][COPIES_W-1:0]      enq_copies,
-  input  logic [LANES-1:0][2:0]               enq_rank,
-  input  logic [LANES-1:0]                    enq_tail,
-  input  logic [LANES-1:0][2:0]               enq_prev,
+  input  logic [LANES-1:0]                    enq_parity,
 
-  output logic                                row_write,
-  output logic [LANES-1:0]                    row_link_valid,
-  output logic [LANES-1:0][CELL_W-1:0]        row_link_cell,
-  output logic [LANES-1:0][LINK_W-1:0]        row_link,
-  output logic [LANES-1:0]                    row_copy_valid,
-  output logic [LANES-1:0][OP_W-1:0]          row_copy_op,
+  output logic [LANES-1:0]                    push_link_valid,
+  output logic [LANES-1:0]                    push_copy_valid,
+  output logic [LANES-1:0][CELL_W-1:0]        push_cell,
+  output logic [LANES-1:0][LINK_W-1:0]        push_link,
+  output logic [LANES-1:0][OP_W-1:0]          push_op,
 
   input  logic [LANES-1:0]                    deq_valid,
   input  logic [LANES-1:0][QUEUE_W-1:0]       deq_queue,
@@ -33,9 +31,9 @@ module qm_queue_table
   output logic [FETCH_GROUPS-1:0][TAG_W-1:0]  fetch_tag,
   input  logic [FETCH_GROUPS-1:0]             fetch_grant,
 
-  input  logic [BANKS-1:0]                    resp_valid,
-  input  logic [BANKS-1:0][TAG_W-1:0]         resp_tag,
-  input  logic [BANKS-1:0][LINK_W-1:0]        resp_link,
+  input  logic [FETCH_GROUPS-1:0]             resp_valid,
+  input  logic [FETCH_GROUPS-1:0][2:0]        resp_member,
+  input  logic [FETCH_GROUPS-1:0][LINK_W-1:0] resp_link,
 
   input  logic [QUEUE_W-1:0]                  length_queue,
   output logic [LENGTH_W-1:0]                 length_value
@@ -46,99 +44,91 @@ module qm_queue_table
   localparam int MEMBER_W = $clog2(MEMBERS);
   localparam int GROUP_W = $clog2(FETCH_GROUPS);
 
-  // list state, list l of queue q at index 2q+l
+  // list state, list l of queue q at index 2q+l; the head register keeps the
+  // last loaded cell while the next head is empty, and that cell is the fetch
+  // pointer, whose link gives the next cell to load
   logic [LISTS-1:0][CELL_W-1:0] head_cell;
   logic [LISTS-1:0]             head_last;
   logic [LISTS-1:0][CELL_W-1:0] next_cell;
   logic [LISTS-1:0]             next_last;
   logic [LISTS-1:0][1:0]        loaded;
-  logic [LISTS-1:0][CELL_W-1:0] unloaded;
   logic [LISTS-1:0][CELL_W-1:0] tail_cell;
   logic [LISTS-1:0]             fetching;
   logic [QUEUES-1:0]            enq_select;
   logic [QUEUES-1:0]            deq_select;
+  logic [QUEUES-1:0][LENGTH_W-1:0] queue_length;
+  logic [QUEUES-1:0][1:0]       length_add;
+  logic [QUEUES-1:0][1:0]       length_take;
   logic [MEMBER_W-1:0]          fetch_pointer;
 
-  // enqueue
+  // a list has cells to fetch while its fetch pointer is not its tail; the
+  // flag is kept in a register, so that a fetch issue starts at registers
+  logic [LISTS-1:0] caught_up;
+  logic [LISTS-1:0] direct_ok;
+
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      direct_ok[l] = caught_up[l] && loaded[l] != 2'd2;
+    end
+  end
+
+  // enqueue: every lane of a table cycle is the only one on its list
   logic [LANES-1:0][TAG_W-1:0]  enq_list;
   logic [LANES-1:0][LISTS-1:0]  enq_hot;
-  logic [LANES-1:0]             enq_first;
-  logic [LISTS-1:0]             direct_ok;
+  logic [LISTS-1:0]             list_write;
   logic [LISTS-1:0]             direct_load;
-  logic [LISTS-1:0][2:0]        enq_count;
-  logic [LISTS-1:0][CELL_W-1:0] first_cell;
-  logic [LISTS-1:0]             first_last;
-  logic [LISTS-1:0]             first_any;
-  logic [LISTS-1:0][CELL_W-1:0] last_cell;
+  logic [LISTS-1:0][CELL_W-1:0] new_cell;
+  logic [LISTS-1:0]             new_last;
   logic [QUEUES-1:0]            enq_flip;
+  logic [QUEUES-1:0][1:0]       enq_count;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      enq_list[i]  = {enq_queue[i], enq_select[enq_queue[i]] ^ enq_rank[i][0]};
-      enq_first[i] = enq_rank[i][2:1] == 2'd0;
+      enq_list[i] = {enq_queue[i], enq_select[enq_queue[i]] ^ enq_parity[i]};
       for (int l = 0; l < LISTS; l++) begin
         enq_hot[i][l] = enq_valid[i] && enq_list[i] == TAG_W'(l);
       end
     end
   end
 
-  // an empty-enough list with no unloaded cell takes its first new cell directly
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      direct_ok[l]  = unloaded[l] == '0 && loaded[l] != 2'd2;
-      enq_count[l]  = '0;
-      first_cell[l] = '0;
-      first_last[l] = 1'b0;
-      first_any[l]  = 1'b0;
-      last_cell[l]  = '0;
+      new_cell[l]   = '0;
+      new_last[l]   = 1'b0;
+      list_write[l] = 1'b0;
       for (int i = 0; i < LANES; i++) begin
         if (enq_hot[i][l]) begin
-          enq_count[l] = enq_count[l] + 3'd1;
-        end
-        if (enq_hot[i][l] && enq_first[i]) begin
-          first_cell[l] = first_cell[l] | enq_cell[i];
-          first_last[l] = first_last[l] | enq_last[i];
-          first_any[l]  = 1'b1;
-        end
-        if (enq_hot[i][l] && enq_tail[i]) begin
-          last_cell[l] = last_cell[l] | enq_cell[i];
+          new_cell[l]   = new_cell[l] | enq_cell[i];
+          new_last[l]   = new_last[l] | enq_last[i];
+          list_write[l] = 1'b1;
         end
       end
-      direct_load[l] = direct_ok[l] && first_any[l];
+      direct_load[l] = direct_ok[l] && list_write[l];
     end
   end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      enq_flip[q] = 1'b0;
-      for (int i = 0; i < LANES; i++) begin
-        enq_flip[q] = enq_flip[q] ^ (enq_valid[i] && enq_queue[i] == QUEUE_W'(q));
-      end
+      enq_flip[q]  = list_write[2*q] ^ list_write[2*q + 1];
+      enq_count[q] = {1'b0, list_write[2*q]} + {1'b0, list_write[2*q + 1]};
     end
   end
 
-  // staging row: link of the previous cell of the list, copy update of the new cell
+  // link of the old tail, copy update of the new cell; a cell loaded directly
+  // sends no link write, because its list reads links only from the fetch
+  // pointer on and the old tail lies before it
   always_comb begin
-    row_write = 1'b0;
     for (int i = 0; i < LANES; i++) begin
-      row_link_valid[i] = enq_valid[i] && !(enq_first[i] && direct_ok[enq_list[i]]);
-      if (enq_first[i]) begin
-        row_link_cell[i] = tail_cell[enq_list[i]];
-      end else begin
-        row_link_cell[i] = enq_cell[enq_prev[i]];
-      end
-      row_link[i]       = {^{enq_last[i], enq_cell[i]}, enq_last[i], enq_cell[i]};
-      row_copy_valid[i] = enq_valid[i] && enq_copies[i] > COPIES_W'(1);
-      row_copy_op[i]    = OP_W'(enq_copies[i] - COPIES_W'(1));
-      row_write         = row_write | row_link_valid[i] | row_copy_valid[i];
+      push_link_valid[i] = enq_valid[i] && !direct_ok[enq_list[i]];
+      push_cell[i]       = tail_cell[enq_list[i]];
+      push_link[i]       = {^{enq_last[i], enq_cell[i]}, enq_last[i], enq_cell[i]};
+      push_copy_valid[i] = enq_valid[i] && enq_copies[i] > COPIES_W'(1);
+      push_op[i]         = OP_W'(enq_copies[i] - COPIES_W'(1));
     end
   end
 
   // dequeue claims: the select list first, then the other list, stopping at a gap
-  logic [LANES-1:0][QUEUES-1:0] deq_hot;
   logic [LANES-1:0][1:0]        deq_rank;
-  logic [QUEUES-1:0]            deq_one;
-  logic [QUEUES-1:0]            deq_two;
   logic [QUEUES-1:0]            claim_first;
   logic [QUEUES-1:0]            claim_second;
   logic [LISTS-1:0]             pop;
@@ -148,9 +138,6 @@ module qm_queue_table
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       deq_rank[i] = '0;
-      for (int q = 0; q < QUEUES; q++) begin
-        deq_hot[i][q] = deq_valid[i] && deq_queue[i] == QUEUE_W'(q);
-      end
       for (int k = 0; k < i; k++) begin
         if (deq_valid[k] && deq_queue[k] == deq_queue[i] && deq_rank[i] != 2'd2) begin
           deq_rank[i] = deq_rank[i] + 2'd1;
@@ -161,15 +148,18 @@ module qm_queue_table
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [3:0] lanes_on_queue;
-      lanes_on_queue = '0;
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
       for (int i = 0; i < LANES; i++) begin
-        lanes_on_queue = lanes_on_queue + {3'd0, deq_hot[i][q]};
+        if (deq_valid[i] && deq_queue[i] == QUEUE_W'(q)) begin
+          two = two || one;
+          one = 1'b1;
+        end
       end
-      deq_one[q]      = lanes_on_queue != 4'd0;
-      deq_two[q]      = lanes_on_queue > 4'd1;
-      claim_first[q]  = deq_one[q] && loaded[2*q + int'(deq_select[q])] != 2'd0;
-      claim_second[q] = deq_two[q] && claim_first[q] && loaded[2*q + int'(!deq_select[q])] != 2'd0;
+      claim_first[q]  = one && loaded[2*q + int'(deq_select[q])] != 2'd0;
+      claim_second[q] = two && claim_first[q] && loaded[2*q + int'(!deq_select[q])] != 2'd0;
       pop[2*q + int'(deq_select[q])]  = claim_first[q];
       pop[2*q + int'(!deq_select[q])] = claim_second[q];
     end
@@ -205,34 +195,23 @@ module qm_queue_table
     end
   end
 
-  // link responses, one channel a bank
-  logic [LISTS-1:0]             resp_hit;
-  logic [LISTS-1:0][CELL_W-1:0] resp_cell;
-  logic [LISTS-1:0]             resp_last;
+  // link responses, one channel a fetch group
+  logic [LISTS-1:0] resp_hit;
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      resp_hit[l]  = 1'b0;
-      resp_cell[l] = '0;
-      resp_last[l] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (resp_valid[b] && resp_tag[b] == TAG_W'(l)) begin
-          resp_hit[l]  = 1'b1;
-          resp_cell[l] = resp_cell[l] | resp_link[b][CELL_W-1:0];
-          resp_last[l] = resp_last[l] | resp_link[b][CELL_W];
-        end
-      end
+      resp_hit[l] = resp_valid[l % FETCH_GROUPS] && resp_member[l % FETCH_GROUPS] == 3'(l / FETCH_GROUPS);
     end
   end
 
-  // fetch of the link of the last loaded cell, one list a group each cycle
-  logic [LISTS-1:0]                             fetch_ready;
-  logic [FETCH_GROUPS-1:0][MEMBER_W-1:0]        fetch_member;
-  logic [LISTS-1:0]                             fetch_start;
+  // fetch of the link of the fetch pointer, one list a group each cycle
+  logic [LISTS-1:0]                      fetch_ready;
+  logic [FETCH_GROUPS-1:0][MEMBER_W-1:0] fetch_member;
+  logic [LISTS-1:0]                      fetch_start;
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      fetch_ready[l] = unloaded[l] != '0 && loaded[l] != 2'd2 && !fetching[l];
+      fetch_ready[l] = !caught_up[l] && loaded[l] != 2'd2 && !fetching[l];
     end
   end
 
@@ -240,16 +219,24 @@ module qm_queue_table
     for (int g = 0; g < FETCH_GROUPS; g++) begin
       fetch_valid[g]  = 1'b0;
       fetch_member[g] = '0;
-      for (int k = 0; k < MEMBERS; k++) begin
+      for (int k = MEMBERS - 1; k >= 0; k--) begin
         logic [MEMBER_W-1:0] member;
         member = fetch_pointer + MEMBER_W'(k);
-        if (!fetch_valid[g] && fetch_ready[{member, GROUP_W'(g)}]) begin
+        if (fetch_ready[{member, GROUP_W'(g)}]) begin
           fetch_valid[g]  = 1'b1;
           fetch_member[g] = member;
         end
       end
       fetch_tag[g]  = {fetch_member[g], GROUP_W'(g)};
       fetch_cell[g] = head_cell[fetch_tag[g]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_pointer <= '0;
+    end else begin
+      fetch_pointer <= fetch_pointer + MEMBER_W'(1);
     end
   end
 
@@ -262,80 +249,132 @@ module qm_queue_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_pointer <= '0;
-    end else begin
-      fetch_pointer <= fetch_pointer + MEMBER_W'(1);
-    end
-  end
-
   // list update: pop, then the response or a direct load, then the new tail
   logic [LISTS-1:0][1:0]        remaining;
   logic [LISTS-1:0]             push;
-  logic [LISTS-1:0][CELL_W-1:0] push_cell;
-  logic [LISTS-1:0]             push_last;
+  logic [LISTS-1:0][CELL_W-1:0] push_value;
+  logic [LISTS-1:0]             push_value_last;
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
       remaining[l] = loaded[l] - {1'b0, pop[l]};
       push[l]      = resp_hit[l] || direct_load[l];
-      push_cell[l] = resp_hit[l] ? resp_cell[l] : first_cell[l];
-      push_last[l] = resp_hit[l] ? resp_last[l] : first_last[l];
+      if (resp_hit[l]) begin
+        push_value[l]      = resp_link[l % FETCH_GROUPS][CELL_W-1:0];
+        push_value_last[l] = resp_link[l % FETCH_GROUPS][CELL_W];
+      end else begin
+        push_value[l]      = new_cell[l];
+        push_value_last[l] = new_last[l];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded     <= '0;
-      unloaded   <= '0;
-      fetching   <= '0;
-      enq_select <= '0;
-      deq_select <= '0;
+      loaded       <= '0;
+      fetching     <= '0;
+      caught_up    <= '1;
+      enq_select   <= '0;
+      deq_select   <= '0;
+      queue_length <= '0;
+      length_add   <= '0;
+      length_take  <= '0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
         loaded[l]   <= remaining[l] + {1'b0, push[l]};
-        unloaded[l] <= unloaded[l] + CELL_W'(enq_count[l]) - CELL_W'(direct_load[l]) - CELL_W'(resp_hit[l]);
         fetching[l] <= (fetching[l] && !resp_hit[l]) || fetch_start[l];
+        if (list_write[l]) begin
+          caught_up[l] <= direct_load[l];
+        end else if (resp_hit[l]) begin
+          caught_up[l] <= resp_link[l % FETCH_GROUPS][CELL_W-1:0] == tail_cell[l];
+        end
       end
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_length[q] <= queue_length[q] + LENGTH_W'(length_add[q]) - LENGTH_W'(length_take[q]);
+        length_take[q]  <= {1'b0, claim_first[q]} + {1'b0, claim_second[q]};
+      end
+      length_add <= enq_count;
       enq_select <= enq_select ^ enq_flip;
       deq_select <= deq_select ^ claim_first ^ claim_second;
     end
   end
 
-  // the head keeps the last popped cell, whose link gives the next cell to load
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LISTS; l++) begin
-      if (push[l] && remaining[l] == 2'd0) begin
-        head_cell[l] <= push_cell[l];
-        head_last[l] <= push_last[l];
-      end else if (pop[l] && loaded[l] == 2'd2) begin
-        head_cell[l] <= next_cell[l];
-        head_last[l] <= next_last[l];
-      end
-      if (push[l] && remaining[l] == 2'd1) begin
-        next_cell[l] <= push_cell[l];
-        next_last[l] <= push_last[l];
-      end
-      if (enq_count[l] != 3'd0) begin
-        tail_cell[l] <= last_cell[l];
+  // head, next head and tail, one clock gate each; the reset clears head and
+  // tail so that every list starts caught up
+  for (genvar l = 0; l < LISTS; l++) begin : g_list
+    logic head_enable;
+    logic next_enable;
+    logic tail_enable;
+    logic head_clk;
+    logic next_clk;
+    logic tail_clk;
+    logic [CELL_W-1:0] head_stored;
+    logic              head_stored_last;
+    logic [CELL_W-1:0] next_stored;
+    logic              next_stored_last;
+    logic [CELL_W-1:0] tail_stored;
+
+    assign head_enable = !rst_n || (push[l] && remaining[l] == 2'd0) || (pop[l] && loaded[l] == 2'd2);
+    assign next_enable = push[l] && remaining[l] == 2'd1;
+    assign tail_enable = !rst_n || list_write[l];
+
+    qm_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (scan_en),
+      .clk_gated   (head_clk)
+    );
+
+    qm_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_enable),
+      .test_enable (scan_en),
+      .clk_gated   (next_clk)
+    );
+
+    qm_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_enable),
+      .test_enable (scan_en),
+      .clk_gated   (tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (!rst_n) begin
+        head_stored      <= '0;
+        head_stored_last <= 1'b0;
+      end else if (push[l] && remaining[l] == 2'd0) begin
+        head_stored      <= push_value[l];
+        head_stored_last <= push_value_last[l];
+      end else begin
+        head_stored      <= next_cell[l];
+        head_stored_last <= next_last[l];
       end
     end
+
+    always_ff @(posedge next_clk) begin
+      next_stored      <= push_value[l];
+      next_stored_last <= push_value_last[l];
+    end
+
+    always_ff @(posedge tail_clk) begin
+      if (!rst_n) begin
+        tail_stored <= '0;
+      end else begin
+        tail_stored <= new_cell[l];
+      end
+    end
+
+    assign head_cell[l] = head_stored;
+    assign head_last[l] = head_stored_last;
+    assign next_cell[l] = next_stored;
+    assign next_last[l] = next_stored_last;
+    assign tail_cell[l] = tail_stored;
   end
 
-  // queue length for the register block
-  logic [CELL_W-1:0] length_unloaded_even;
-  logic [CELL_W-1:0] length_unloaded_odd;
-  logic [1:0]        length_loaded_even;
-  logic [1:0]        length_loaded_odd;
-
+  // queue length for the register block, a cycle behind the lanes
   always_ff @(posedge clk) begin
-    length_unloaded_even <= unloaded[{length_queue, 1'b0}];
-    length_unloaded_odd  <= unloaded[{length_queue, 1'b1}];
-    length_loaded_even   <= loaded[{length_queue, 1'b0}];
-    length_loaded_odd    <= loaded[{length_queue, 1'b1}];
-    length_value         <= LENGTH_W'(length_unloaded_even) + LENGTH_W'(length_unloaded_odd) +
-                            LENGTH_W'(length_loaded_even) + LENGTH_W'(length_loaded_odd);
+    length_value <= queue_length[length_queue];
   end
 
 endmodule

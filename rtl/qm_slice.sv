@@ -111,6 +111,7 @@ module qm_slice
   qm_alloc u_alloc (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .lanes_open  (lanes_open),
     .pool_valid  (pool_valid),
     .pool_cell   (pool_cell),
@@ -128,13 +129,14 @@ module qm_slice
   logic [LANES-1:0][QUEUE_W-1:0]  batch_queue;
   logic [LANES-1:0]               batch_last;
   logic [LANES-1:0][COPIES_W-1:0] batch_copies;
-  logic [LANES-1:0][2:0]          batch_rank;
-  logic [LANES-1:0]               batch_tail;
-  logic [LANES-1:0][2:0]          batch_prev;
+  logic [LANES-1:0]               batch_parity;
+  logic [LANES-1:0]               batch_pending;
+  logic [LANES-1:0]               stage_valid;
 
   qm_enqueue u_enqueue (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .lanes_open   (lanes_open),
     .enq_room     (enq_room),
     .enq_valid    (enq_valid),
@@ -148,9 +150,9 @@ module qm_slice
     .batch_queue  (batch_queue),
     .batch_last   (batch_last),
     .batch_copies (batch_copies),
-    .batch_rank   (batch_rank),
-    .batch_tail   (batch_tail),
-    .batch_prev   (batch_prev)
+    .batch_parity  (batch_parity),
+    .batch_pending (batch_pending),
+    .stage_valid   (stage_valid)
   );
 
   // dequeue lanes, east
@@ -201,39 +203,36 @@ module qm_slice
   );
 
   // queue table, centre
-  logic                                 row_write;
-  logic [LANES-1:0]                     row_link_valid;
-  logic [LANES-1:0][CELL_W-1:0]         row_link_cell;
-  logic [LANES-1:0][LINK_W-1:0]         row_link;
-  logic [LANES-1:0]                     row_copy_valid;
-  logic [LANES-1:0][OP_W-1:0]           row_copy_op;
+  logic [LANES-1:0]                     push_link_valid;
+  logic [LANES-1:0]                     push_copy_valid;
+  logic [LANES-1:0][CELL_W-1:0]         push_cell;
+  logic [LANES-1:0][LINK_W-1:0]         push_link;
+  logic [LANES-1:0][OP_W-1:0]           push_op;
   logic [FETCH_GROUPS-1:0]              fetch_valid;
   logic [FETCH_GROUPS-1:0][CELL_W-1:0]  fetch_cell;
   logic [FETCH_GROUPS-1:0][TAG_W-1:0]   fetch_tag;
   logic [FETCH_GROUPS-1:0]              fetch_grant;
-  logic [BANKS-1:0]                     resp_valid;
-  logic [BANKS-1:0][TAG_W-1:0]          resp_tag;
-  logic [BANKS-1:0][LINK_W-1:0]         resp_link;
+  logic [FETCH_GROUPS-1:0]              resp_valid;
+  logic [FETCH_GROUPS-1:0][2:0]         resp_member;
+  logic [FETCH_GROUPS-1:0][LINK_W-1:0]  resp_link;
   logic [QUEUE_W-1:0]                   length_queue;
   logic [LENGTH_W-1:0]                  length_value;
 
   qm_queue_table u_queue_table (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .enq_valid      (batch_valid),
     .enq_cell       (batch_cell),
     .enq_queue      (batch_queue),
     .enq_last       (batch_last),
     .enq_copies     (batch_copies),
-    .enq_rank       (batch_rank),
-    .enq_tail       (batch_tail),
-    .enq_prev       (batch_prev),
-    .row_write      (row_write),
-    .row_link_valid (row_link_valid),
-    .row_link_cell  (row_link_cell),
-    .row_link       (row_link),
-    .row_copy_valid (row_copy_valid),
-    .row_copy_op    (row_copy_op),
+    .enq_parity     (batch_parity),
+    .push_link_valid (push_link_valid),
+    .push_copy_valid (push_copy_valid),
+    .push_cell       (push_cell),
+    .push_link       (push_link),
+    .push_op         (push_op),
     .deq_valid      (request_valid),
     .deq_queue      (request_queue),
     .claim_valid    (claim_valid),
@@ -246,7 +245,7 @@ module qm_slice
     .fetch_tag      (fetch_tag),
     .fetch_grant    (fetch_grant),
     .resp_valid     (resp_valid),
-    .resp_tag       (resp_tag),
+    .resp_member    (resp_member),
     .resp_link      (resp_link),
     .length_queue   (length_queue),
     .length_value   (length_value)
@@ -257,14 +256,16 @@ module qm_slice
 
   qm_bank_router u_router (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .row_write      (row_write),
-    .row_link_valid (row_link_valid),
-    .row_link_cell  (row_link_cell),
-    .row_link       (row_link),
-    .row_copy_valid (row_copy_valid),
-    .row_copy_op    (row_copy_op),
-    .enq_room       (enq_room),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .push_link_valid (push_link_valid),
+    .push_copy_valid (push_copy_valid),
+    .push_cell       (push_cell),
+    .push_link       (push_link),
+    .push_op         (push_op),
+    .enq_stage_valid (stage_valid),
+    .enq_batch_valid (batch_pending),
+    .enq_room        (enq_room),
     .free_valid     (release_valid),
     .free_cell      (release_cell),
     .free_room      (free_room),
@@ -273,7 +274,7 @@ module qm_slice
     .fetch_tag      (fetch_tag),
     .fetch_grant    (fetch_grant),
     .resp_valid     (resp_valid),
-    .resp_tag       (resp_tag),
+    .resp_member    (resp_member),
     .resp_link      (resp_link),
     .parity_error   (parity_error),
     .lrd_valid      (lrd_valid),
@@ -341,7 +342,7 @@ module qm_slice
   qm_apb u_apb (
     .pclk              (pclk),
     .rst_n             (apb_rst_n),
-    .core_rst_n        (rst_n),
+    .core_rst_n        (core_rst_n),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

@@ -1560,6 +1560,8 @@ module qm_slice_tb;
     bit aborted;
     bit cut = 1'b0;
     realtime rise_time = 0;
+    realtime fall_time = 0;
+    bit finished_early;
     fork
       apb_access(write, addr, 32'h0, data, error, waits, aborted);
       begin
@@ -1567,16 +1569,20 @@ module qm_slice_tb;
         repeat (edges) @(posedge pclk);
         pause_random(pclk_period * 0.98);
         cut = apb_active && apb_pready !== 1'b1;
+        fall_time = $realtime;
         probe_reset = 1'b1;
         pulse_core_reset();
         rise_time = $realtime;
       end
     join
-    if (cut && !error) begin
+    // an access that the core acknowledged before its reset took hold may end
+    // normally, within the reset's hold time in the APB domain
+    finished_early = apb_done_time < rise_time && apb_done_time <= fall_time + 4 * pclk_period;
+    if (cut && !error && !finished_early) begin
       fail($sformatf("APB %s of 0x%03h cut by rst_n in its cycle %0d ended without pslverr",
                      write ? "write" : "read", addr, edges));
     end
-    if (cut && apb_done_time < rise_time) begin
+    if (cut && apb_done_time < rise_time && !finished_early) begin
       fail($sformatf("APB access to 0x%03h cut by rst_n in its cycle %0d ended while rst_n was low", addr, edges));
     end
     wait_open();
