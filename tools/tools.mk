@@ -129,13 +129,14 @@ check-place-$(1):
 # count twice
 $(1)_VIEWS := $$(abspath $$($(1)_DIR))/views
 $(1)_VIEW_ODB ?= 6_final.odb
+VIEW_ESTIMATE ?= 0
 views-$(1):
 	rm -rf $$($(1)_VIEWS)
 	mkdir -p $$($(1)_VIEWS)
 	grep -v '^set_driving_cell' $$($(1)_SDC) > $$($(1)_VIEWS)/$(1)_views.sdc
 	for corner in $$($(1)_VIEW_CORNERS); do \
 		$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
-			VIEW_ODB=$$($(1)_VIEW_ODB) VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_VIEWS) \
+			VIEW_ODB=$$($(1)_VIEW_ODB) VIEW_ESTIMATE=$$(VIEW_ESTIMATE) VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_VIEWS) \
 			VIEW_SDC=$$($(1)_VIEWS)/$(1)_views.sdc > $$($(1)_VIEWS)/$$$$corner.log 2>&1; \
 		test -s $$($(1)_VIEWS)/$(1)_$$$$corner.lib || { tail -n 20 $$($(1)_VIEWS)/$$$$corner.log; exit 1; }; \
 	done
