@@ -1,4 +1,5 @@
-# CI: signoff's function checks, the bank flow to global placement, equivalence, early sign-off, floorplan targets
+# CI: sign-off's function checks, the bank flow to placement with its checks, equivalence,
+# early sign-off of both levels (the top on its synthesized netlist) and the floorplan targets
 CI_STEP = BUILD=$(BUILD) scripts/ci_step.sh
 
 .PHONY: ci ci-reset
@@ -15,4 +16,7 @@ ci: ci-reset
 	$(CI_STEP) floorplan_check_fails $(MAKE) test-check-floorplan
 	$(CI_STEP) equivalence_qm_bank $(MAKE) equivalence-qm_bank
 	$(CI_STEP) early_qm_bank $(MAKE) early-qm_bank
+	$(CI_STEP) views_qm_bank $(MAKE) views-qm_bank qm_bank_VIEW_ODB=3_6_place_repair_timing.odb VIEW_ESTIMATE=1
+	$(CI_STEP) synth_qm_slice $(MAKE) synth-qm_slice
+	$(CI_STEP) early_qm_slice signoff run signoff/qm_slice.toml --early $(BUILD)/qm_slice/synth/qm_slice.v -j $(THREADS) --out $(BUILD)/signoff/qm_slice.early
 	BUILD=$(BUILD) scripts/ci_summary.sh

@@ -23,10 +23,12 @@ paths-qm_slice:
 		> $(qm_slice_PLACED)/paths.log 2>&1
 	head -n 22 $(qm_slice_PLACED)/failing_paths.txt
 
-# the documents' picture of the placed top, at half the picture's size
-image-qm_slice: picture-qm_slice
+# the documents' picture of the placed top, drawn at 0.25 um a pixel so that the
+# cells show, then halved (ImageMagick, from Debian's imagemagick package)
+image-qm_slice:
+	$(MAKE) picture-qm_slice PICTURE_RESOLUTION=0.25
 	mkdir -p doc/images
-	convert $(qm_slice_PLACED)/qm_slice_placed.png -resize 50% doc/images/qm_slice_placed.png
+	magick $(qm_slice_PLACED)/qm_slice_placed.png -resize 50% -colors 64 doc/images/qm_slice_placed.png
 
 # constraints and taps before routing, on the placed layout
 early-qm_slice:

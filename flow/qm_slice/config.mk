@@ -26,12 +26,14 @@ export GDS_ALLOW_EMPTY = qm_bank fake.*
 
 # the flow's floorplan and post-placement repairs set no cell limits of their own,
 # and the layout tool takes its optimization settings at the floorplan
-export PRE_FLOORPLAN_TCL = $(QM_SCRIPTS)/top_settings.tcl
+export PRE_FLOORPLAN_TCL = $(QM_SCRIPTS)/top_outline.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(QM_SCRIPTS)/dont_use.tcl
 
-# floorplan: bank rows line the top and bottom of the core, the strip lies between
-export DIE_AREA = 0 0 520 200
-export CORE_AREA = 0.54 4.05 519.48 196.29
+# floorplan: bank rows line the top and bottom of the core, the strip lies
+# between; the die follows from the bank outline, the channels and the strip
+export STRIP_HEIGHT = 70
+export CORE_MARGIN_X = 0.54
+export CORE_MARGIN_Y = 4.05
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
