@@ -100,6 +100,15 @@ module qm_bank_ingress
     logic [W-1:0]         entry_next [REQ_DEPTH];
     logic [W-1:0]         entry [REQ_DEPTH];
     logic [REQ_DEPTH-1:0] entry_clk;
+    logic [PTR_W-1:0]     head_index;
+    logic                 head_occupied;
+    logic [W-1:0]         head_entry;
+
+    // a head pointer past the last entry reads entry 0 as empty, so that no
+    // read leaves the array when REQ_DEPTH is not a power of two
+    assign head_index = (head < PTR_W'(REQ_DEPTH)) ? head : '0;
+    assign head_occupied = (head < PTR_W'(REQ_DEPTH)) && occupied[head_index];
+    assign head_entry = entry[head_index];
 
     // slot selection
     if (KIND == 0) begin : g_read
@@ -110,8 +119,8 @@ module qm_bank_ingress
         end
       end
       assign pop = read_pop[SUBBANK];
-      assign read_valid[SUBBANK] = occupied[head];
-      assign read_entry[SUBBANK*W +: W] = entry[head];
+      assign read_valid[SUBBANK] = head_occupied;
+      assign read_entry[SUBBANK*W +: W] = head_entry;
     end else if (KIND == 1) begin : g_write
       always_comb begin
         for (int k = 0; k < LANES; k++) begin
@@ -120,8 +129,8 @@ module qm_bank_ingress
         end
       end
       assign pop = write_pop[SUBBANK];
-      assign write_valid[SUBBANK] = occupied[head];
-      assign write_entry[SUBBANK*W +: W] = entry[head];
+      assign write_valid[SUBBANK] = head_occupied;
+      assign write_entry[SUBBANK*W +: W] = head_entry;
       assign write_pending[SUBBANK*REQ_DEPTH +: REQ_DEPTH] = occupied;
       for (genvar j = 0; j < REQ_DEPTH; j++) begin : g_pending
         assign write_pending_word[(SUBBANK*REQ_DEPTH+j)*WORD_W +: WORD_W] = entry[j][W-1 -: WORD_W];
@@ -134,8 +143,8 @@ module qm_bank_ingress
         end
       end
       assign pop = update_pop;
-      assign update_valid = occupied[head];
-      assign update_entry = entry[head];
+      assign update_valid = head_occupied;
+      assign update_entry = head_entry;
     end
 
     // slot ranks and entry offsets from the tail
