@@ -150,30 +150,39 @@ module qm_alloc
   end
 
   // slot release towards the banks, one register a lane here and the decoded
-  // slots on the way
-  logic [LANES-1:0]               release_valid;
-  logic [LANES-1:0][BANK_W-1:0]   release_bank;
-  logic [LANES-1:0][SLOT_W-1:0]   release_slot;
+  // slots on the way, held inverted so that the bank pins take the flops'
+  // inverted outputs without an inverter
+  logic [LANES-1:0]                 release_valid;
+  logic [LANES-1:0][BANK_W-1:0]     release_bank;
+  logic [LANES-1:0][SLOT_W-1:0]     release_slot;
+  logic [BANKS-1:0][POOL_SLOTS-1:0] release_slots;
+  logic [BANKS-1:0][POOL_SLOTS-1:0] pool_taken_n;
+
+  always_comb begin
+    release_slots = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (release_valid[i]) begin
+        release_slots[release_bank[i]][release_slot[i]] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= '0;
       release_bank  <= '0;
       release_slot  <= '0;
-      pool_taken    <= '0;
+      pool_taken_n  <= '1;
     end else begin
       release_valid <= lane_taken;
       for (int i = 0; i < LANES; i++) begin
         release_bank[i] <= lane_cell[i][CELL_W-1 -: BANK_W];
         release_slot[i] <= lane_slot[i];
       end
-      pool_taken <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        if (release_valid[i]) begin
-          pool_taken[release_bank[i]][release_slot[i]] <= 1'b1;
-        end
-      end
+      pool_taken_n <= ~release_slots;
     end
   end
+
+  assign pool_taken = ~pool_taken_n;
 
 endmodule

@@ -63,13 +63,17 @@ module qm_bank_router
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
+  // summed as a tree of pairs, which keeps the grant and credit paths short
   function automatic logic [3:0] count_ones(input logic [LANES-1:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int k = 0; k < LANES; k++) begin
-      total = total + {3'd0, bits[k]};
+    logic [3:0][1:0] pairs;
+    logic [1:0][2:0] quads;
+    for (int k = 0; k < 4; k++) begin
+      pairs[k] = {1'b0, bits[2*k]} + {1'b0, bits[2*k + 1]};
     end
-    return total;
+    for (int k = 0; k < 2; k++) begin
+      quads[k] = {1'b0, pairs[2*k]} + {1'b0, pairs[2*k + 1]};
+    end
+    return {1'b0, quads[0]} + {1'b0, quads[1]};
   endfunction
 
   // credits of the bank request queues; link reads need none, because a
@@ -144,15 +148,15 @@ module qm_bank_router
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [3:0] ahead;
       write_queue[i] = link_queue(head_cell[i]);
-      ahead = '0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] lower_hits;
+      lower_hits = '0;
       for (int j = 0; j < i; j++) begin
-        if (head_link[j] && write_queue[j] == write_queue[i]) begin
-          ahead = ahead + 4'd1;
-        end
+        lower_hits[j] = head_link[j] && write_queue[j] == write_queue[i];
       end
-      link_grant[i] = head_link[i] && CREDIT_W'(ahead) < write_credit[write_queue[i]];
+      link_grant[i] = head_link[i] && CREDIT_W'(count_ones(lower_hits)) < write_credit[write_queue[i]];
     end
     for (int q = 0; q < LINK_QUEUES; q++) begin
       logic [LANES-1:0] hit;
@@ -180,14 +184,12 @@ module qm_bank_router
       update_bank[i]    = head_copy[i] ? bank_of(head_data[i][CELL_W-1:0]) : bank_of(head_free_cell[i]);
     end
     for (int i = 0; i < LANES; i++) begin
-      logic [3:0] ahead;
-      ahead = '0;
+      logic [LANES-1:0] lower_hits;
+      lower_hits = '0;
       for (int j = 0; j < i; j++) begin
-        if (update_request[j] && update_bank[j] == update_bank[i]) begin
-          ahead = ahead + 4'd1;
-        end
+        lower_hits[j] = update_request[j] && update_bank[j] == update_bank[i];
       end
-      update_grant[i] = update_request[i] && CREDIT_W'(ahead) < update_credit[update_bank[i]];
+      update_grant[i] = update_request[i] && CREDIT_W'(count_ones(lower_hits)) < update_credit[update_bank[i]];
       copy_grant[i]   = update_grant[i] && head_copy[i];
       free_grant[i]   = update_grant[i] && !head_copy[i];
     end
@@ -317,17 +319,36 @@ module qm_bank_router
     end
   end
 
+  // request registers, one set a slot, decoded onto the banks
+  logic [LANES-1:0]                     write_out_valid;
+  logic [LANES-1:0][BANK_W-1:0]         write_out_bank;
+  logic [LANES-1:0][LOCAL_W-1:0]        write_out_cell_n;
+  logic [LANES-1:0][LINK_W-1:0]         write_out_link_n;
+  logic [LANES-1:0]                     update_out_valid;
+  logic [LANES-1:0][BANK_W-1:0]         update_out_bank;
+  logic [LANES-1:0][LOCAL_W-1:0]        update_out_cell_n;
+  logic [LANES-1:0][OP_W-1:0]           update_out_op_n;
+  logic [FETCH_GROUPS-1:0]              read_out_valid;
+  logic [FETCH_GROUPS-1:0][BANK_W-1:0]  read_out_bank;
+  logic [FETCH_GROUPS-1:0][LOCAL_W-1:0] read_out_cell_n;
+  logic [FETCH_GROUPS-1:0][TAG_W-1:0]   read_out_tag_n;
+
   // link reads: one a sub-bank each cycle, only once no link write of that
   // sub-bank waits here, so that a fetch never overtakes the write of its link
   logic [LINK_QUEUES-1:0][HOLD_W-1:0] outstanding;
-  logic [LINK_QUEUES-1:0]             read_granted;
   logic [LINK_QUEUES-1:0]             read_issued;
   logic [LINK_QUEUES-1:0]             read_full;
   logic [LINK_QUEUES-1:0]             read_delivered;
 
-  // the counter takes a read one cycle after its grant, from the request
-  // registers, so that the grant path ends at those registers
+  // the counter takes a read one cycle after its grant, decoded from the
+  // request registers, so that the grant path ends at those registers
   always_comb begin
+    read_issued = '0;
+    for (int g = 0; g < FETCH_GROUPS; g++) begin
+      if (read_out_valid[g]) begin
+        read_issued[{read_out_bank[g], ~read_out_cell_n[g][1:0]}] = 1'b1;
+      end
+    end
     for (int q = 0; q < LINK_QUEUES; q++) begin
       read_full[q] = outstanding[q] == HOLD_W'(FETCH_LIMIT) ||
                      (outstanding[q] == HOLD_W'(FETCH_LIMIT - 1) && read_issued[q]);
@@ -335,7 +356,6 @@ module qm_bank_router
   end
 
   always_comb begin
-    read_granted = '0;
     for (int g = 0; g < FETCH_GROUPS; g++) begin
       logic [QUEUE_ID_W-1:0] queue;
       logic                  blocked;
@@ -347,14 +367,24 @@ module qm_bank_router
         end
       end
       fetch_grant[g] = fetch_valid[g] && !blocked;
-      if (fetch_grant[g]) begin
-        read_granted[queue] = 1'b1;
-      end
     end
   end
 
   // credit counters; the grants of a queue in one cycle are the fewer of its
-  // requests and its credits
+  // requests and its credits, and the returned credit is added first, since
+  // the requests come late
+  logic [LINK_QUEUES-1:0][CREDIT_W-1:0] write_refill;
+  logic [BANKS-1:0][CREDIT_W-1:0]       update_refill;
+
+  always_comb begin
+    for (int q = 0; q < LINK_QUEUES; q++) begin
+      write_refill[q] = write_credit[q] + CREDIT_W'(write_returned[q]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      update_refill[b] = update_credit[b] + CREDIT_W'(credit_upd[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_credit  <= {LINK_QUEUES{CREDIT_W'(REQ_DEPTH)}};
@@ -364,32 +394,18 @@ module qm_bank_router
         if (CREDIT_W'(write_requests[q]) >= write_credit[q]) begin
           write_credit[q] <= CREDIT_W'(write_returned[q]);
         end else begin
-          write_credit[q] <= write_credit[q] - CREDIT_W'(write_requests[q]) + CREDIT_W'(write_returned[q]);
+          write_credit[q] <= write_refill[q] - CREDIT_W'(write_requests[q]);
         end
       end
       for (int b = 0; b < BANKS; b++) begin
         if (CREDIT_W'(update_requests[b]) >= update_credit[b]) begin
           update_credit[b] <= CREDIT_W'(credit_upd[b]);
         end else begin
-          update_credit[b] <= update_credit[b] - CREDIT_W'(update_requests[b]) + CREDIT_W'(credit_upd[b]);
+          update_credit[b] <= update_refill[b] - CREDIT_W'(update_requests[b]);
         end
       end
     end
   end
-
-  // request registers, one set a slot, decoded onto the banks
-  logic [LANES-1:0]                     write_out_valid;
-  logic [LANES-1:0][BANK_W-1:0]         write_out_bank;
-  logic [LANES-1:0][LOCAL_W-1:0]        write_out_cell;
-  logic [LANES-1:0][LINK_W-1:0]         write_out_link;
-  logic [LANES-1:0]                     update_out_valid;
-  logic [LANES-1:0][BANK_W-1:0]         update_out_bank;
-  logic [LANES-1:0][LOCAL_W-1:0]        update_out_cell;
-  logic [LANES-1:0][OP_W-1:0]           update_out_op;
-  logic [FETCH_GROUPS-1:0]              read_out_valid;
-  logic [FETCH_GROUPS-1:0][BANK_W-1:0]  read_out_bank;
-  logic [FETCH_GROUPS-1:0][LOCAL_W-1:0] read_out_cell;
-  logic [FETCH_GROUPS-1:0][TAG_W-1:0]   read_out_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -403,24 +419,26 @@ module qm_bank_router
     end
   end
 
+  // slot data is held inverted, so that the bank pins take the flops'
+  // inverted outputs without an inverter
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      write_out_bank[i] <= bank_of(head_cell[i]);
-      write_out_cell[i] <= head_cell[i][LOCAL_W-1:0];
-      write_out_link[i] <= head_data[i];
-      update_out_bank[i] <= update_bank[i];
+      write_out_bank[i]    <= bank_of(head_cell[i]);
+      write_out_cell_n[i]  <= ~head_cell[i][LOCAL_W-1:0];
+      write_out_link_n[i]  <= ~head_data[i];
+      update_out_bank[i]   <= update_bank[i];
       if (head_copy[i]) begin
-        update_out_cell[i] <= head_data[i][LOCAL_W-1:0];
-        update_out_op[i]   <= head_op[i];
+        update_out_cell_n[i] <= ~head_data[i][LOCAL_W-1:0];
+        update_out_op_n[i]   <= ~head_op[i];
       end else begin
-        update_out_cell[i] <= head_free_cell[i][LOCAL_W-1:0];
-        update_out_op[i]   <= OP_FREE;
+        update_out_cell_n[i] <= ~head_free_cell[i][LOCAL_W-1:0];
+        update_out_op_n[i]   <= ~OP_FREE;
       end
     end
     for (int g = 0; g < FETCH_GROUPS; g++) begin
-      read_out_bank[g] <= bank_of(fetch_cell[g]);
-      read_out_cell[g] <= fetch_cell[g][LOCAL_W-1:0];
-      read_out_tag[g]  <= fetch_tag[g];
+      read_out_bank[g]   <= bank_of(fetch_cell[g]);
+      read_out_cell_n[g] <= ~fetch_cell[g][LOCAL_W-1:0];
+      read_out_tag_n[g]  <= ~fetch_tag[g];
     end
   end
 
@@ -428,14 +446,14 @@ module qm_bank_router
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < LANES; i++) begin
         lrd_valid[b][i] = read_out_valid[i] && read_out_bank[i] == BANK_W'(b);
-        lrd_cell[b][i]  = read_out_cell[i];
-        lrd_tag[b][i]   = read_out_tag[i];
+        lrd_cell[b][i]  = ~read_out_cell_n[i];
+        lrd_tag[b][i]   = ~read_out_tag_n[i];
         lwr_valid[b][i] = write_out_valid[i] && write_out_bank[i] == BANK_W'(b);
-        lwr_cell[b][i]  = write_out_cell[i];
-        lwr_link[b][i]  = write_out_link[i];
+        lwr_cell[b][i]  = ~write_out_cell_n[i];
+        lwr_link[b][i]  = ~write_out_link_n[i];
         upd_valid[b][i] = update_out_valid[i] && update_out_bank[i] == BANK_W'(b);
-        upd_cell[b][i]  = update_out_cell[i];
-        upd_op[b][i]    = update_out_op[i];
+        upd_cell[b][i]  = ~update_out_cell_n[i];
+        upd_op[b][i]    = ~update_out_op_n[i];
       end
     end
   end
@@ -500,7 +518,6 @@ module qm_bank_router
       hold_read     <= '0;
       hold_write    <= '0;
       outstanding   <= '0;
-      read_issued   <= '0;
       parity_error  <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
@@ -513,7 +530,6 @@ module qm_bank_router
       for (int q = 0; q < LINK_QUEUES; q++) begin
         outstanding[q] <= outstanding[q] + HOLD_W'(read_issued[q]) - HOLD_W'(read_delivered[q]);
       end
-      read_issued   <= read_granted;
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SUBBANKS; s++) begin
           if (lrs_valid[b][s] && ^lrs_link[b][s]) begin

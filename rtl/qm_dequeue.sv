@@ -64,8 +64,6 @@ module qm_dequeue
       mid_last      <= '0;
       deq_rsp_valid <= '0;
       deq_rsp_empty <= '0;
-      deq_rsp_cell  <= '0;
-      deq_rsp_last  <= '0;
     end else begin
       mid_valid     <= claim_valid;
       mid_hit       <= claim_hit;
@@ -73,20 +71,44 @@ module qm_dequeue
       mid_last      <= claim_last;
       deq_rsp_valid <= mid_valid;
       deq_rsp_empty <= mid_valid & ~mid_hit;
-      for (int i = 0; i < LANES; i++) begin
-        deq_rsp_cell[i*CELL_W +: CELL_W] <= mid_cell[i];
-      end
-      deq_rsp_last  <= mid_last;
     end
   end
 
-  // availability hint, taken straight from the queue table's registers
+  // response data is held inverted, so that the ports take the flops'
+  // inverted outputs without an inverter
+  logic [LANES-1:0][CELL_W-1:0] response_cell_n;
+  logic [LANES-1:0]             response_last_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deq_avail <= '0;
+      response_cell_n <= '1;
+      response_last_n <= '1;
     end else begin
-      deq_avail <= lanes_open ? queue_avail : '0;
+      response_cell_n <= ~mid_cell;
+      response_last_n <= ~mid_last;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      deq_rsp_cell[i*CELL_W +: CELL_W] = ~response_cell_n[i];
+    end
+  end
+
+  assign deq_rsp_last = ~response_last_n;
+
+  // availability hint, taken straight from the queue table's registers and
+  // held inverted like the response data
+  logic [QUEUES-1:0] avail_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail_n <= '1;
+    end else begin
+      avail_n <= lanes_open ? ~queue_avail : '1;
+    end
+  end
+
+  assign deq_avail = ~avail_n;
 
 endmodule

@@ -195,8 +195,16 @@ module qm_queue_table
     end
   end
 
-  // link responses, one channel a fetch group
-  logic [LISTS-1:0] resp_hit;
+  // link responses, one channel a fetch group; each channel compares its
+  // cell with the tail of the list that it serves
+  logic [LISTS-1:0]        resp_hit;
+  logic [FETCH_GROUPS-1:0] resp_at_tail;
+
+  always_comb begin
+    for (int g = 0; g < FETCH_GROUPS; g++) begin
+      resp_at_tail[g] = resp_link[g][CELL_W-1:0] == tail_cell[{resp_member[g], GROUP_W'(g)}];
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
@@ -286,7 +294,7 @@ module qm_queue_table
         if (list_write[l]) begin
           caught_up[l] <= direct_load[l];
         end else if (resp_hit[l]) begin
-          caught_up[l] <= resp_link[l % FETCH_GROUPS][CELL_W-1:0] == tail_cell[l];
+          caught_up[l] <= resp_at_tail[l % FETCH_GROUPS];
         end
       end
       for (int q = 0; q < QUEUES; q++) begin
@@ -299,8 +307,9 @@ module qm_queue_table
     end
   end
 
-  // head, next head and tail, one clock gate each; the reset clears head and
-  // tail so that every list starts caught up
+  // head, next head and tail, one clock gate each; they take no reset,
+  // because a list leaves reset caught up and empty and loads its first cell
+  // directly, so neither is read before it is written
   for (genvar l = 0; l < LISTS; l++) begin : g_list
     logic head_enable;
     logic next_enable;
@@ -314,9 +323,9 @@ module qm_queue_table
     logic              next_stored_last;
     logic [CELL_W-1:0] tail_stored;
 
-    assign head_enable = !rst_n || (push[l] && remaining[l] == 2'd0) || (pop[l] && loaded[l] == 2'd2);
+    assign head_enable = (push[l] && remaining[l] == 2'd0) || (pop[l] && loaded[l] == 2'd2);
     assign next_enable = push[l] && remaining[l] == 2'd1;
-    assign tail_enable = !rst_n || list_write[l];
+    assign tail_enable = list_write[l];
 
     qm_clock_gate u_head_gate (
       .clk         (clk),
@@ -340,10 +349,7 @@ module qm_queue_table
     );
 
     always_ff @(posedge head_clk) begin
-      if (!rst_n) begin
-        head_stored      <= '0;
-        head_stored_last <= 1'b0;
-      end else if (push[l] && remaining[l] == 2'd0) begin
+      if (push[l] && remaining[l] == 2'd0) begin
         head_stored      <= push_value[l];
         head_stored_last <= push_value_last[l];
       end else begin
@@ -358,11 +364,7 @@ module qm_queue_table
     end
 
     always_ff @(posedge tail_clk) begin
-      if (!rst_n) begin
-        tail_stored <= '0;
-      end else begin
-        tail_stored <= new_cell[l];
-      end
+      tail_stored <= new_cell[l];
     end
 
     assign head_cell[l] = head_stored;

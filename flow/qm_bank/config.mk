@@ -18,9 +18,12 @@ export ADDITIONAL_LIBS = $(REGISTER_FILE_LIB)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: the outline is sized from the synthesized area until the RTL freezes
+# floorplan: the outline was sized at 56% of the synthesized area until the
+# routed bank of run qm_bank-07 gave the real area, 5,187 um2 of cells, taps and
+# register files; the core is now fixed at 5,187 / 0.56 = 9,262 um2
 export PRE_FLOORPLAN_TCL = $(QM_SCRIPTS)/outline.tcl
 export OUTLINE_UTILIZATION = 56
+export OUTLINE_CORE_AREA = 9262
 export OUTLINE_ASPECT = 2
 export OUTLINE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2

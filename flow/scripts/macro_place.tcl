@@ -40,7 +40,22 @@ set y [expr {$y - $y % $grid}]
 
 set x [expr {[$core xMax] - 5 * $macro_width - 4 * $gap}]
 set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+
+# each macro's west edge, where its M4 pins lie, stands on an M5 track and on
+# the site grid; a macro one site off that grid left its pin column with router
+# markers, so every position is taken down to the next common point
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set common $site_width
+while {($common % $track_step) != 0} {
+  set common [expr {$common + $site_width}]
+}
+set phase [expr {[$core xMin] % $site_width}]
+while {($phase - $track_origin) % $track_step != 0} {
+  set phase [expr {$phase + $site_width}]
+}
 foreach inst $order {
+  set x [expr {$x - (($x - $phase) % $common)}]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

@@ -41,6 +41,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
+# a frozen outline replaces the estimate from the synthesized area
+if {[info exists ::env(OUTLINE_CORE_AREA)] && $::env(OUTLINE_CORE_AREA) ne ""} {
+  set core_area $::env(OUTLINE_CORE_AREA)
+  set height [expr {sqrt($core_area / $aspect)}]
+  set width [expr {$height * $aspect}]
+}
+
 # every row segment between macros must be long enough to take a tap
 set least_gap [expr {14.0 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 set least_width [expr {$macro_width + $macro_count * ($least_gap + $site_width)}]
