@@ -127,6 +127,17 @@ module qm_queue_table
     end
   end
 
+  // a list gives its last loaded cell only when nothing is left to fetch behind
+  // it, so that the cell cannot be freed and linked again while its own link
+  // read is still waiting in the bank
+  logic [LISTS-1:0] givable;
+
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      givable[l] = loaded[l] == 2'd2 || (loaded[l] == 2'd1 && caught_up[l]);
+    end
+  end
+
   // dequeue claims: the select list first, then the other list, stopping at a gap
   logic [LANES-1:0][1:0]        deq_rank;
   logic [QUEUES-1:0]            claim_first;
@@ -158,8 +169,8 @@ module qm_queue_table
           one = 1'b1;
         end
       end
-      claim_first[q]  = one && loaded[2*q + int'(deq_select[q])] != 2'd0;
-      claim_second[q] = two && claim_first[q] && loaded[2*q + int'(!deq_select[q])] != 2'd0;
+      claim_first[q]  = one && givable[2*q + int'(deq_select[q])];
+      claim_second[q] = two && claim_first[q] && givable[2*q + int'(!deq_select[q])];
       pop[2*q + int'(deq_select[q])]  = claim_first[q];
       pop[2*q + int'(!deq_select[q])] = claim_second[q];
     end
@@ -191,7 +202,7 @@ module qm_queue_table
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_avail[q] = loaded[2*q + int'(deq_select[q])] != 2'd0;
+      queue_avail[q] = givable[2*q + int'(deq_select[q])];
     end
   end
 

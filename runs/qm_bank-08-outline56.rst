@@ -12,7 +12,7 @@ Detailed routing did not close on the larger outline:
 
 Every marker lay on the M4 pin column of one register file, at its west edge (x = 47.2 um), as shorts between its signal pins and the supply on M4 and as end-of-line and spacing markers. A second try with the register files stepped by a whole number of M5 strap pitches (27.0 um) moved the markers to two pin columns (x = 47.9 and 101.9 um, 204 markers) and left the other three clean, so the strap phase is not the cause.
 
-The bank stays on the outline of qm_bank-07, which routes clean and signs off. Its utilization of 65.2% against 56% is listed as open, and the cause at the pin columns is not yet found.
+The cause showed when a later run on the old outline moved every register file by one site (0.054 um), because the synthesized area had changed a little: the state memory's pin column then took 77 markers. The west edge of a register file, where its M4 pins lie, must stand on an M5 track (offset 0.012 um, pitch 0.048 um) as well as on the site grid. The macro placement now takes each position down to the next point of that common grid (0.432 um), and the rows within the macro halo absorb the rest. On that grid the outline at 56% of the routed area routes with no marker, and the routed bank fills 55.84% of its core (5,213.5 of 9,336.1 um2).
 
 .. list-table::
    :header-rows: 1
@@ -29,3 +29,6 @@ The bank stays on the outline of qm_bank-07, which routes clean and signs off. I
    * - same, pitch of 27.0 um
      - 136.1 x 68.6
      - 204
+   * - same, register files on the common grid
+     - 136.1 x 68.6
+     - 0

@@ -20,3 +20,4 @@ qm_slice-11,2026-12-23,qm_slice,uncommitted,place,-0.080,-1.573,0.001,0.0984,,21
 qm_slice-12,2026-12-23,qm_slice,uncommitted,place,-2.968,-1556.702,0.003,0.0987,,20382.9,154557,RTL as written from the design description; the repair took itself back behind the raw rst_n path; alloc_ready paths -0.879 ns
 qm_bank-08,2026-12-23,qm_bank,2b8929c,route,,,,0,204,,,outline at 56% of the routed area; router markers at two register-file pin columns; outline of qm_bank-07 kept
 qm_slice-13,2026-12-23,qm_slice,uncommitted,place,0.000,0.000,0.001,,,13311.7,92911,reworked RTL (64180 cells after synthesis); die from the routed bank 542.592 x 208.980 um; worst setup slack +0.054 ns
+qm_bank-09,2026-12-23,qm_bank,ad5903f,route,,,,0,0,,,register files on the common grid of sites and M5 tracks; core 9262 um2; routed utilization 55.84%
