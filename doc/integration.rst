@@ -1,7 +1,7 @@
 Integration of qm_slice
 =======================
 
-The slice sits between the packet writer, the egress crossbar and the chip's APB. It is delivered as a hard macro with its eight banks inside, about 520 x 200 um, with all signal pins on the west, east and north edges. Its ports, registers and resets are specified in the interface specification, and its design and floorplan in the design specification.
+The slice sits between the packet writer, the egress crossbar and the chip's APB. It is delivered as a hard macro with its eight banks inside, with all signal pins on the west, east and north edges. Its die follows from the bank outline, four banks and three channels wide and two banks and a 70 um strip high, about 582 x 211 um before the core margins, as derived in the design specification, section Top area and outline. Its ports, registers and resets are specified in the interface specification, and its design and floorplan in the design specification.
 
 Neighbours
 ----------
@@ -30,7 +30,7 @@ Neighbours
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - shift mode
 
-Each budget holds for inputs and outputs alike and counts from the mean arrival of the slice's clock at its port registers. The chip's clock tree must therefore balance the neighbours' registers against that mean arrival, which the slice's Liberty view gives. Every lane output of the slice comes from a register, and every lane input is registered at the edge.
+Each budget holds for inputs and outputs alike and counts from the mean arrival of the slice's clock at its port registers. The chip's clock tree must therefore balance the neighbours' registers against that mean arrival, which the slice's Liberty view gives. Every lane output of the slice comes from a register, and every lane input is registered at the edge. The APB outputs are not registered, because ``ID`` and ``SCRATCH`` answer without wait states, and they rely on the 4 ns input and 4 ns output budgets together.
 
 Traffic rules
 -------------
@@ -39,7 +39,7 @@ The slice reaches its stated throughput and keeps its guarantees only while its 
 
 - The writer enqueues only cells that it took from an allocate lane and has not enqueued since, and gives each the number of copies that the readers will free.
 - The writer completes one packet on a queue before it starts another packet on that queue. Lanes of one cycle are taken in lane order, and the cells of one cycle are accepted together by one common ``ready``.
-- The scheduler keeps every queue at or below 0.3 cells a cycle, and spreads each egress port's traffic over its queues. A queue gives at most 0.33 cells a cycle, and six dequeues a cycle need at least 18 busy queues. An empty response is normal and carries no cell.
+- The scheduler spreads each egress port's traffic over its queues and keeps every queue within the per-queue rate. A queue gives at most two cells per dequeue loop, 0.25 cells a cycle at the 8 cycles measured, so six dequeues a cycle need at least 24 busy queues. An empty response is normal and carries no cell.
 - The readers free each cell exactly once per copy, and never free a cell that is still in a queue.
 - A stale free of a cell that is still claimed (in a bank's pool, in the slice's buffers or on an allocate lane) is dropped and counted as event 5. A stale free of a cell that the writer has taken again is taken as a valid free and corrupts the buffer, so the egress side must keep such frees out. A free of a cell that is already free is outside the protocol until the late change, after which it is dropped and counted on a spare event code.
 - Both clocks run while either reset is low. ``rst_n`` and ``presetn`` are held low for at least the minimum lengths of the interface specification, section Resets, and may be applied alone or together, in either order.

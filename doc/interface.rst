@@ -183,7 +183,7 @@ Requests of one cycle are taken in lane order. Several lanes that name one queue
 
 A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
 
-A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time, and the link read of a list takes six cycles without bank contention, so one queue gives at most two cells per six cycles (0.33 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 18 busy queues. Traffic that keeps a queue above 0.3 cells a cycle is outside the sustained figure.
+A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time, and a list gives its next cell eight cycles after the last one without bank contention, so one queue gives at most two cells per eight cycles (0.25 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 24 busy queues. Traffic that keeps a queue above 0.25 cells a cycle is outside the sustained figure.
 
 The bench measures ``deq_refetch_cycles`` as the interval between two cells of the same list when one long queue is drained alone, with a request on it in every cycle. The limit is 10 cycles.
 
@@ -323,7 +323,7 @@ An APB reset alone leaves the core running and its counters counting. A core acc
 Test ports
 ----------
 
-``scan_en`` is the test enable of every clock gate. ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and ``presetn`` reach the logic directly in test. Every register except the reset synchronizers is on a scan chain.
+``scan_en`` is the test enable of every clock gate. ``test_mode`` bypasses the synchronizer stages of the reset synchronizers, so that ``rst_n`` and ``presetn`` reach the logic through the two plain register stages alone in test. Every register except the reset synchronizers is on a scan chain.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ Each of the eight banks is a hardened partition that holds the states and links 
    * - ``pool_taken``
      - in
      - 16
-     - slots whose cells the writer took this cycle
+     - slots whose cells the writer took two cycles before
    * - ``credit_lrd``, ``credit_lwr``
      - out
      - 4 each
@@ -403,12 +403,12 @@ Each of the eight banks is a hardened partition that holds the states and links 
 
 A link entry is ``{parity, last, next[13:0]}``, where ``next`` is the next cell of the list, ``last`` the end-of-packet flag of that next cell and ``parity`` the XOR of ``last`` and ``next``. The link of cell ``c`` lies in sub-bank ``c[1:0]``, word ``c[10:4]``, slot ``c[3:2]``. Its state lies in word ``c[10:4]``, nibble ``c[3:0]`` of the state memory.
 
-Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per queue, starting at ``REQ_DEPTH``, sends a request only against a credit, and gets the credit back from the matching ``credit_`` bit. Without contention a credit is back in the slice's counter four cycles after the request left the slice.
+Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per link write queue and per update queue, starting at ``REQ_DEPTH``, sends such a request only against a credit, and gets the credit back from the matching ``credit_`` bit. It keeps at most two link reads outstanding per sub-bank, from the request until it has taken the response, and does not use ``credit_lrd``. Without contention a credit is back in the slice's counter four cycles after the request left the slice.
 
 A link read returns the value of every link write to its word that reached the bank in an earlier cycle or in the same cycle. A read waits while any write of its word is queued, so it can also return a write that arrived after it. The slice never sends a write to a cell whose link read is pending, so this does not arise in operation. Responses of one sub-bank come in request order, three cycles after the request reaches the pins when its queue is empty. A read and a write of the same word never reach the memory in the same cycle, because the memory would return a corrupt word.
 
-The update queue feeds one read-modify-write of the state memory a cycle. A free of a cell at state 1 takes it to 0, and the cell is recycled straight into the pool when the pool is less than half full (state written as 1). A free of a cell at a higher state decrements it. A free of a claimed cell (in the pool or in a slot) is dropped. A free of a cell at state 0 that is not claimed leaves the state unchanged and reports no event. An add of ``n`` raises the state by ``n``. The pool is refilled from the next word with a free cell after the one last refilled, which claims up to eight free cells of that word (state 1) in one masked write.
+The update queue feeds one read-modify-write of the state memory a cycle. A free of a cell at state 1 takes it to 0, and the cell is recycled straight into the pool when the pool holds fewer than 16 cells and has two free entries (state written as 1). A free of a cell at a higher state decrements it. A free of a claimed cell (in the pool or in a slot) is dropped. A free of a cell at state 0 that is not claimed leaves the state unchanged and reports no event. An add of ``n`` raises the state by ``n``. The pool is refilled from the next word with a free cell after the one last refilled, which claims up to eight free cells of that word (state 1) in one masked write.
 
-``pool_valid`` sends a claimed cell with a free slot number. The slot stays occupied until the slice raises ``pool_taken`` for it, in the cycle after the writer has taken the cell. The bank sends at most one cell a cycle and only into a free slot, so at most 16 of its cells are outside it at once.
+``pool_valid`` sends a claimed cell with a free slot number. The slot stays occupied until the slice raises ``pool_taken`` for it, two cycles after the writer has taken the cell. The bank sends at most one cell a cycle and only into a free slot, so at most 16 of its cells are outside it at once.
 
 ``bank_ready`` is low in reset and during the 128-cycle clear that follows, and the slice sends no request before it rises.

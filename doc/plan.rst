@@ -13,37 +13,46 @@ Operation
 Allocate
 ~~~~~~~~
 
-Each bank keeps a pool of free cells that it has claimed (state 1) and sends one of them a cycle to the top (``pool_valid``), each in one of 16 slots. The top buffers them per bank. Every allocate lane that has no cell on offer gets one from a different bank, and the lane-to-bank order rotates by one each cycle. The picker also skips the bank of the lane's previous cell, and consecutive cells of one packet never share a bank. An offered cell stays on its lane until the writer takes it. In the next cycle the top raises ``pool_taken`` for its slot, and the bank frees the slot.
+Each bank keeps a pool of free cells that it has claimed (state 1) and sends one of them a cycle to the top (``pool_valid``), each in one of 16 slots. The top keeps every cell it receives at its bank and slot number until a lane takes it. Lane ``i`` draws from bank ``(i + r) mod 8``, where the rotation ``r`` advances by one each cycle, so the lanes of one cycle draw from different banks. A lane also skips the bank of its previous cell and then waits for the next rotation, and consecutive cells of one packet never share a bank. An offered cell stays on its lane until the writer takes it, and the lane can load its next cell at the end of the cycle in which it is taken. ``pool_taken`` for the slot is registered once at the lane and once on the way to the bank, so it reaches the bank two cycles after the take.
 
 Enqueue
 ~~~~~~~
 
 A queue is kept as two linked lists that take alternate cells. Enqueue keeps a one-bit list select per queue, and dequeue keeps its own. The order of the queue is the alternation of its two lists. The link of a cell points to the next cell of the same list.
 
-An enqueue appends the cell to the list named by the enqueue select and toggles it. When the list already has cells, the top writes the link of the old tail: the new cell, its end-of-packet flag and a parity bit over both. A multicast enqueue with ``n`` copies also sends a copy update that adds ``n - 1`` to the state of the cell.
+The enqueue lanes are registered at the west edge and then held in a batch register for as many queue table cycles as the batch needs. The lanes of one queue are taken two a table cycle, one on each list, so a list gains at most one cell a cycle. A cycle of lanes with ``k`` cells on one queue therefore takes ``k / 2`` table cycles, rounded up, and ``enq_ready`` is low while a waiting cycle of lanes could not leave the west register in time.
+
+An enqueue appends the cell to its list and toggles the select. When the list already has cells, the top writes the link of the old tail: the new cell, its end-of-packet flag and a parity bit over both. An enqueue with ``n`` copies, ``n`` above 1, also sends a copy update that adds ``n - 1`` to the state of the cell. The link write and the copy update of a lane enter that lane's queue at the top together, as one entry.
 
 Dequeue
 ~~~~~~~
 
-For every list the queue table holds a head, a prefetched next head, the tail and a fetch pointer, and for every queue the length. A dequeue takes the head of the list named by the dequeue select, moves the next head up and toggles the select. The response follows at the fixed latency given in the interface specification, section Dequeue. ``deq_avail[q]`` is high when the list named by the dequeue select of queue ``q`` has a head loaded. When the selected list has no head loaded, the response is empty and the select stays. Two lanes that name one queue in one cycle take the heads of both lists, and a third is empty.
+For every list the queue table holds a head, a next head, the tail, a count of loaded cells (0 to 2), a fetch-in-flight flag and a caught-up flag, and for every queue the length. It holds no count of a list's cells. The last loaded cell of a list is its fetch pointer. While the next head is empty the head register keeps that cell, also after it has been dequeued, so the fetch pointer needs no register of its own. The caught-up flag is set when the fetch pointer is the tail, and a list has cells to fetch exactly when the flag is clear.
 
-The fetch pointer is the last cell loaded into the head or next head of a list. It stays valid after that cell has been dequeued. A list reads the link of its fetch pointer when all of the following hold:
+A dequeue takes the head of the list named by the dequeue select, moves the next head up and toggles the select. The response follows at the fixed latency given in the interface specification, section Dequeue. A list gives its head when it has two cells loaded, or one cell loaded and is caught up. A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until the link read of that cell has returned, as the protocol models require (Link protocol, rule 5). ``deq_avail[q]`` is high when the list named by the dequeue select of queue ``q`` can give its head. When it cannot, the response is empty and the select stays. Two lanes that name one queue in one cycle take the heads of both lists, and a third is empty.
 
-- The list has no next head loaded.
-- The fetch pointer is not the tail.
+A list reads the link of its fetch pointer when all of the following hold:
+
+- The list has fewer than two cells loaded.
+- The list is not caught up.
 - No fetch of the list is in flight.
-- None of the list's link writes waits at the top.
+- No link write to the sub-bank of the fetch pointer waits in a lane queue at the top.
+- The sub-bank has fewer than two link reads outstanding, and no lower fetch group reads it in the same cycle.
 
-The response loads the successor as the next head, or as the head when the list has none, and makes it the new fetch pointer. A parity error in the response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that has to wait for a link write is issued as soon as the write leaves. When an enqueue appends to a list whose tail is its fetch pointer and which has no next head loaded, the cell is loaded at once and becomes the fetch pointer. No link write is sent then, because a list reads links only from its fetch pointer onward, and the old tail lies before it. This also covers a list whose cells have all been dequeued, whose old tail may already be free.
+The 64 lists form eight fetch groups of eight, list ``l`` in group ``l mod 8``. Each group issues at most one fetch a cycle, on link read slot ``g`` of the bank, and a pointer that advances each cycle rotates the priority among its members. The response is routed back to its group, loads the successor as the next head, or as the head when the list has none loaded, and makes it the fetch pointer. The list is caught up again when the successor is the tail. A parity error in a response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that waits for a link write is issued as soon as the write has left its lane queue.
+
+When an enqueue reaches a list that is caught up and has fewer than two cells loaded, the cell is loaded at once and the list stays caught up. No link write is sent then, because a list reads links only from its fetch pointer onward, and the old tail lies before it. This also covers a list whose cells have all been dequeued, whose old tail may already be free.
 
 Free, recycle and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A free takes one copy off the state of its cell. The state is the number of copies still to be freed, and 0 means free. When a free takes a state to 0 while the pool holds fewer than 8 cells, it writes 1 instead and pushes the cell straight into the pool (event 2). Otherwise the cell stays free in the macro (event 1).
+A free takes one copy off the state of its cell. The state is the number of copies still to be freed, and 0 means free. When a free takes a state to 0 while the pool holds fewer than 16 cells and has two entries free, it writes 1 instead and pushes the cell straight into the pool (event 2). Otherwise the cell stays free in the macro (event 1).
 
-A refill reads the next word with a free cell after the one last refilled (next fit), claims up to eight free cells of it in one masked write and pushes them into the pool. The pool holds 16 cells, and a refill starts only when the pool and the refills in flight leave room for eight. Next fit leaves a freed cell free for a full sweep of the bank before it is claimed again. A flop summary tree holds one bit per word that has a free cell, and a priority encoder finds the next such word after the last one refilled. The summary bit of a word is cleared while a refill of it is in flight.
+The pool holds up to eight entries, each a state word number with a mask of its claimed cells, and up to 32 cells in all. A refill or a recycle pushes one entry, and the pool streams the lowest cell of its oldest entry into the lowest free slot. One entry is kept spare for a refill, which is why a recycle needs two free entries.
 
-Every write of the state memory is masked to the nibbles that it changes. The update queue has priority over refills. A refill goes first only when the pool holds fewer than four cells, and otherwise takes a cycle in which no update is waiting.
+A refill reads the next word with a free cell after the one last refilled (next fit), claims the lowest eight free cells of it, or all when it has fewer, in one masked write and pushes them into the pool. Only one refill is in the state pipeline at a time, and it starts only while the pool holds at most 24 cells and has an entry free. Next fit leaves a freed cell free for a full sweep of the bank before it is claimed again. A flop summary holds one bit per word that has a free cell. A two-stage encoder, over groups of eight words, finds the next such word after the last one refilled and wraps to the lowest. The summary bit of a word is cleared when a refill of the word is issued, and set again from the word that the refill writes.
+
+Every write of the state memory is masked to the nibbles that it changes. The update queue has priority over refills. A refill goes first only when the pool holds fewer than 16 cells, and otherwise takes a cycle in which no update is waiting.
 
 Units
 -----
@@ -59,55 +68,59 @@ Units
    * - ``qm_alloc``
      - top
      - strip, west
-     - per-bank free-cell buffers, picker, allocate lanes, ``pool_taken``
+     - free cells of each bank at their slot numbers, rotating lane-to-bank picker, allocate lanes, ``pool_taken``
    * - ``qm_enqueue``
      - top
      - strip, west to centre
-     - enqueue lanes, enqueue list select, link writes, copy updates
+     - enqueue lane registers, batch register, lane order on one queue, ``enq_ready``
    * - ``qm_queue_table``
      - top
      - strip, centre
-     - head, next head, tail and fetch pointer of both lists, length, for 32 queues
+     - head, next head, tail, loaded count and caught-up flag of 64 lists, list selects, length of 32 queues, link writes and copy updates, fetch groups
    * - ``qm_dequeue``
      - top
      - strip, east
-     - dequeue lanes and responses, ``deq_avail``, fetch requests
+     - dequeue lane registers, responses, ``deq_avail``
    * - ``qm_free``
      - top
      - strip, east
-     - free lanes, routed to the update staging of each bank
+     - free lane registers, ``free_ready``
    * - ``qm_bank_router``
      - top
      - strip, in front of each bank
-     - per-bank staging, nine credit counters a bank, link-read responses back to the queue table
+     - lane queues of four entries for link writes with copy updates and for frees, bank slots, 40 credit counters, fetch grants, link-read responses by fetch group
    * - ``qm_apb``
      - top
      - strip, centre north
-     - APB slave in the ``pclk`` domain, request and acknowledge handshake to the core
+     - APB slave in the ``pclk`` domain, ``ID`` and ``SCRATCH``, request and acknowledge handshake to the core
+   * - ``qm_core_regs``
+     - top
+     - strip, centre
+     - ``clk`` side of the handshake, ``STATUS``, ``CONTROL``, read of counters and lengths
    * - ``qm_event_counters``
      - top
      - strip, centre
-     - 56 counters of 32 bits (7 codes of 8 banks), ``STATUS``, ``QLEN``
+     - 56 counters of 32 bits (7 codes of 8 banks)
    * - ``qm_bank_ingress``
      - bank
      - along the pin edge
-     - pin registers, nine request queues of ``REQ_DEPTH`` entries, credit return
+     - pin registers, nine request queues of ``REQ_DEPTH`` entries
    * - ``qm_link_subbank`` (4)
      - bank
      - in front of its macro
-     - link reads and writes of one sub-bank, in order per word
+     - link reads and writes of one sub-bank, in order per word, write stage, response register, credits
    * - ``qm_state``
      - bank
      - around the state macro
-     - state read-modify-write with forwarding, claimed-cell check, event code
+     - state read-modify-write in four stages with forwarding, state clear, event code, update credit
    * - ``qm_summary``
      - bank
      - beside the state macro
-     - summary tree of words with a free cell, next-fit priority encoder
+     - one bit a word with a free cell, next-fit encoder in two stages
    * - ``qm_pool``
      - bank
      - beside the state macro
-     - pool of 16 claimed cells, 16 slots, stream to the top
+     - eight entries of claimed words (up to 32 cells), 16 slots, stream to the top, claimed-cell check
    * - wrappers
      - both
      - with their users
@@ -141,28 +154,32 @@ The kit gives the macro a Liberty view at the typical corner only (clock to read
 State pipeline
 ~~~~~~~~~~~~~~
 
-The state memory takes one read-modify-write a cycle in three stages:
+The state memory takes one read-modify-write a cycle in four stages:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
+   * - issue
+     - a refill or the head of the update queue is chosen, its word is compared with the three operations ahead, and its address goes to the read port unless it matched
    * - read
-     - the head of the update queue, or a refill, presents its word address to the read port
+     - read data from the macro into the read register
    * - modify
-     - read data or forwarded word, nibble change, claimed-cell check, event code, new word and write mask
+     - read data or forwarded word, nibble change, claim of up to eight cells, claimed-cell check, event code, new word and write mask, summary bit
    * - write
-     - masked write, summary bit from the new word, pool push
+     - masked write, pool push, event code and update credit at the pins
 
-When one of the two operations ahead of it wrote or is writing the same word, the modify stage uses the newer of their words in place of the read data. This covers refill claims as well as frees and copy updates. It also covers the read that meets the write of its own word at one clock edge and returns a corrupt word. The read data passes only the forwarding select and the nibble logic before the stage register, and the stage has 1.25 - 0.04 - 0.24 = 0.97 ns, less setup, for it (*estimate*).
+An operation whose word matches one in the read, modify or write stage skips its macro read. In the modify stage it takes the newest of those words in place of the read data: the word of the write stage, the word written at the end of the previous cycle, or the word written the cycle before that. The last two are held in two history registers. Whole words are forwarded, refill claims included, and an operation that changes nothing still forwards its word. This also covers the read that would meet the write of its own word at one clock edge and return a corrupt word. The read data is registered as it leaves the macro, so the read stage holds only the macro's 0.24 ns and the register's setup (*estimate*), and the forwarding select and nibble logic have the whole modify stage.
 
-A free is checked against the claimed cells of the bank: the 16 cells of the pool, the 16 slots until ``pool_taken`` and the claims in the write stage. A free of a claimed cell is dropped and reported as event 5. A valid free never meets a claimed cell, because its cell must be taken, enqueued and dequeued before it can be freed, and its slot is released two cycles after it is taken.
+A free is checked in the modify stage against the claimed cells of the bank: the pool entries, the 16 slots and the claims being pushed from the write stage. A free of a claimed cell is dropped and reported as event 5. A free of a cell at state 0 that is not claimed changes nothing and reports no event. A slot is released in the bank the cycle after ``pool_taken`` is registered at its pins. A valid free never meets a claimed cell, because its cell must be taken, enqueued and dequeued before it can be freed, which takes longer than the release of its slot.
+
+After reset the state pipeline clears the macro one word a cycle for 128 cycles and then raises ``bank_ready``.
 
 Dequeue loop
 ------------
 
-A list's next head is fetched by a link read that crosses the bank boundary twice. The loop is planned at 6 cycles without bank contention:
+A list's next head is fetched by a link read that crosses the bank boundary twice. Without bank contention the loop takes 8 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -174,30 +191,36 @@ A list's next head is fetched by a link read that crosses the bank boundary twic
      - request captured at the lane input register
      - strip, east
    * - 1
-     - head popped, link read of the fetch pointer issued
+     - head claimed, the fetch pointer is left as the only loaded cell
      - strip, centre
    * - 2
+     - fetch granted, link read request register loaded
+     - strip, in front of the bank
+   * - 3
      - link read registered at the bank pins
      - bank pin edge
-   * - 3
-     - queue bypass to the macro read address
-     - bank
    * - 4
-     - read data, slot select, bank output register
+     - queue entry written from the pin register
      - bank
    * - 5
-     - response registered in the strip
-     - strip
+     - macro read issued from the queue entry
+     - bank, in front of its macro
    * - 6
-     - next head written in the queue table
+     - read data, slot select, response register
+     - bank
+   * - 7
+     - response registered at the top
+     - strip, in front of the bank
+   * - 8
+     - response delivered to its fetch group, next head written
      - strip, centre
 
-The requirement is 10 cycles, which leaves 4 cycles for waits in the request queues. Closure keeps this loop at 6 cycles and adds pipeline stages elsewhere, because the per-queue rate depends on it. The bench measures it as ``deq_refetch_cycles``.
+The list gives its next cell in cycle 9, 8 cycles after the previous one. The plan was 6 cycles, and the requirement is 10. Two cycles were added in the RTL. The bank writes a link read into its queue entry and issues it from there, with no bypass of an empty queue. A list fetches only while it has fewer than two cells loaded, and because it keeps its last loaded cell until that cell's link has been read, the fetch follows the claim by one cycle. The bench measures the loop as ``deq_refetch_cycles`` and gives 8.
 
 Credit loop
 -----------
 
-Every bank has nine request queues: a link read queue and a link write queue for each of its four sub-banks, and one update queue for frees and copy updates. Each queue holds ``REQ_DEPTH`` entries and can take up to eight a cycle. The top keeps one credit counter per queue, 72 in all, and sends a request only against a credit. The bank returns the credit as the entry leaves its queue.
+Every bank has nine request queues: a link read queue and a link write queue for each of its four sub-banks, and one update queue for frees and copy updates. Each queue holds ``REQ_DEPTH`` entries and can take up to eight a cycle. The top keeps a credit counter for each link write queue and each update queue, 40 in all, and sends a link write or an update only against a credit. The bank returns the credit as the entry leaves its queue.
 
 .. list-table::
    :header-rows: 1
@@ -206,43 +229,50 @@ Every bank has nine request queues: a link read queue and a link write queue for
      - Step
      - Place
    * - 0
-     - request sent from the staging, counter decremented
-     - strip
+     - request granted in lane order against the counter, counter decremented, request register loaded
+     - strip, in front of the bank
    * - 1
      - request registered at the bank pins
      - bank pin edge
    * - 2
-     - entry leaves its queue (bypass when empty), credit bit registered
+     - queue entry written from the pin register
      - bank
    * - 3
-     - credit registered in the strip, counter incremented
-     - strip
+     - entry leaves its queue, credit bit registered
+     - bank
    * - 4
+     - credit at the bank pins, counter incremented
+     - strip
+   * - 5
      - the credit is spent again
      - strip
 
-A credit is therefore spent again at most 4 cycles after the request that used it was sent. Requests that wait for a credit are held in per-bank staging at the top, one buffer for each request type. Requests for one queue leave the staging in arrival order, and requests for different queues may pass each other.
+A credit is therefore spent again 5 cycles after the request that used it was granted. Link reads take no credit. The top lets a sub-bank have at most two link reads outstanding, from the grant until the response is delivered to the queue table, which is below every ``REQ_DEPTH``, so ``credit_lrd`` is not used at the top. The two responses of a sub-bank are held at the top until their fetch groups take them.
 
-``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The sustained figure is measured at 4, 8 and 16.
+Requests that wait for a credit stay in lane queues at the top. Every enqueue lane has a queue of four entries, each holding the link write and the copy update of one enqueue, and every free lane has a queue of four frees. Bank slot ``i`` carries the requests of lane ``i``: link write slot ``i`` the link write at the head of enqueue lane ``i``, and update slot ``i`` the copy update at the head of enqueue lane ``i``, or else the free at the head of free lane ``i``. Within a request queue, grants go in lane order as far as the credits reach. An entry leaves its lane queue once its link write and its copy update have both been granted. Requests of one lane leave in arrival order, and requests of different lanes may pass each other.
+
+``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figure is measured at 4, 8 and 16 by ``make sweep``.
 
 Ordering rules
 --------------
 
-1. A link read returns the value of every link write to its cell that the top accepted before it or in the same cycle. In the bank, a read waits while a write to its word that arrived no later is still queued, and a read and a write of one word issue in different cycles, the write first.
+1. A link read returns the value of every link write to its cell that the top sent before it or in the same cycle. In the bank, a read waits while any write of its word is queued or in the write stage, and a read and a write of one word issue in different cycles, the write first. A read can therefore also return a write that arrived after it, and rule 5 of the protocol models keeps such a write from occurring.
 2. Within a cycle, lanes are taken in lane order. Lane 0 enqueues or dequeues ahead of lane 1 on the same queue.
-3. A copy update enters its bank's update staging no later than any free of the same cell can. Both use the same staging and the same update queue, which keep arrival order, and a free can come only after the dequeue response of the cell.
+3. A copy update reaches its bank's update queue ahead of every free of the same cell. A free waits in its lane queue while any copy update of its bank waits in an enqueue lane queue, and the copy update enters its lane queue in the cycle in which its cell is enqueued, before the cell can be dequeued.
 4. A cell in the pool, in a slot or on an allocate lane has state 1 and is in one place only.
-5. A free of a claimed cell is dropped and reported as event 5. A free whose cell has state 0 and is not claimed is outside the protocol until the late change, which drops it and reports it on a spare code. A stale free of a cell that the writer has taken again cannot be told from a valid free, and the interface specification states this limit.
+5. A free of a claimed cell is dropped and reported as event 5. A free whose cell has state 0 and is not claimed changes nothing and reports no event until the late change, which drops it and reports it on a spare code. A stale free of a cell that the writer has taken again cannot be told from a valid free, and the interface specification states this limit.
 
 The design also keeps these rules:
 
-- The enqueue, dequeue and free interfaces each have one common ``ready``. The cells of one cycle are accepted together or not at all. The writer completes one packet on a queue before it starts another on that queue, and cells of two packets never interleave in a queue.
-- The fetch pointer of a list is its last loaded cell, not its head, and a list fetches only while none of its link writes waits at the top. A head dequeued before its successor's link write has left the top therefore cannot leave the list without a cell to fetch from.
-- A bank tracks its claimed cells (the pool, and the 16 slots until ``pool_taken``) and drops a stale free of a claimed cell.
-- Credits are counted per queue, nine a bank, to avoid overflowing a single sub-bank queue.
+- The enqueue, dequeue and free interfaces each have one common ``ready``, driven from one register a lane with equal values. The cells of one cycle are accepted together or not at all. The writer completes one packet on a queue before it starts another on that queue, and cells of two packets never interleave in a queue.
+- The fetch pointer of a list is its last loaded cell, not its head. A head dequeued before its successor's link write has left the top therefore cannot leave the list without a cell to fetch from.
+- A list fetches only while no link write to the sub-bank of its fetch pointer waits in a lane queue, which covers every link write of its own (design review, R6).
+- A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until the link read of that cell has returned (protocol models, Link protocol, rule 5).
+- A bank tracks its claimed cells (the pool entries, and the 16 slots until ``pool_taken``) and drops a stale free of a claimed cell.
+- Credits are counted per link write queue and per update queue, and link reads are bounded per sub-bank, to avoid overflowing a single sub-bank queue.
 - Each reset synchronizer is followed by two plain register stages. The assertion of a reset as well as its release then reaches the logic on a clock edge and is timed.
 
-Rules 1 and 3 and the state pipeline are model-checked in Murphi before their RTL is written (``make model``): a model of the link protocol and a cycle-by-cycle model of the state pipeline, each at the smallest size at which requests collide.
+Rules 1 and 3 and the state pipeline are model-checked in Murphi (``make model``): a model of the link protocol and a cycle-by-cycle model of the state pipeline, each at the smallest size at which requests collide. The protocol models document gives their results and the rules they fixed.
 
 Sizes and margins
 -----------------
@@ -260,20 +290,20 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
      - Derivation
      - Figure
    * - per-queue rate
-     - two lists, one link read in flight each, 2 cells per 6-cycle loop
-     - 0.33 a cycle
+     - two lists, one link read in flight each, 2 cells per 8-cycle loop
+     - 0.25 a cycle
    * - busy queues
-     - 6 dequeues a cycle at 0.33 a queue
-     - at least 18 of 32
+     - 6 dequeues a cycle at 0.25 a queue
+     - at least 24 of 32
    * - at the required loop
      - 2 cells per 10 cycles, which needs 30 of the 32 queues busy
      - 0.2 a cycle
    * - credit loop
-     - 4 credits on a 4-cycle loop
-     - 1 entry a cycle a queue
+     - ``REQ_DEPTH`` credits on a 5-cycle loop, 10 as built and 4 at the smallest depth
+     - 2 entries a cycle a queue, 0.8 at depth 4
    * - update queue
-     - 0.75 frees plus copy updates, against 1 entry a cycle from 4 credits, or from the state port less its refills
-     - margin about 0.15 a cycle, less copy updates
+     - 0.75 frees plus copy updates, against the state port less its refills, or 0.8 entries a cycle at depth 4
+     - margin about 0.05 to 0.15 a cycle, less copy updates
    * - state port
      - 0.75 frees, plus refills of up to 8 cells (0.094), plus copy updates
      - about 0.85 of 1 operation a cycle
@@ -286,44 +316,62 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
 
 The state port figure holds up to about 75% occupancy (*estimate*). There the next-fit front meets words whose cells have had a full sweep to be freed, and refills yield close to eight cells. Above it the yield falls, and the recycle path, which costs no state operation beyond the free itself, keeps the pool fed. Every multicast enqueue adds one copy update and its extra frees, so a workload rich in multicast lowers the margin of the update queue. The sustained run and the run near 90% occupancy measure both.
 
-At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one word in about 0.19 x 0.19 / 128 = 0.03% of cycles, and the one-cycle wait of rule 1 costs no measurable rate.
+The per-queue rate is below the 0.33 a cycle that the interface specification, section Dequeue, derives from a 6-cycle loop, and a queue driven above 0.25 cells a cycle falls behind. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
 
-The request queues of a bank hold 191 bits for every unit of ``REQ_DEPTH``: four link read queues of 17 bits (cell and tag), four link write queues of 27 bits (cell and link) and one update queue of 15 bits (cell and op). That is 764 bits at depth 4, 1,528 at 8 and 3,056 at 16.
+At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one word in about 0.19 x 0.19 / 128 = 0.03% of cycles, and the wait of rule 1 costs no measurable rate.
 
-Each ``ready`` is registered, and the lanes are registered at the die edge, so two cycles of eight transfers can still arrive after ``ready`` was decided. An interface's ``ready`` therefore falls when any staging buffer that its requests feed has less room than the requests that can still reach it. That is 16 for link writes, which come from the enqueue lanes only, and 32 for updates, which come from the free lanes and as copy updates from the enqueue lanes. Link reads come only from the queue table, which issues at most eight fetches a cycle and holds a fetch back while the staging of its bank is full, so they never lower a ``ready``. The staging depth is set with the RTL, and the sustained run at ``REQ_DEPTH`` 4 shows whether it keeps ``ready`` high often enough.
+The request queues of a bank hold 175 bits for every unit of ``REQ_DEPTH``: four link read queues of 15 bits (word, slot and tag), four link write queues of 25 bits (word, slot and link) and one update queue of 15 bits (cell and op). The sub-bank bits of a cell select the queue and are not stored. That is 700 bits at depth 4, 1,750 at 10 and 2,800 at 16.
+
+Each ``ready`` is registered, and the lanes are registered at the die edge, so two more cycles of lanes can still arrive after ``ready`` was decided. ``free_ready`` falls when any free lane queue has less room than its frees, the one in its lane register and two more. ``enq_ready`` falls when any enqueue lane queue has less room than its entries, the ones in the batch and west registers and two more, and also while a batch of lanes on one queue needs more table cycles. ``deq_ready`` falls only in reset and during the clear, because a dequeue needs no room at the top. Link reads come only from the queue table, which holds a fetch back while its sub-bank has two reads outstanding, so they never lower a ``ready``.
 
 Bank area and outline
 ~~~~~~~~~~~~~~~~~~~~~
 
+The plan sized the bank before synthesis. The outline was then fixed from the routed bank, because the clock tree, hold repair and port buffers added about 1,000 um² to the synthesized area (run qm_bank-08 in ``runs/``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Item
-     - Figure
-   * - cells at ``REQ_DEPTH`` 8
-     - about 20,000 (*estimate*)
+     - Plan
+     - Built
+   * - cells after synthesis
+     - about 20,000 at ``REQ_DEPTH`` 8 (*estimate*)
+     - 20,155 at ``REQ_DEPTH`` 10
    * - cell area at 0.13 um² a cell
      - about 2,600 um² (*estimate*)
+     -
    * - macros, 5 x 8.36 x 33.6 um
      - 1,404 um²
-   * - core at 56% utilization (cells and macros over core)
+     - 1,404 um²
+   * - cells, taps and macros after routing
+     -
+     - 5,187 um² on the first outline (run qm_bank-07)
+   * - core at 56% utilization
      - (2,600 + 1,404) / 0.56 = about 7,150 um²
-   * - outline
+     - 5,187 / 0.56 = 9,262 um²
+   * - core on the grid of rows and sites
+     -
+     - 136.1 x 68.6 um (9,336 um²)
+   * - die
      - about 120 x 60 um
-   * - rows
-     - 222 rows of 0.27 um (59.94 um), an even number
+     - 138.3 x 70.7 um
+   * - routed utilization
+     - 56%
+     - 55.84% (5,213.5 um²)
    * - signal pins on the long edge
-     - 653, 0.18 um apart on average
+     - 653
+     - 653, about 0.21 um apart on average
 
-The outline is fixed at RTL freeze from the cell area of the measured netlist at 56% utilization. The height stays an even number of rows to keep the rails of a mirrored copy in place, and the width takes the rest.
+The height of the core is an even number of rows, to keep the rails of a mirrored copy in place, and the width takes the rest.
 
 Top area and outline
 ~~~~~~~~~~~~~~~~~~~~
 
-The top is about 520 x 200 um. Its width is four banks and three channels of at most 10 um (4 x 120 + 3 x 10 = 510 um) and a small margin at each end. Its height is two banks and the strip (2 x 60 + 70 = 190 um) and a margin.
+The die of the top is derived from the bank outline. Its width is four banks and three channels of at most 10 um with a step of the bank placement grid (0.432 um) at each end, and its height is two banks and a strip of 70 um, rounded up to an even number of rows, with core margins around both. With the bank die of 138.3 x 70.7 um and the channels set to 9.5 um that is about 4 x 138.3 + 3 x 9.5 = 582 um by 2 x 70.7 + 70 = 211 um before the margins. On the placement grid the channels come out between about 9.3 and 9.8 um.
 
-The top has 16,000 to 25,000 cells (*estimate*), about 2,100 to 3,250 um², against the strip's 510 x 70 um. The strip is therefore set by wiring, not by cells. About 1,400 signals cross the middle of the strip: the enqueue lanes to the queue table, the link writes, link reads, copy updates and frees to the far half of the banks, the link responses of the near half, the pool streams and the event codes (*estimate*). In 70 um there are about 1,460 horizontal tracks on M4 and 1,090 on M6, so these signals take about 55% of them. Global route sets the final width of the strip.
+The plan gave the top 16,000 to 25,000 cells (*estimate*), about 2,100 to 3,250 um², against the strip's 70 um height. After synthesis it has about 61,000 cells, with the lane crossbars of the queue table and the storage at the bank ports as the largest parts, and this excess is open. The strip is set by wiring as well as by cells. About 1,400 signals cross the middle of the strip: the enqueue lanes to the queue table, the link writes, link reads, copy updates and frees to the far half of the banks, the link responses of the near half, the pool streams and the event codes (*estimate*). In 70 um there are about 1,460 horizontal tracks on M4 and 1,090 on M6, so these signals take about 55% of them. Global route sets the final height of the strip.
 
 IR drop
 ~~~~~~~
@@ -356,11 +404,11 @@ Port budgets
    * - ``apb_*``
      - north
      - 4 ns of the ``pclk`` period
-     - 10 - 4 - 0.04 = 5.96 ns
+     - 10 - 4 - 0.04 = 5.96 ns, and 10 - 4 - 4 - 0.04 = 1.96 ns from input to output
 
-Every lane input is registered at the edge and every lane output comes from a register, because an input and an output budget together exceed the period on the east lanes (1.36 ns). Budgets count from the mean clock arrival at the port registers, and the insertion delay of the clock tree cancels. The lane registers at both ends of the strip must lie within the port-skew bound of that mean, and they hang on matched branches of the tree.
+Every lane input is registered at the edge and every lane output comes from a register, because an input and an output budget together exceed the period on the east lanes (1.36 ns). The APB block answers ``ID`` and ``SCRATCH`` without wait states, so ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are combinational from ``apb_psel``, ``apb_penable`` and the address, within the 1.96 ns left between the two budgets. Budgets count from the mean clock arrival at the port registers, and the insertion delay of the clock tree cancels. The lane registers at both ends of the strip must lie within the port-skew bound of that mean, and they hang on matched branches of the tree.
 
-The bank's port budgets are set at RTL freeze and proved with flat timing and extracted parasitics across both levels. Both sides of every bank port are registered next to the pins. The plan gives 750 ps to the top's side and leaves 460 ps inside the bank after uncertainty (*estimate*).
+The bank's port budgets are set at RTL freeze and are to be proved with flat timing and extracted parasitics across both levels, which has not been run yet. Both sides of every bank port are registered next to the pins. The bank's constraints give 800 ps to the top's side of every input and output and leave 1.25 - 0.80 - 0.04 = 0.41 ns inside the bank.
 
 Clocks
 ------
@@ -383,12 +431,14 @@ Clocks
 
 The modes are ``func`` and ``shift``. Setup uncertainty is 40 ps and hold uncertainty 10 ps. Both clocks enter at the north edge. The root of ``clk`` is at the centre of the strip, and each bank's clock pin is at the middle of its pin edge. The branches to the eight bank pins and to the lane registers at the west and east ends of the strip are matched.
 
-Clock gates are instances of ``qm_clock_gate``, with ``scan_en`` as their test enable. The only crossing between the clocks is the APB request and acknowledge handshake through ``qm_sync``. Its data is held stable while a request is raised, and every path of the crossing has a bounded delay with a written reason in the constraints.
+Clock gates are instances of ``qm_clock_gate``, with ``scan_en`` as their test enable. The crossings between the clocks are the APB request and acknowledge handshake and the synchronized core reset, which the APB block takes through a ``qm_sync`` of its own. Each crossing passes a ``qm_sync`` of two flops. The request data is held stable while a request is raised, and every path of the crossing has a bounded delay with a written reason in the constraints.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` assert asynchronously. Each passes a ``qm_reset_sync`` in its own domain, which releases it synchronously, and then two plain register stages. Assertion as well as release reaches the logic on a clock edge. All other registers have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The banks take the core reset as a registered synchronous input. ``test_mode`` bypasses the synchronizers and the two stages, so that the reset ports reach the logic directly in test.
+``rst_n`` and ``presetn`` assert asynchronously. Each passes a ``qm_reset_sync`` in its own domain: two flops with asynchronous assertion and synchronous release, a multiplexer that ``test_mode`` switches to the reset port, and then two plain register stages. ``test_mode`` bypasses only the two synchronizer flops, so in test the reset port reaches the logic through the two plain stages. Assertion as well as release reaches the logic on a clock edge. All other registers have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top registers the core reset once more in front of each bank, and the bank registers it again at its pins.
+
+The core reset reaches the APB block only through the ``clk`` domain synchronizer and then a ``pclk`` synchronizer. An access that the core had already performed and acknowledged before its reset took hold may therefore end normally, as the interface specification, section Resets, states.
 
 After the core reset each bank clears its state macro, one word a cycle for 128 cycles, and raises ``bank_ready``. No port accepts a transfer until every bank is ready. The minimum lengths of both resets, their effects alone and together, and the APB handshake across a reset are given in the interface specification, section Resets. In mode ``func`` the two minimum lengths of ``rst_n`` are the same 40 ns.
 
@@ -418,16 +468,18 @@ Floorplan
 Bank
 ~~~~
 
-The bank is a rectangle of about 120 x 60 um with all pins on one long edge, the edge that faces the strip. The five macros stand in a row along the opposite edge, pins facing west, in the order link sub-bank 0, sub-bank 1, state, sub-bank 2, sub-bank 3. Each has about 15 um of rows on its west side, which take its pin access and, for a link macro, its queues. The gaps are wider than 14 um because the flow places no tap cells in shorter rows beside a macro.
+The bank is a rectangle of 138.3 x 70.7 um with all pins on one long edge, the edge that faces the strip. The five macros stand in a row along the opposite edge, pins facing west, in the order link sub-bank 0, sub-bank 1, state, sub-bank 2, sub-bank 3. They are spread at equal gaps, one of them west of the first macro for its pins, and the last macro is flush with the east edge, so that no short row without taps is left there. The rows west of each macro take its pin access and, for a link macro, its write stage and response register. The gaps are wider than 14 um because the flow places no tap cells in shorter rows beside a macro.
+
+The west edge of every macro, where its M4 pins lie, stands on an M5 track as well as on the site grid. The placement takes each position down to the next point of that common grid (0.432 um), and the rows within the macro halo take up the rest. A macro one site off that grid left its pin column with router markers (run qm_bank-08).
 
 The state pipeline, the summary tree and the pool sit around the state macro in the middle. Beside them is a region with free sites and spare cells for the late change, which must displace under 2% of the bank's cells. The pin registers and the request queues run along the pin edge.
 
-The 653 signal pins are on M5 along the pin edge, grouped by bus, with the clock pin at the middle. Routing uses M1 to M6, with supply straps on M5 and M6 and supply pins on M6.
+The 653 signal pins are on M5 along the pin edge, grouped by bus, with the clock pin at the middle. Signals route on M2 to M6, with supply straps on M5 and M6 and supply pins on M6.
 
 Top
 ~~~
 
-The top places the banks in two rows of four around the central strip. Banks 0 to 3 form the upper row from west to east. Banks 4 to 7 form the lower row from west to east, each below its upper counterpart and mirrored about the horizontal axis, so that every bank's pins face the strip. The channels between banks are at most 10 um wide and hold only buffers.
+The top places the banks in two rows of four around the central strip. Banks 0 to 3 form the upper row from west to east. Banks 4 to 7 form the lower row from west to east, each below its upper counterpart and mirrored about the horizontal axis, so that every bank's pins face the strip. The channels between banks are at most 10 um wide, about 9.3 to 9.8 um on the placement grid, and hold only buffers.
 
 .. list-table::
    :header-rows: 1
@@ -435,13 +487,13 @@ The top places the banks in two rows of four around the central strip. Banks 0 t
    * - Region
      - Contents
    * - strip, west end
-     - allocate and enqueue lanes, picker, per-bank free-cell buffers
+     - allocate and enqueue lanes, picker, free cells of each bank
    * - strip, centre
-     - queue table, event counters, APB block
+     - queue table, event counters, register block
    * - strip, east end
      - dequeue and free lanes
    * - strip, in front of each bank
-     - staging, credit counters and pin-side registers for that bank
+     - request registers, credit counters and response hold registers for that bank
    * - middle channel, from the north edge
      - APB, ``clk``, ``pclk``, resets and test ports
 
@@ -458,12 +510,12 @@ Verification figures
      - Run
    * - ``FIGURE enq_per_cycle``
      - at least 6
-     - sustained workload, at ``REQ_DEPTH`` 4, 8 and 16
+     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 8 and 16 by ``make sweep``
    * - ``FIGURE deq_per_cycle``
      - at least 6
-     - sustained workload, at ``REQ_DEPTH`` 4, 8 and 16
+     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 8 and 16 by ``make sweep``
    * - ``FIGURE deq_refetch_cycles``
-     - at most 10, planned 6
+     - at most 10, planned 6, built 8
      - one long queue drained alone
 
 The sign-off configurations are ``qm_bank`` and ``qm_slice``, and ``qm_bank_eco`` and ``qm_slice_eco`` for the late change.
