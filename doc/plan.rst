@@ -316,7 +316,7 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
 
 The state port figure holds up to about 75% occupancy (*estimate*). There the next-fit front meets words whose cells have had a full sweep to be freed, and refills yield close to eight cells. Above it the yield falls, and the recycle path, which costs no state operation beyond the free itself, keeps the pool fed. Every multicast enqueue adds one copy update and its extra frees, so a workload rich in multicast lowers the margin of the update queue. The sustained run and the run near 90% occupancy measure both.
 
-The per-queue rate is below the 0.33 a cycle that the interface specification, section Dequeue, derives from a 6-cycle loop, and a queue driven above 0.25 cells a cycle falls behind. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
+The per-queue rate is below the 0.33 a cycle that a 6-cycle loop would give, and a queue driven above 0.25 cells a cycle falls behind, as the interface specification, section Dequeue, states. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
 
 At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one word in about 0.19 x 0.19 / 128 = 0.03% of cycles, and the wait of rule 1 costs no measurable rate.
 

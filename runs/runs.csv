@@ -21,3 +21,4 @@ qm_slice-12,2026-12-23,qm_slice,uncommitted,place,-2.968,-1556.702,0.003,0.0987,
 qm_bank-08,2026-12-23,qm_bank,2b8929c,route,,,,0,204,,,outline at 56% of the routed area; router markers at two register-file pin columns; outline of qm_bank-07 kept
 qm_slice-13,2026-12-23,qm_slice,uncommitted,place,0.000,0.000,0.001,,,13311.7,92911,reworked RTL (64180 cells after synthesis); die from the routed bank 542.592 x 208.980 um; worst setup slack +0.054 ns
 qm_bank-09,2026-12-23,qm_bank,ad5903f,route,,,,0,0,,,register files on the common grid of sites and M5 tracks; core 9262 um2; routed utilization 55.84%
+qm_slice-14,2026-12-23,qm_slice,3a43ce8,place,0.000,0.000,0.016,,,12596.9,86313,bank at 56% (138.294 x 70.740); die 583.686 x 219.780 um; 61866 cells after synthesis; worst setup slack +0.027 ns
