@@ -165,7 +165,7 @@ A transfer takes place on a lane in a cycle in which its ``valid`` and ``ready``
 Allocate
 ~~~~~~~~
 
-Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks, and two consecutive cells on one lane always come from different banks. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks.
+Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks, and two consecutive cells on one lane always come from different banks. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks. The slice offers the claimed cells of one bank in turn over the bank's 16 slots, so no claimed cell waits behind cells that the bank sent later.
 
 Enqueue
 ~~~~~~~

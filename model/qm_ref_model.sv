@@ -46,6 +46,14 @@ package qm_ref_model;
     int          cells_in_use;
     bit [31:0]   scratch;
 
+    // history for failure reports; the lists of a queue take alternate cells
+    int          recent [QUEUES][2];
+    int          list_before [CELLS];
+    int          enq_queue_of [CELLS];
+    longint      enq_cycle_of [CELLS];
+    int          claim_queue_of [CELLS];
+    longint      claim_cycle_of [CELLS];
+
     function new();
       reset_core();
       reset_apb();
@@ -59,6 +67,13 @@ package qm_ref_model;
       end
       for (int q = 0; q < QUEUES; q++) begin
         queue[q].delete();
+        recent[q][0] = -1;
+        recent[q][1] = -1;
+      end
+      for (int c = 0; c < CELLS; c++) begin
+        list_before[c] = -1;
+        enq_queue_of[c] = -1;
+        claim_queue_of[c] = -1;
       end
       clear_events();
       cells_in_use = 0;
@@ -123,6 +138,11 @@ package qm_ref_model;
       entry.copies = count;
       entry.enq_cycle = cycle;
       queue[q].push_back(entry);
+      list_before[cell_id] = recent[q][1];
+      recent[q][1] = recent[q][0];
+      recent[q][0] = cell_id;
+      enq_queue_of[cell_id] = q;
+      enq_cycle_of[cell_id] = cycle;
       if (count > 1) begin
         events[bank_of(cell_id)][4]++;
       end
@@ -154,9 +174,31 @@ package qm_ref_model;
                          q, cell_id, last, head.cell_id, head.last);
       end
       void'(queue[q].pop_front());
+      claim_queue_of[cell_id] = q;
+      claim_cycle_of[cell_id] = request_cycle;
       state[cell_id] = CELL_OUT;
       copies_left[cell_id] = head.copies;
       return "";
+    endfunction
+
+    // where a cell was last enqueued, and what happened to the cell ahead of it in its list
+    function string history(int cell_id);
+      int ahead;
+      string text;
+      if (enq_queue_of[cell_id] < 0) begin
+        return $sformatf("cell 0x%04h was not enqueued since the reset", cell_id);
+      end
+      text = $sformatf("cell 0x%04h was last enqueued on queue %0d in cycle %0d", cell_id, enq_queue_of[cell_id],
+                       enq_cycle_of[cell_id]);
+      ahead = list_before[cell_id];
+      if (ahead >= 0) begin
+        text = {text, $sformatf(" two places behind cell 0x%04h", ahead)};
+        if (claim_queue_of[ahead] >= 0) begin
+          text = {text, $sformatf(", which queue %0d last gave for the request of cycle %0d", claim_queue_of[ahead],
+                                  claim_cycle_of[ahead])};
+        end
+      end
+      return text;
     endfunction
 
     // free lanes

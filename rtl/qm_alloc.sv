@@ -69,27 +69,44 @@ module qm_alloc
     end
   end
 
-  // lowest filled slot of each bank
+  // each bank offers its filled slots in turn, from the one after the slot it
+  // offered last, so that no claimed cell waits in the slice behind later ones
   logic [BANKS-1:0]                                       offer_valid;
   logic [BANKS-1:0][LOCAL_W-1:0]                          offer_cell;
   logic [BANKS-1:0][SLOT_W-1:0]                           offer_slot;
   logic [BANKS-1:0][POOL_SLOTS-1:0]                       offer_hot;
+  logic [BANKS-1:0][SLOT_W-1:0]                           offer_from;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic found;
+      logic [SLOT_W-1:0] s;
       found         = 1'b0;
       offer_slot[b] = '0;
       offer_cell[b] = '0;
-      for (int s = 0; s < POOL_SLOTS; s++) begin
-        offer_hot[b][s] = buffer_valid[b][s] && !found;
-        found = found || buffer_valid[b][s];
-        if (offer_hot[b][s]) begin
-          offer_slot[b] = offer_slot[b] | SLOT_W'(s);
-          offer_cell[b] = offer_cell[b] | buffer_cell[b][s];
+      offer_hot[b]  = '0;
+      for (int k = 0; k < POOL_SLOTS; k++) begin
+        s = offer_from[b] + SLOT_W'(k);
+        if (buffer_valid[b][s] && !found) begin
+          offer_hot[b][s] = 1'b1;
+          offer_slot[b]   = s;
+          offer_cell[b]   = buffer_cell[b][s];
         end
+        found = found || buffer_valid[b][s];
       end
       offer_valid[b] = found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_from <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (buffer_pop[b]) begin
+          offer_from[b] <= offer_slot[b] + SLOT_W'(1);
+        end
+      end
     end
   end
 

@@ -41,6 +41,7 @@ module qm_slice_tb;
   logic                      apb_pready;
   logic                      apb_pslverr;
   logic [8:0]                scan_out;
+  logic                      test_mode = 1'b0;
 
   typedef struct packed {
     logic [LANES-1:0]              valid;
@@ -98,7 +99,7 @@ module qm_slice_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -213,6 +214,16 @@ module qm_slice_tb;
   bit     log_claims = 1'b0;
   claim_t claim_log [$];
 
+  // relink case: cells of one queue are freed at once and linked again on another
+  bit     relink_active = 1'b0;
+  int     relink_from = 0;
+  bit     relink_watch [16384];
+  longint relink_freed [16384];
+  bit     divert_taken = 1'b0;
+  int     fresh [$];
+  longint relink_last = -1;
+  int     relink_gap = 0;
+
   // APB master
   bit     apb_busy = 1'b0;
   bit     apb_active = 1'b0;
@@ -313,6 +324,9 @@ module qm_slice_tb;
     end
     lane_offered = '0;
     lane_taken = '0;
+    relink_active = 1'b0;
+    divert_taken = 1'b0;
+    fresh.delete();
     enq_credit = 0.0;
     probe_taken = 1'b0;
   endfunction
@@ -395,7 +409,11 @@ module qm_slice_tb;
         if (message != "") begin
           fail($sformatf("allocate lane %0d: %s", i, message));
         end
-        held.push_back(cell_id);
+        if (divert_taken) begin
+          fresh.push_back(cell_id);
+        end else begin
+          held.push_back(cell_id);
+        end
       end
       lane_offered[i] = alloc_valid[i];
       lane_taken[i] = taken;
@@ -495,9 +513,23 @@ module qm_slice_tb;
         end
         message = model.claim(q, request_cycle_seen, cell_id, deq_rsp_last[i]);
         if (message != "") begin
-          fail($sformatf("dequeue lane %0d, request of cycle %0d: %s", i, request_cycle_seen, message));
+          fail($sformatf("dequeue lane %0d, request of cycle %0d: %s (%s)", i, request_cycle_seen, message,
+                         model.history(cell_id)));
         end else begin
-          take_claim(cell_id);
+          if (relink_active && q == relink_from) begin
+            pending_free_t item;
+            item.cell_id = cell_id;
+            item.due = cycle;
+            pending_free.push_front(item);
+            relink_watch[cell_id] = 1'b1;
+            relink_freed[cell_id] = cycle;
+            if (relink_last >= 0 && cycle - relink_last > relink_gap) begin
+              relink_gap = int'(cycle - relink_last);
+            end
+            relink_last = cycle;
+          end else begin
+            take_claim(cell_id);
+          end
           if (log_claims) begin
             claim_t entry;
             entry.q = q;
@@ -873,6 +905,10 @@ module qm_slice_tb;
     enq_allowed = '1;
     queue_rate = 1.0;
     enq_rate = 8.0;
+    // a large hoard goes back by one free a cell, which is quicker than the queues
+    if (held.size() > 256) begin
+      free_held();
+    end
     enq_auto = held.size() > 0;
     reader_auto = 1'b1;
     // frees in random order, so the banks share them
@@ -908,6 +944,156 @@ module qm_slice_tb;
     enq_auto = 1'b0;
     deq_auto = 1'b0;
     tick(48);
+  endtask
+
+  // frees of every held cell, ordered so that each cycle's frees reach eight banks
+  function automatic void free_held();
+    int by_bank [8][$];
+    int longest = 0;
+    foreach (held[i]) begin
+      by_bank[slice_model::bank_of(held[i])].push_back(held[i]);
+    end
+    held.delete();
+    for (int b = 0; b < 8; b++) begin
+      by_bank[b].shuffle();
+      if (by_bank[b].size() > longest) begin
+        longest = by_bank[b].size();
+      end
+    end
+    for (int k = 0; k < longest; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (k < by_bank[b].size()) begin
+          pending_free_t item;
+          item.cell_id = by_bank[b][k];
+          item.due = cycle;
+          pending_free.push_back(item);
+        end
+      end
+    end
+  endfunction
+
+  // a request on every queue, which must all be empty
+  task automatic probe_empty_queues();
+    for (int k = 0; k < 4; k++) begin
+      deq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.queue[i] = QUEUE_W'(k * LANES + i);
+      end
+      deq_script.push_back(bundle);
+    end
+    wait_scripts();
+    if (deq_avail !== '0) begin
+      fail($sformatf("deq_avail %h with every queue empty", deq_avail));
+    end
+  endtask
+
+  // takes every cell of the slice; a cell that is offered twice fails in the model.
+  // Eight lanes need 2,048 cycles for all cells, and the bound allows twice that.
+  task automatic collect_all(int limit = 4096, bit uneven = 1'b0);
+    int waited = 0;
+    int stalled = 0;
+    int last_count = 0;
+    longint start = cycle;
+    held_limit = 16384 + 64;
+    take_mask = '1;
+    while (held.size() < 16384) begin
+      // lanes that take at random shift the refills of each bank against one another
+      if (uneven) begin
+        take_mask = LANES'($urandom) | LANES'($urandom);
+      end
+      tick();
+      waited++;
+      stalled = (held.size() == last_count) ? stalled + 1 : 0;
+      last_count = held.size();
+      // a lane never takes two cells of one bank in a row, so when the last free cells lie
+      // in one bank, a cell of another bank goes back for the lanes to pass on first
+      if (stalled == 48) begin
+        bit [7:0] missing_banks = '0;
+        for (int c = 0; c < 16384; c++) begin
+          if (model.state[c] == CELL_FREE) begin
+            missing_banks[slice_model::bank_of(c)] = 1'b1;
+          end
+        end
+        foreach (held[i]) begin
+          if (!missing_banks[slice_model::bank_of(held[i])]) begin
+            pending_free_t item;
+            item.cell_id = held[i];
+            item.due = cycle;
+            pending_free.push_back(item);
+            held.delete(i);
+            break;
+          end
+        end
+        stalled = 0;
+        last_count = held.size();
+      end
+      if (waited == limit) begin
+        int missing [8];
+        string listed = "";
+        for (int b = 0; b < 8; b++) begin
+          missing[b] = 0;
+        end
+        for (int c = 0; c < 16384; c++) begin
+          if (model.state[c] == CELL_FREE) begin
+            missing[slice_model::bank_of(c)]++;
+            if (missing[slice_model::bank_of(c)] <= 2) begin
+              listed = {listed, $sformatf(" 0x%04h", c)};
+            end
+          end
+        end
+        fail($sformatf("writer holds %0d of 16384 cells after %0d cycles; never offered by bank: %0d %0d %0d %0d %0d %0d %0d %0d, such as%s",
+                       held.size(), limit, missing[0], missing[1], missing[2], missing[3],
+                       missing[4], missing[5], missing[6], missing[7], listed));
+        break;
+      end
+    end
+    $display("cycle %0d: all cells taken in %0d cycles", cycle, cycle - start);
+    tick(32);
+    if (alloc_valid !== '0) begin
+      fail($sformatf("alloc_valid %b with every cell held by the writer", alloc_valid));
+    end
+    take_mask = '0;
+  endtask
+
+  // frees every held cell and waits for the lanes to go idle
+  task automatic release_held(int limit = 4096);
+    int waited = 0;
+    longint start = cycle;
+    take_mask = '0;
+    reader_auto = 1'b1;
+    free_held();
+    while (!lanes_idle()) begin
+      tick();
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0d frees still waiting after %0d cycles", pending_free.size(), limit));
+        break;
+      end
+    end
+    $display("cycle %0d: all cells freed in %0d cycles", cycle, cycle - start);
+    tick(48);
+  endtask
+
+  // end of every run: queues drained and copies freed, then every cell is offered once more
+  task automatic final_check(int queue_count = 8);
+    int offered = 0;
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    stale_probe = 1'b0;
+    drain();
+    probe_empty_queues();
+    tick(16);
+    // with nothing queued or held, the only cells in use are the ones on the allocate lanes
+    for (int i = 0; i < LANES; i++) begin
+      offered += alloc_valid[i];
+    end
+    if (model.cells_in_use != offered) begin
+      fail($sformatf("after the drain the model has %0d cells in use, and %0d are offered", model.cells_in_use, offered));
+    end
+    collect_all();
+    release_held();
+    check_registers(queue_count);
   endtask
 
   // APB master
@@ -1191,8 +1377,6 @@ module qm_slice_tb;
     if (deq_per_cycle < 6.0) begin
       fail($sformatf("sustained dequeue rate %0.3f a cycle is below 6.0", deq_per_cycle));
     end
-    drain();
-    check_registers(8);
   endtask
 
   task automatic test_deq_loop();
@@ -1238,8 +1422,6 @@ module qm_slice_tb;
         fail($sformatf("a list of queue %0d took %0d cycles between two cells, limit 10", q, worst));
       end
     end
-    drain();
-    check_registers(4);
   endtask
 
   // a stale free of the cell on one allocate lane, which stays there until the bank has counted the drop
@@ -1291,8 +1473,6 @@ module qm_slice_tb;
     if (stale_frees < 8) begin
       fail($sformatf("only %0d stale frees were sent", stale_frees));
     end
-    drain();
-    check_registers(8);
   endtask
 
   task automatic test_full();
@@ -1356,8 +1536,6 @@ module qm_slice_tb;
     foreach (reserve[i]) begin
       held.push_back(reserve[i]);
     end
-    drain(8000);
-    check_events();
   endtask
 
   task automatic test_lanes();
@@ -1418,7 +1596,8 @@ module qm_slice_tb;
     for (int q = 0; q < 32; q++) begin
       remaining[q] = 0;
     end
-    for (int k = 0; k < 150 && held.size() >= LANES; k++) begin
+    // twelve cells stay back to close the packets
+    for (int k = 0; k < 150 && held.size() >= LANES + 12; k++) begin
       enq_bundle_t enq_bundle = '0;
       deq_bundle_t deq_bundle = '0;
       int queues [4];
@@ -1454,8 +1633,6 @@ module qm_slice_tb;
       end
     end
     wait_scripts();
-    drain();
-    check_registers(8);
   endtask
 
   task automatic test_apb();
@@ -1548,8 +1725,6 @@ module qm_slice_tb;
     end
     check_events();
     random_traffic(400);
-    drain();
-    check_registers();
   endtask
 
   // the core reset falls in cycle 'edges' of an APB transfer to a core register
@@ -1559,9 +1734,8 @@ module qm_slice_tb;
     int waits;
     bit aborted;
     bit cut = 1'b0;
-    realtime rise_time = 0;
     realtime fall_time = 0;
-    bit finished_early;
+    realtime rise_time = 0;
     fork
       apb_access(write, addr, 32'h0, data, error, waits, aborted);
       begin
@@ -1569,20 +1743,22 @@ module qm_slice_tb;
         repeat (edges) @(posedge pclk);
         pause_random(pclk_period * 0.98);
         cut = apb_active && apb_pready !== 1'b1;
-        fall_time = $realtime;
         probe_reset = 1'b1;
+        fall_time = $realtime;
         pulse_core_reset();
         rise_time = $realtime;
       end
     join
-    // an access that the core acknowledged before its reset took hold may end
-    // normally, within the reset's hold time in the APB domain
-    finished_early = apb_done_time < rise_time && apb_done_time <= fall_time + 4 * pclk_period;
-    if (cut && !error && !finished_early) begin
+    // an access that the core acknowledged before its reset took hold ends normally, within
+    // four pclk cycles of the fall, because the reset reaches the APB block through a synchronizer
+    if (cut && !error && apb_done_time - fall_time <= 4.0 * pclk_period) begin
+      cut = 1'b0;
+    end
+    if (cut && !error) begin
       fail($sformatf("APB %s of 0x%03h cut by rst_n in its cycle %0d ended without pslverr",
                      write ? "write" : "read", addr, edges));
     end
-    if (cut && apb_done_time < rise_time && !finished_early) begin
+    if (cut && apb_done_time < rise_time) begin
       fail($sformatf("APB access to 0x%03h cut by rst_n in its cycle %0d ended while rst_n was low", addr, edges));
     end
     wait_open();
@@ -1629,8 +1805,6 @@ module qm_slice_tb;
       core_reset_in_transfer(edges, targets[edges % 4], edges % 4 == 3);
       after_core_reset();
     end
-    drain();
-    check_registers(8);
     expect_read(12'h004, 32'hC0DE_0001, "SCRATCH after core resets");
   endtask
 
@@ -1726,8 +1900,6 @@ module qm_slice_tb;
     if (opens != opens_before) begin
       fail("the core went through a reset during APB resets alone");
     end
-    drain();
-    check_registers(8);
   endtask
 
   task automatic test_reset_both();
@@ -1752,7 +1924,22 @@ module qm_slice_tb;
         join
       end else begin
         pause_random(pclk_period);
-        pulse_both_resets();
+        if (round == 4) begin
+          // test_mode high in the middle of the reset takes rst_n and presetn past the
+          // synchronizer stages, which changes nothing while both are low
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          model.reset_apb();
+          #(core_reset_ns / 3.0);
+          test_mode = 1'b1;
+          #(core_reset_ns / 3.0);
+          test_mode = 1'b0;
+          #(core_reset_ns / 3.0);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end else begin
+          pulse_both_resets();
+        end
         @(posedge pclk);
         apb_access(1'b0, 12'h000, 32'h0, data, error, waits, aborted, 1'b1);
         if (error || data !== ID_VALUE) begin
@@ -1762,8 +1949,6 @@ module qm_slice_tb;
       expect_read(12'h004, 32'h0, "SCRATCH after both resets");
       after_core_reset();
     end
-    drain();
-    check_registers(8);
   endtask
 
   // frees of cells in a state word while the refill sweep reaches that word
@@ -1829,8 +2014,39 @@ module qm_slice_tb;
         out_cells.push_back(word_cells[w][k]);
       end
     end
-    drain(8000);
-    check_registers(8);
+    drain();
+    sparse_sweep();
+  endtask
+
+  // every fourth word of each bank freed whole, so that the refills skip three words at
+  // each step and wrap from the last group of words to the first
+  task automatic sparse_sweep();
+    int kept [$];
+    int phase = pick(0, 3);
+    int freed = 0;
+    int waited = 0;
+    collect_all();
+    take_mask = '0;
+    held.shuffle();
+    foreach (held[i]) begin
+      if ((slice_model::state_word_of(held[i]) & 3) == phase) begin
+        pending_free_t item;
+        item.cell_id = held[i];
+        item.due = cycle + freed / 8;
+        pending_free.push_back(item);
+        freed++;
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+    while (!lanes_idle() && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(64);
+    $display("sparse sweep: %0d cells of words %0d mod 4 freed", freed, phase);
+    collect_all(4096, 1'b1);
   endtask
 
   // a link read and a link write of two cells in one link word
@@ -1905,8 +2121,6 @@ module qm_slice_tb;
       end
       wait_scripts();
     end
-    drain();
-    check_registers(8);
   endtask
 
   // link writes whose cells all lie in one bank and sub-bank, with dequeues right behind them
@@ -1988,7 +2202,210 @@ module qm_slice_tb;
       end
       drain();
     end
-    check_registers(8);
+    test_relink();
+  endtask
+
+  // The counterexample of the link protocol model. Queue q_test is drained while the link
+  // reads of its sub-bank wait behind the fetches of 29 other queues and the link writes
+  // that their refills bring. Every cell that q_test gives is freed at once, taken again
+  // and enqueued on q_relink with a second cell behind it, which writes its link. The
+  // model then checks that both queues give their own cells in order.
+  task automatic test_relink();
+    int bank = pick(0, 7);
+    int sub = pick(0, 3);
+    int q_test = pick(0, 31);
+    int q_relink = (q_test + pick(1, 31)) % 32;
+    int load_queues [$];
+    int group [$];
+    int others [$];
+    int test_cells = 48;
+    int relinked = 0;
+    int next_load = 0;
+    int next_request = 0;
+    int waited = 0;
+    int emptied = 0;
+    longint retake_sum = 0;
+    bit in_group [16384];
+    int in_packet = 0;
+    enq_bundle_t bundle = '0;
+    int lane = 0;
+
+    collect_all();
+    for (int c = 0; c < 16384; c++) begin
+      in_group[c] = 1'b0;
+      relink_watch[c] = 1'b0;
+    end
+    foreach (held[i]) begin
+      if (slice_model::bank_of(held[i]) == bank && slice_model::subbank_of(held[i]) == sub) begin
+        group.push_back(held[i]);
+        in_group[held[i]] = 1'b1;
+      end else begin
+        others.push_back(held[i]);
+      end
+    end
+    held = others;
+    group.shuffle();
+    // a lane never takes two cells of one bank in a row, so the other banks get cells back
+    // to offer, and these keep going round while the lanes take them
+    held.shuffle();
+    for (int k = 0; k < 512; k++) begin
+      pending_free_t item;
+      item.cell_id = held.pop_front();
+      item.due = cycle + k / 8;
+      pending_free.push_back(item);
+    end
+    for (int q = 0; q < 32; q++) begin
+      if (q != q_test && q != q_relink) begin
+        load_queues.push_back(q);
+      end
+    end
+
+    // q_test first, in packets of one to three cells, then twelve cells on every other queue
+    for (int k = 0; k < test_cells; k++) begin
+      if (in_packet == 0) begin
+        in_packet = pick(1, 3);
+      end
+      bundle.valid[lane] = 1'b1;
+      bundle.cell_id[lane] = CELL_W'(group.pop_front());
+      bundle.queue[lane] = QUEUE_W'(q_test);
+      bundle.last[lane] = in_packet == 1 || k == test_cells - 1;
+      bundle.copies[lane] = 4'd1;
+      in_packet--;
+      lane++;
+      if (lane == LANES || k == test_cells - 1) begin
+        enq_script.push_back(bundle);
+        bundle = '0;
+        lane = 0;
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      foreach (load_queues[j]) begin
+        bundle.valid[lane] = 1'b1;
+        bundle.cell_id[lane] = CELL_W'(group.pop_front());
+        bundle.queue[lane] = QUEUE_W'(load_queues[j]);
+        bundle.last[lane] = 1'b1;
+        bundle.copies[lane] = 4'd1;
+        lane++;
+        if (lane == LANES) begin
+          enq_script.push_back(bundle);
+          bundle = '0;
+          lane = 0;
+        end
+      end
+    end
+    if (lane != 0) begin
+      enq_script.push_back(bundle);
+      bundle = '0;
+      lane = 0;
+    end
+    wait_scripts();
+
+    // q_test on lane 0 every other cycle, q_relink every third, load queues on the rest
+    relink_from = q_test;
+    relink_active = 1'b1;
+    divert_taken = 1'b1;
+    reader_auto = 1'b1;
+    free_delay_min = 1;
+    free_delay_max = 4;
+    take_mask = '1;
+    relink_last = -1;
+    relink_gap = 0;
+    // a freed cell can take long to be offered again while the traffic keeps its bank busy,
+    // so the loop ends 600 cycles after q_test has given its last cell
+    while ((model.length(q_test) > 0 || (relinked < test_cells && emptied < 600)) && waited < 8000) begin
+      deq_bundle_t request = '0;
+      int fed = 0;
+      if (waited % 2 == 0) begin
+        request.valid[0] = 1'b1;
+        request.queue[0] = QUEUE_W'(q_test);
+      end
+      if (waited % 3 == 0) begin
+        request.valid[1] = 1'b1;
+        request.queue[1] = QUEUE_W'(q_relink);
+      end
+      for (int i = 2; i < LANES; i++) begin
+        request.valid[i] = 1'b1;
+        request.queue[i] = QUEUE_W'(load_queues[next_request]);
+        next_request = (next_request + 1) % load_queues.size();
+      end
+      if (deq_script.size() < 2) begin
+        deq_script.push_back(request);
+      end
+
+      // cells taken again: a relinked cell and one behind it on q_relink, a cell of the
+      // group back onto a load queue, anything else to the writer
+      while (fresh.size() > 0 && lane < LANES) begin
+        int cell_id = fresh.pop_front();
+        if (relink_watch[cell_id]) begin
+          int behind;
+          if (lane > LANES - 2) begin
+            fresh.push_front(cell_id);
+            break;
+          end
+          relink_watch[cell_id] = 1'b0;
+          retake_sum += cycle - relink_freed[cell_id];
+          behind = (group.size() > 0) ? group.pop_front() : held.pop_front();
+          bundle.valid[lane] = 1'b1;
+          bundle.cell_id[lane] = CELL_W'(cell_id);
+          bundle.queue[lane] = QUEUE_W'(q_relink);
+          bundle.last[lane] = 1'b0;
+          bundle.copies[lane] = 4'd1;
+          bundle.valid[lane + 1] = 1'b1;
+          bundle.cell_id[lane + 1] = CELL_W'(behind);
+          bundle.queue[lane + 1] = QUEUE_W'(q_relink);
+          bundle.last[lane + 1] = 1'b1;
+          bundle.copies[lane + 1] = 4'd1;
+          lane += 2;
+          relinked++;
+        end else if (in_group[cell_id]) begin
+          bundle.valid[lane] = 1'b1;
+          bundle.cell_id[lane] = CELL_W'(cell_id);
+          bundle.queue[lane] = QUEUE_W'(load_queues[next_load]);
+          bundle.last[lane] = 1'b1;
+          bundle.copies[lane] = 4'd1;
+          next_load = (next_load + 1) % load_queues.size();
+          lane++;
+        end else begin
+          pending_free_t item;
+          item.cell_id = cell_id;
+          item.due = cycle + pick(1, 8);
+          pending_free.push_back(item);
+        end
+      end
+      if (lane > 0 && enq_script.size() == 0) begin
+        enq_script.push_back(bundle);
+        bundle = '0;
+        lane = 0;
+      end
+
+      tick();
+      waited++;
+      if (model.length(q_test) == 0) begin
+        emptied++;
+      end
+    end
+    if (lane > 0) begin
+      enq_script.push_back(bundle);
+      bundle = '0;
+      lane = 0;
+    end
+    relink_active = 1'b0;
+    wait_scripts();
+    divert_taken = 1'b0;
+    foreach (fresh[i]) begin
+      held.push_back(fresh[i]);
+    end
+    fresh.delete();
+    foreach (group[i]) begin
+      held.push_back(group[i]);
+    end
+    $display("relink run: bank %0d sub-bank %0d, queue %0d to queue %0d, %0d cells relinked in %0d cycles, %0.1f cycles from free to take, at most %0d cycles between two cells of queue %0d",
+             bank, sub, q_test, q_relink, relinked, waited, (relinked > 0) ? real'(retake_sum) / real'(relinked) : 0.0,
+             relink_gap, q_test);
+    if (model.length(q_test) > 0 || relinked < test_cells * 3 / 4) begin
+      fail($sformatf("queue %0d still holds %0d cells and %0d of %0d were relinked after %0d cycles",
+                     q_test, model.length(q_test), relinked, test_cells, waited));
+    end
   endtask
 
   // run control
@@ -2042,6 +2459,7 @@ module qm_slice_tb;
       "link_credit": test_link_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    final_check((test_name == "apb") ? 32 : 8);
     finish_bench();
   end
 
