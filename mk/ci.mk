@@ -8,8 +8,8 @@ ci-reset:
 
 ci: ci-reset
 	$(CI_STEP) lock signoff lock
-	$(CI_STEP) function_qm_bank signoff run signoff/qm_bank.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank
-	$(CI_STEP) function_qm_slice signoff run signoff/qm_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_slice
+	$(CI_STEP) function_qm_bank signoff run signoff/qm_bank.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank
+	$(CI_STEP) function_qm_slice signoff run signoff/qm_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_slice
 	$(CI_STEP) place_qm_bank $(MAKE) place-qm_bank report-place-qm_bank
 	$(CI_STEP) placement_qm_bank $(MAKE) check-place-qm_bank
 	$(CI_STEP) floorplan_qm_bank $(MAKE) check-floorplan-qm_bank
