@@ -12,7 +12,9 @@ $(eval $(call level_flow,qm_bank))
 
 # floorplan and scan targets of the placed bank
 qm_bank_LEFS = $(shell sed -n 's/^\(SC_LEF\|ADDITIONAL_LEFS\): //p' $(qm_bank_DIR)/synth/flow_settings.txt)
-qm_bank_FLOORPLAN_TARGETS := --top-layer M6 --utilization 56 --most-utilization 70 --aspect 2 --macros 5
+# the outline is fixed at 56% of the routed area, and the placed bank, without
+# its clock tree and hold buffers, lies a few points below that
+qm_bank_FLOORPLAN_TARGETS := --top-layer M6 --utilization 56 --least-utilization 50 --most-utilization 56 --aspect 2 --macros 5
 
 .PHONY: check-floorplan-qm_bank test-check-floorplan early-qm_bank ci-flow-bank
 check-floorplan-qm_bank:

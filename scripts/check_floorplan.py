@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--utilization", type=float, default=56.0)
+    parser.add_argument("--least-utilization", type=float, default=50.0)
     parser.add_argument("--most-utilization", type=float, default=70.0)
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--macros", type=int, default=5)
@@ -173,8 +174,8 @@ def main():
         width, height = sizes[master]
         area += width * height
     utilization = 100 * area / (core_width * core_height)
-    if not arguments.utilization - 2 <= utilization <= arguments.most_utilization:
-        faults.append(f"utilization {utilization:.1f}%, outside {arguments.utilization - 2:g} to {arguments.most_utilization:g}%")
+    if not arguments.least_utilization <= utilization <= arguments.most_utilization:
+        faults.append(f"utilization {utilization:.1f}%, outside {arguments.least_utilization:g} to {arguments.most_utilization:g}%")
     report.check("outline", faults, f"core {core_width:.2f} x {core_height:.2f} um, {len(row_heights)} rows, utilization {utilization:.1f}%")
 
     # macros: a row along the top edge, upright, the state memory in the middle
