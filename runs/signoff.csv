@@ -1,16 +1,22 @@
 name,figure,value
 qm_bank,bench_cycles,2000
 qm_bank,bench_deq_per_cycle,6.502
+qm_bank,bench_deq_refetch_cycles,8
+qm_bank,bench_deq_refetch_mean_cycles,7.9
+qm_bank,bench_deq_single_queue_per_cycle,0.255
 qm_bank,bench_enq_per_cycle,6.5
-qm_bank,cell_area_um2,3730.93
-qm_bank,core_area_um2,7952.72
-qm_bank,die_area_um2,8365.74
+qm_bank,bench_occupied_cells,14910
+qm_bank,bench_occupied_deq_per_cycle,6.504
+qm_bank,bench_occupied_enq_per_cycle,6.5
+qm_bank,cell_area_um2,3746.26
+qm_bank,core_area_um2,9336.07
+qm_bank,die_area_um2,9782.92
 qm_bank,excepted_endpoints,0
 qm_bank,exceptions,4
-qm_bank,hold_slack_ns,0.012495
+qm_bank,hold_slack_ns,0.011341
 qm_bank,period_ns,1.25
-qm_bank,power_mw,30.9561
-qm_bank,setup_slack_ns,0.073972
-qm_bank,synth_cells,20155
+qm_bank,power_mw,31.1166
+qm_bank,setup_slack_ns,0.046884
+qm_bank,synth_cells,20150
 qm_bank,timed_endpoints,16578
-qm_bank,wire_length_um,169344
+qm_bank,wire_length_um,170102
