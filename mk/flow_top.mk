@@ -33,3 +33,42 @@ image-qm_slice:
 # constraints and taps before routing, on the placed layout
 early-qm_slice:
 	signoff run signoff/qm_slice.toml --early $(qm_slice_PLACED)/qm_slice.def -j $(THREADS) --out $(BUILD)/signoff/qm_slice.early
+
+# the routed top with the banks' GDS merged, and its parasitics for flat timing
+.PHONY: layout-qm_slice
+layout-qm_slice: final-qm_slice
+	cp $(qm_slice_RESULTS)/6_final.spef $(qm_slice_FINAL)/qm_slice.spef
+
+# picture of the routed top for the documents
+.PHONY: image-routed-qm_slice
+image-routed-qm_slice:
+	$(MAKE) picture-routed-qm_slice
+	mkdir -p doc/images
+	magick $(qm_slice_FINAL)/qm_slice_routed.png -resize 50% -colors 64 doc/images/qm_slice_routed.png
+
+# flat timing of the routed top and its routed banks in the functional mode, one
+# corner a session; the banks' parasitics are extracted from their final DEF
+QM_FLAT := $(abspath $(BUILD))/qm_slice/flat
+QM_BANK_FINAL := $(abspath $(BUILD))/qm_bank/final
+QM_FLAT_BANKS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
+QM_FLAT_CORNERS := slow fast
+QM_REGISTER_FILE := fakeregfile_128x64
+
+$(QM_FLAT)/qm_bank.spef: $(QM_BANK_FINAL)/qm_bank.def
+	mkdir -p $(@D)
+	$(qm_slice_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_extract.tcl RUN_LOG_NAME_STEM=flat_extract \
+		EXTRACT_DEF=$< EXTRACT_LEFS=lef/$(QM_REGISTER_FILE).lef EXTRACT_SPEF=$@.new > $(QM_FLAT)/extract.log 2>&1
+	mv $@.new $@
+
+.PHONY: flat-timing
+flat-timing: $(QM_FLAT)/qm_bank.spef
+	for corner in $(QM_FLAT_CORNERS); do \
+		$(qm_slice_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$corner \
+			FLAT_CORNER=$$corner FLAT_DIR=$(QM_FLAT) FLAT_BANKS='$(QM_FLAT_BANKS)' \
+			FLAT_REGISTER_FILE_LIB=lib/NLDM/$(QM_REGISTER_FILE).lib \
+			FLAT_TOP_NETLIST=$(abspath $(qm_slice_FINAL))/qm_slice.v FLAT_TOP_SPEF=$(abspath $(qm_slice_FINAL))/qm_slice.spef \
+			FLAT_BANK_NETLIST=$(QM_BANK_FINAL)/qm_bank.v FLAT_BANK_SPEF=$(QM_FLAT)/qm_bank.spef \
+			FLAT_SDC=$(CURDIR)/$(qm_slice_SDC) > $(QM_FLAT)/$$corner.log 2>&1; \
+		grep -q '^flat timing at '$$corner' written' $(QM_FLAT)/$$corner.log || { tail -n 20 $(QM_FLAT)/$$corner.log; exit 1; }; \
+	done
+	cat $(QM_FLAT)/summary_*.txt

@@ -39,3 +39,44 @@ Behind the tree, each input port whose net reaches a gate other than a buffer ge
      - +0.030 ns
 
 The layout holds 126,446 cells without taps and fill (27.5% LVT, no SLVT) in 16,072 um2 beside the banks, on a die of 583.686 x 250.020 um. The flow's drop analysis, with its own feed points, gave 2.35% on VDD and 2.73% on VSS. Flat timing read each bank's netlist with parasitics extracted from its final DEF, and left 379 drivers without parasitics, all of them unused adder outputs (CON, SN).
+
+Sign-off of this layout ran the checks slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics, placement, macros, grid and routing, on the banks' Liberty views, and all twelve passed. Electrical now finds a buffer at every switching port, and routing found no router marker, open, short or wire outside the die.
+
+::
+
+    figures: die_area_um2=1.4593e+05 core_area_um2=57259 cell_area_um2=16072 wire_length_um=1.5604e+06 period_ns=1.25
+    setup_slack_ns=0.019246 hold_slack_ns=0.009687 timed_endpoints=61434 exceptions=17 excepted_endpoints=382
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - func
+     - SS
+     - +0.019
+     - +0.033
+   * - func
+     - TT
+     - +0.190
+     - +0.020
+   * - func
+     - FF
+     - +0.277
+     - +0.010
+   * - shift
+     - SS
+     - +0.731
+     - +0.033
+   * - shift
+     - TT
+     - +0.906
+     - +0.020
+   * - shift
+     - FF
+     - +1.000
+     - +0.010
+
+In both modes the worst hold path ends at a scan input (u_alloc.pool_taken_n[76], SI). Not run here: drc, lvs, power, ir and the function group.

@@ -25,5 +25,5 @@ qm_slice-14,2026-12-23,qm_slice,3a43ce8,place,0.000,0.000,0.016,,,12596.9,86313,
 qm_slice-15,2026-12-23,qm_slice,uncommitted,grt,0.000,0.000,0.015,132856,,,,clock tree met (+0.024 ns SS after repair); global route failed GRT-0116 on the 70 um strip; 6245 nets across a cut of 5753 tracks
 qm_slice-16,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.005,0,0,15505.4,121227,strip 100 um; die 583.686 x 250.020 um; all gcell edges keep free tracks; sign-off failed port_buffers (6 inputs) and shift-mode APB feed-through
 qm_slice-17,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.006,0,0,15727.9,126139,port buffers dont_touch behind the tree; shift APB feed-through not timed; sign-off slack passed; port_buffers still failed (7 deq_valid inputs)
-qm_slice-18,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,16071.8,126446,RTL of c1a8dda; inputs buffered again behind the tree; flat SS +0.019 / FF hold +0.010 ns
+qm_slice-18,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,16071.8,126446,RTL of c1a8dda; inputs buffered again behind the tree; sign-off 12 checks passed (no drc/lvs/power/ir/function); flat SS +0.019 / FF hold +0.010 ns
 qm_bank-10,2026-12-23,qm_bank,a211099,signoff,0.000,0.000,0.011,0,0,3746.3,25687,SIGNOFF PASS; setup +0.047 ns; IR 0.69%; 31.12 mW; mutants 26/30 and 17/20

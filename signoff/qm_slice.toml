@@ -70,74 +70,98 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test straps, constant while either clock runs in a mode"
 
-# bumps 50 um apart on each rail, on the M9 straps of the grid; three points a bump
-# span a 12 um pad along its strap
+# bumps 50 um apart on each rail, on the M9 straps of the grid, in five rows 25 um
+# from the die edges; three points a bump span a 12 um pad along its strap
 [power]
 mode = "func"
 sources.VDD = [
     ["M9", 35.54, 19.0], ["M9", 35.54, 25.0], ["M9", 35.54, 31.0], ["M9", 35.54, 69.0],
     ["M9", 35.54, 75.0], ["M9", 35.54, 81.0], ["M9", 35.54, 119.0], ["M9", 35.54, 125.0],
     ["M9", 35.54, 131.0], ["M9", 35.54, 169.0], ["M9", 35.54, 175.0], ["M9", 35.54, 181.0],
-    ["M9", 85.54, 19.0], ["M9", 85.54, 25.0], ["M9", 85.54, 31.0], ["M9", 85.54, 69.0],
-    ["M9", 85.54, 75.0], ["M9", 85.54, 81.0], ["M9", 85.54, 119.0], ["M9", 85.54, 125.0],
-    ["M9", 85.54, 131.0], ["M9", 85.54, 169.0], ["M9", 85.54, 175.0], ["M9", 85.54, 181.0],
-    ["M9", 135.54, 19.0], ["M9", 135.54, 25.0], ["M9", 135.54, 31.0], ["M9", 135.54, 69.0],
-    ["M9", 135.54, 75.0], ["M9", 135.54, 81.0], ["M9", 135.54, 119.0], ["M9", 135.54, 125.0],
-    ["M9", 135.54, 131.0], ["M9", 135.54, 169.0], ["M9", 135.54, 175.0], ["M9", 135.54, 181.0],
-    ["M9", 185.54, 19.0], ["M9", 185.54, 25.0], ["M9", 185.54, 31.0], ["M9", 185.54, 69.0],
-    ["M9", 185.54, 75.0], ["M9", 185.54, 81.0], ["M9", 185.54, 119.0], ["M9", 185.54, 125.0],
-    ["M9", 185.54, 131.0], ["M9", 185.54, 169.0], ["M9", 185.54, 175.0], ["M9", 185.54, 181.0],
+    ["M9", 35.54, 219.0], ["M9", 35.54, 225.0], ["M9", 35.54, 231.0], ["M9", 85.54, 19.0],
+    ["M9", 85.54, 25.0], ["M9", 85.54, 31.0], ["M9", 85.54, 69.0], ["M9", 85.54, 75.0],
+    ["M9", 85.54, 81.0], ["M9", 85.54, 119.0], ["M9", 85.54, 125.0], ["M9", 85.54, 131.0],
+    ["M9", 85.54, 169.0], ["M9", 85.54, 175.0], ["M9", 85.54, 181.0], ["M9", 85.54, 219.0],
+    ["M9", 85.54, 225.0], ["M9", 85.54, 231.0], ["M9", 135.54, 19.0], ["M9", 135.54, 25.0],
+    ["M9", 135.54, 31.0], ["M9", 135.54, 69.0], ["M9", 135.54, 75.0], ["M9", 135.54, 81.0],
+    ["M9", 135.54, 119.0], ["M9", 135.54, 125.0], ["M9", 135.54, 131.0], ["M9", 135.54, 169.0],
+    ["M9", 135.54, 175.0], ["M9", 135.54, 181.0], ["M9", 135.54, 219.0], ["M9", 135.54, 225.0],
+    ["M9", 135.54, 231.0], ["M9", 185.54, 19.0], ["M9", 185.54, 25.0], ["M9", 185.54, 31.0],
+    ["M9", 185.54, 69.0], ["M9", 185.54, 75.0], ["M9", 185.54, 81.0], ["M9", 185.54, 119.0],
+    ["M9", 185.54, 125.0], ["M9", 185.54, 131.0], ["M9", 185.54, 169.0], ["M9", 185.54, 175.0],
+    ["M9", 185.54, 181.0], ["M9", 185.54, 219.0], ["M9", 185.54, 225.0], ["M9", 185.54, 231.0],
     ["M9", 235.54, 19.0], ["M9", 235.54, 25.0], ["M9", 235.54, 31.0], ["M9", 235.54, 69.0],
     ["M9", 235.54, 75.0], ["M9", 235.54, 81.0], ["M9", 235.54, 119.0], ["M9", 235.54, 125.0],
     ["M9", 235.54, 131.0], ["M9", 235.54, 169.0], ["M9", 235.54, 175.0], ["M9", 235.54, 181.0],
-    ["M9", 285.54, 19.0], ["M9", 285.54, 25.0], ["M9", 285.54, 31.0], ["M9", 285.54, 69.0],
-    ["M9", 285.54, 75.0], ["M9", 285.54, 81.0], ["M9", 285.54, 119.0], ["M9", 285.54, 125.0],
-    ["M9", 285.54, 131.0], ["M9", 285.54, 169.0], ["M9", 285.54, 175.0], ["M9", 285.54, 181.0],
-    ["M9", 335.54, 19.0], ["M9", 335.54, 25.0], ["M9", 335.54, 31.0], ["M9", 335.54, 69.0],
-    ["M9", 335.54, 75.0], ["M9", 335.54, 81.0], ["M9", 335.54, 119.0], ["M9", 335.54, 125.0],
-    ["M9", 335.54, 131.0], ["M9", 335.54, 169.0], ["M9", 335.54, 175.0], ["M9", 335.54, 181.0],
-    ["M9", 385.54, 19.0], ["M9", 385.54, 25.0], ["M9", 385.54, 31.0], ["M9", 385.54, 69.0],
-    ["M9", 385.54, 75.0], ["M9", 385.54, 81.0], ["M9", 385.54, 119.0], ["M9", 385.54, 125.0],
-    ["M9", 385.54, 131.0], ["M9", 385.54, 169.0], ["M9", 385.54, 175.0], ["M9", 385.54, 181.0],
+    ["M9", 235.54, 219.0], ["M9", 235.54, 225.0], ["M9", 235.54, 231.0], ["M9", 285.54, 19.0],
+    ["M9", 285.54, 25.0], ["M9", 285.54, 31.0], ["M9", 285.54, 69.0], ["M9", 285.54, 75.0],
+    ["M9", 285.54, 81.0], ["M9", 285.54, 119.0], ["M9", 285.54, 125.0], ["M9", 285.54, 131.0],
+    ["M9", 285.54, 169.0], ["M9", 285.54, 175.0], ["M9", 285.54, 181.0], ["M9", 285.54, 219.0],
+    ["M9", 285.54, 225.0], ["M9", 285.54, 231.0], ["M9", 335.54, 19.0], ["M9", 335.54, 25.0],
+    ["M9", 335.54, 31.0], ["M9", 335.54, 69.0], ["M9", 335.54, 75.0], ["M9", 335.54, 81.0],
+    ["M9", 335.54, 119.0], ["M9", 335.54, 125.0], ["M9", 335.54, 131.0], ["M9", 335.54, 169.0],
+    ["M9", 335.54, 175.0], ["M9", 335.54, 181.0], ["M9", 335.54, 219.0], ["M9", 335.54, 225.0],
+    ["M9", 335.54, 231.0], ["M9", 385.54, 19.0], ["M9", 385.54, 25.0], ["M9", 385.54, 31.0],
+    ["M9", 385.54, 69.0], ["M9", 385.54, 75.0], ["M9", 385.54, 81.0], ["M9", 385.54, 119.0],
+    ["M9", 385.54, 125.0], ["M9", 385.54, 131.0], ["M9", 385.54, 169.0], ["M9", 385.54, 175.0],
+    ["M9", 385.54, 181.0], ["M9", 385.54, 219.0], ["M9", 385.54, 225.0], ["M9", 385.54, 231.0],
     ["M9", 435.54, 19.0], ["M9", 435.54, 25.0], ["M9", 435.54, 31.0], ["M9", 435.54, 69.0],
     ["M9", 435.54, 75.0], ["M9", 435.54, 81.0], ["M9", 435.54, 119.0], ["M9", 435.54, 125.0],
     ["M9", 435.54, 131.0], ["M9", 435.54, 169.0], ["M9", 435.54, 175.0], ["M9", 435.54, 181.0],
-    ["M9", 485.54, 19.0], ["M9", 485.54, 25.0], ["M9", 485.54, 31.0], ["M9", 485.54, 69.0],
-    ["M9", 485.54, 75.0], ["M9", 485.54, 81.0], ["M9", 485.54, 119.0], ["M9", 485.54, 125.0],
-    ["M9", 485.54, 131.0], ["M9", 485.54, 169.0], ["M9", 485.54, 175.0], ["M9", 485.54, 181.0],
+    ["M9", 435.54, 219.0], ["M9", 435.54, 225.0], ["M9", 435.54, 231.0], ["M9", 485.54, 19.0],
+    ["M9", 485.54, 25.0], ["M9", 485.54, 31.0], ["M9", 485.54, 69.0], ["M9", 485.54, 75.0],
+    ["M9", 485.54, 81.0], ["M9", 485.54, 119.0], ["M9", 485.54, 125.0], ["M9", 485.54, 131.0],
+    ["M9", 485.54, 169.0], ["M9", 485.54, 175.0], ["M9", 485.54, 181.0], ["M9", 485.54, 219.0],
+    ["M9", 485.54, 225.0], ["M9", 485.54, 231.0], ["M9", 535.54, 19.0], ["M9", 535.54, 25.0],
+    ["M9", 535.54, 31.0], ["M9", 535.54, 69.0], ["M9", 535.54, 75.0], ["M9", 535.54, 81.0],
+    ["M9", 535.54, 119.0], ["M9", 535.54, 125.0], ["M9", 535.54, 131.0], ["M9", 535.54, 169.0],
+    ["M9", 535.54, 175.0], ["M9", 535.54, 181.0], ["M9", 535.54, 219.0], ["M9", 535.54, 225.0],
+    ["M9", 535.54, 231.0],
 ]
 sources.VSS = [
     ["M9", 10.54, 19.0], ["M9", 10.54, 25.0], ["M9", 10.54, 31.0], ["M9", 10.54, 69.0],
     ["M9", 10.54, 75.0], ["M9", 10.54, 81.0], ["M9", 10.54, 119.0], ["M9", 10.54, 125.0],
     ["M9", 10.54, 131.0], ["M9", 10.54, 169.0], ["M9", 10.54, 175.0], ["M9", 10.54, 181.0],
-    ["M9", 60.54, 19.0], ["M9", 60.54, 25.0], ["M9", 60.54, 31.0], ["M9", 60.54, 69.0],
-    ["M9", 60.54, 75.0], ["M9", 60.54, 81.0], ["M9", 60.54, 119.0], ["M9", 60.54, 125.0],
-    ["M9", 60.54, 131.0], ["M9", 60.54, 169.0], ["M9", 60.54, 175.0], ["M9", 60.54, 181.0],
-    ["M9", 110.54, 19.0], ["M9", 110.54, 25.0], ["M9", 110.54, 31.0], ["M9", 110.54, 69.0],
-    ["M9", 110.54, 75.0], ["M9", 110.54, 81.0], ["M9", 110.54, 119.0], ["M9", 110.54, 125.0],
-    ["M9", 110.54, 131.0], ["M9", 110.54, 169.0], ["M9", 110.54, 175.0], ["M9", 110.54, 181.0],
-    ["M9", 160.54, 19.0], ["M9", 160.54, 25.0], ["M9", 160.54, 31.0], ["M9", 160.54, 69.0],
-    ["M9", 160.54, 75.0], ["M9", 160.54, 81.0], ["M9", 160.54, 119.0], ["M9", 160.54, 125.0],
-    ["M9", 160.54, 131.0], ["M9", 160.54, 169.0], ["M9", 160.54, 175.0], ["M9", 160.54, 181.0],
+    ["M9", 10.54, 219.0], ["M9", 10.54, 225.0], ["M9", 10.54, 231.0], ["M9", 60.54, 19.0],
+    ["M9", 60.54, 25.0], ["M9", 60.54, 31.0], ["M9", 60.54, 69.0], ["M9", 60.54, 75.0],
+    ["M9", 60.54, 81.0], ["M9", 60.54, 119.0], ["M9", 60.54, 125.0], ["M9", 60.54, 131.0],
+    ["M9", 60.54, 169.0], ["M9", 60.54, 175.0], ["M9", 60.54, 181.0], ["M9", 60.54, 219.0],
+    ["M9", 60.54, 225.0], ["M9", 60.54, 231.0], ["M9", 110.54, 19.0], ["M9", 110.54, 25.0],
+    ["M9", 110.54, 31.0], ["M9", 110.54, 69.0], ["M9", 110.54, 75.0], ["M9", 110.54, 81.0],
+    ["M9", 110.54, 119.0], ["M9", 110.54, 125.0], ["M9", 110.54, 131.0], ["M9", 110.54, 169.0],
+    ["M9", 110.54, 175.0], ["M9", 110.54, 181.0], ["M9", 110.54, 219.0], ["M9", 110.54, 225.0],
+    ["M9", 110.54, 231.0], ["M9", 160.54, 19.0], ["M9", 160.54, 25.0], ["M9", 160.54, 31.0],
+    ["M9", 160.54, 69.0], ["M9", 160.54, 75.0], ["M9", 160.54, 81.0], ["M9", 160.54, 119.0],
+    ["M9", 160.54, 125.0], ["M9", 160.54, 131.0], ["M9", 160.54, 169.0], ["M9", 160.54, 175.0],
+    ["M9", 160.54, 181.0], ["M9", 160.54, 219.0], ["M9", 160.54, 225.0], ["M9", 160.54, 231.0],
     ["M9", 210.54, 19.0], ["M9", 210.54, 25.0], ["M9", 210.54, 31.0], ["M9", 210.54, 69.0],
     ["M9", 210.54, 75.0], ["M9", 210.54, 81.0], ["M9", 210.54, 119.0], ["M9", 210.54, 125.0],
     ["M9", 210.54, 131.0], ["M9", 210.54, 169.0], ["M9", 210.54, 175.0], ["M9", 210.54, 181.0],
-    ["M9", 260.54, 19.0], ["M9", 260.54, 25.0], ["M9", 260.54, 31.0], ["M9", 260.54, 69.0],
-    ["M9", 260.54, 75.0], ["M9", 260.54, 81.0], ["M9", 260.54, 119.0], ["M9", 260.54, 125.0],
-    ["M9", 260.54, 131.0], ["M9", 260.54, 169.0], ["M9", 260.54, 175.0], ["M9", 260.54, 181.0],
-    ["M9", 310.54, 19.0], ["M9", 310.54, 25.0], ["M9", 310.54, 31.0], ["M9", 310.54, 69.0],
-    ["M9", 310.54, 75.0], ["M9", 310.54, 81.0], ["M9", 310.54, 119.0], ["M9", 310.54, 125.0],
-    ["M9", 310.54, 131.0], ["M9", 310.54, 169.0], ["M9", 310.54, 175.0], ["M9", 310.54, 181.0],
-    ["M9", 360.54, 19.0], ["M9", 360.54, 25.0], ["M9", 360.54, 31.0], ["M9", 360.54, 69.0],
-    ["M9", 360.54, 75.0], ["M9", 360.54, 81.0], ["M9", 360.54, 119.0], ["M9", 360.54, 125.0],
-    ["M9", 360.54, 131.0], ["M9", 360.54, 169.0], ["M9", 360.54, 175.0], ["M9", 360.54, 181.0],
+    ["M9", 210.54, 219.0], ["M9", 210.54, 225.0], ["M9", 210.54, 231.0], ["M9", 260.54, 19.0],
+    ["M9", 260.54, 25.0], ["M9", 260.54, 31.0], ["M9", 260.54, 69.0], ["M9", 260.54, 75.0],
+    ["M9", 260.54, 81.0], ["M9", 260.54, 119.0], ["M9", 260.54, 125.0], ["M9", 260.54, 131.0],
+    ["M9", 260.54, 169.0], ["M9", 260.54, 175.0], ["M9", 260.54, 181.0], ["M9", 260.54, 219.0],
+    ["M9", 260.54, 225.0], ["M9", 260.54, 231.0], ["M9", 310.54, 19.0], ["M9", 310.54, 25.0],
+    ["M9", 310.54, 31.0], ["M9", 310.54, 69.0], ["M9", 310.54, 75.0], ["M9", 310.54, 81.0],
+    ["M9", 310.54, 119.0], ["M9", 310.54, 125.0], ["M9", 310.54, 131.0], ["M9", 310.54, 169.0],
+    ["M9", 310.54, 175.0], ["M9", 310.54, 181.0], ["M9", 310.54, 219.0], ["M9", 310.54, 225.0],
+    ["M9", 310.54, 231.0], ["M9", 360.54, 19.0], ["M9", 360.54, 25.0], ["M9", 360.54, 31.0],
+    ["M9", 360.54, 69.0], ["M9", 360.54, 75.0], ["M9", 360.54, 81.0], ["M9", 360.54, 119.0],
+    ["M9", 360.54, 125.0], ["M9", 360.54, 131.0], ["M9", 360.54, 169.0], ["M9", 360.54, 175.0],
+    ["M9", 360.54, 181.0], ["M9", 360.54, 219.0], ["M9", 360.54, 225.0], ["M9", 360.54, 231.0],
     ["M9", 410.54, 19.0], ["M9", 410.54, 25.0], ["M9", 410.54, 31.0], ["M9", 410.54, 69.0],
     ["M9", 410.54, 75.0], ["M9", 410.54, 81.0], ["M9", 410.54, 119.0], ["M9", 410.54, 125.0],
     ["M9", 410.54, 131.0], ["M9", 410.54, 169.0], ["M9", 410.54, 175.0], ["M9", 410.54, 181.0],
-    ["M9", 460.54, 19.0], ["M9", 460.54, 25.0], ["M9", 460.54, 31.0], ["M9", 460.54, 69.0],
-    ["M9", 460.54, 75.0], ["M9", 460.54, 81.0], ["M9", 460.54, 119.0], ["M9", 460.54, 125.0],
-    ["M9", 460.54, 131.0], ["M9", 460.54, 169.0], ["M9", 460.54, 175.0], ["M9", 460.54, 181.0],
-    ["M9", 510.54, 19.0], ["M9", 510.54, 25.0], ["M9", 510.54, 31.0], ["M9", 510.54, 69.0],
-    ["M9", 510.54, 75.0], ["M9", 510.54, 81.0], ["M9", 510.54, 119.0], ["M9", 510.54, 125.0],
-    ["M9", 510.54, 131.0], ["M9", 510.54, 169.0], ["M9", 510.54, 175.0], ["M9", 510.54, 181.0],
+    ["M9", 410.54, 219.0], ["M9", 410.54, 225.0], ["M9", 410.54, 231.0], ["M9", 460.54, 19.0],
+    ["M9", 460.54, 25.0], ["M9", 460.54, 31.0], ["M9", 460.54, 69.0], ["M9", 460.54, 75.0],
+    ["M9", 460.54, 81.0], ["M9", 460.54, 119.0], ["M9", 460.54, 125.0], ["M9", 460.54, 131.0],
+    ["M9", 460.54, 169.0], ["M9", 460.54, 175.0], ["M9", 460.54, 181.0], ["M9", 460.54, 219.0],
+    ["M9", 460.54, 225.0], ["M9", 460.54, 231.0], ["M9", 510.54, 19.0], ["M9", 510.54, 25.0],
+    ["M9", 510.54, 31.0], ["M9", 510.54, 69.0], ["M9", 510.54, 75.0], ["M9", 510.54, 81.0],
+    ["M9", 510.54, 119.0], ["M9", 510.54, 125.0], ["M9", 510.54, 131.0], ["M9", 510.54, 169.0],
+    ["M9", 510.54, 175.0], ["M9", 510.54, 181.0], ["M9", 510.54, 219.0], ["M9", 510.54, 225.0],
+    ["M9", 510.54, 231.0], ["M9", 560.54, 19.0], ["M9", 560.54, 25.0], ["M9", 560.54, 31.0],
+    ["M9", 560.54, 69.0], ["M9", 560.54, 75.0], ["M9", 560.54, 81.0], ["M9", 560.54, 119.0],
+    ["M9", 560.54, 125.0], ["M9", 560.54, 131.0], ["M9", 560.54, 169.0], ["M9", 560.54, 175.0],
+    ["M9", 560.54, 181.0], ["M9", 560.54, 219.0], ["M9", 560.54, 225.0], ["M9", 560.54, 231.0],
 ]

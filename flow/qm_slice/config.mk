@@ -22,7 +22,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 export ADDITIONAL_LIBS = $(BANK_SLOW_LIB)
 export ADDITIONAL_LEFS = $(BANK_LEF)
-export GDS_ALLOW_EMPTY = qm_bank fake.*
+# the routed banks' GDS goes into the merge; only the register files are empty
+export BANK_GDS ?= $(QM_ROOT)/build/qm_bank/final/qm_bank.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # the flow's floorplan and post-placement repairs set no cell limits of their own,
 # and the layout tool takes its optimization settings at the floorplan
@@ -30,8 +33,11 @@ export PRE_FLOORPLAN_TCL = $(QM_SCRIPTS)/top_outline.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(QM_SCRIPTS)/dont_use.tcl
 
 # floorplan: bank rows line the top and bottom of the core, the strip lies
-# between; the die follows from the bank outline, the channels and the strip
-export STRIP_HEIGHT = 70
+# between; the die follows from the bank outline, the channels and the strip.
+# Only the strip carries horizontal wires, because the banks block M1 to M6, and
+# at 70 um global routing overflowed in its middle: 6,245 nets crossed a cut of
+# 5,753 tracks. At 100 um every gcell edge keeps free tracks.
+export STRIP_HEIGHT = 100
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 4.05
 export MIN_ROUTING_LAYER = M2
@@ -77,3 +83,20 @@ export TNS_END_PERCENT = 100
 # margins in ps, the unit of the libraries
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+
+# clock tree: repair waits for the constraints to be read again behind the tree,
+# because the port budgets count from the registers' mean clock arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(QM_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(QM_SCRIPTS)/top_cts_post.tcl
+# SDC_FILE is unset in the tree step, so the mode's constraints go by a name of their own
+export TREE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_WIRE_LAYER = M5
+# the port registers must lie within 30 ps of the mean arrival
+export CTS_SKEW_LIMIT = 30
+# inputs that placement left without a buffer get this one after the tree
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# final report: drop analysis needs a resistance on the top straps
+export PRE_FINAL_REPORT_TCL = $(QM_SCRIPTS)/top_final_rc.tcl
