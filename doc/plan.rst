@@ -369,9 +369,9 @@ The height of the core is an even number of rows, to keep the rails of a mirrore
 Top area and outline
 ~~~~~~~~~~~~~~~~~~~~
 
-The die of the top is derived from the bank outline. Its width is four banks and three channels of at most 10 um with a step of the bank placement grid (0.432 um) at each end, and its height is two banks and a strip of 70 um, rounded up to an even number of rows, with core margins around both. With the bank die of 138.3 x 70.7 um and the channels set to 9.5 um that is about 4 x 138.3 + 3 x 9.5 = 582 um by 2 x 70.7 + 70 = 211 um before the margins. On the placement grid the channels come out between about 9.3 and 9.8 um.
+The die of the top is derived from the bank outline. Its width is four banks and three channels of at most 10 um with a step of the bank placement grid (0.432 um) at each end, and its height is two banks and the strip, rounded up to an even number of rows, with core margins around both. With the bank die of 138.3 x 70.7 um and the channels set to 9.5 um that is 4 x 138.3 + 3 x 9.5 = 582 um by 2 x 70.7 + strip before the margins. On the placement grid the channels come out between 9.45 and 9.88 um. The strip was planned at 70 um, and global routing set it at 100 um (run qm_slice-16): at 70 um the nets across the middle of the strip needed 6,245 tracks where 5,753 were left, because the banks block M1 to M6 over their outline and every horizontal wire runs in the strip. The die is 583.686 x 250.020 um.
 
-The plan gave the top 16,000 to 25,000 cells (*estimate*), about 2,100 to 3,250 um², against the strip's 70 um height. After synthesis it has about 61,000 cells, with the lane crossbars of the queue table and the storage at the bank ports as the largest parts, and this excess is open. The strip is set by wiring as well as by cells. About 1,400 signals cross the middle of the strip: the enqueue lanes to the queue table, the link writes, link reads, copy updates and frees to the far half of the banks, the link responses of the near half, the pool streams and the event codes (*estimate*). In 70 um there are about 1,460 horizontal tracks on M4 and 1,090 on M6, so these signals take about 55% of them. Global route sets the final height of the strip.
+The plan gave the top 16,000 to 25,000 cells (*estimate*), about 2,100 to 3,250 um², against the strip's 70 um height. After synthesis it has about 61,000 cells, with the lane crossbars of the queue table and the storage at the bank ports as the largest parts, and this excess is open. The strip is set by wiring as well as by cells. About 1,400 signals cross the middle of the strip: the enqueue lanes to the queue table, the link writes, link reads, copy updates and frees to the far half of the banks, the link responses of the near half, the pool streams and the event codes (*estimate*). In 70 um there are about 1,460 horizontal tracks on M4 and 1,090 on M6, so these signals alone would take about 55% of them (*estimate*). The router's count, with the platform's reduced capacity and the local nets included, showed 70 um to be too little, and the strip is 100 um.
 
 IR drop
 ~~~~~~~

@@ -106,8 +106,8 @@ module qm_bank_ingress
 
     // a head pointer past the last entry reads entry 0 as empty, so that no
     // read leaves the array when REQ_DEPTH is not a power of two
-    assign head_index = (head < PTR_W'(REQ_DEPTH)) ? head : '0;
-    assign head_occupied = (head < PTR_W'(REQ_DEPTH)) && occupied[head_index];
+    assign head_index = ({1'b0, head} < (PTR_W + 1)'(REQ_DEPTH)) ? head : '0;
+    assign head_occupied = ({1'b0, head} < (PTR_W + 1)'(REQ_DEPTH)) && occupied[head_index];
     assign head_entry = entry[head_index];
 
     // slot selection

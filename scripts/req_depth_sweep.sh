@@ -32,7 +32,7 @@ status=0
 for depth in 4 8 16; do
   folder=$build/depth_$depth
   mkdir -p "$folder"
-  if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
       -DQM_REQ_DEPTH=$depth --top-module qm_slice_tb -Mdir "$folder/obj" -o bench \
       "${includes[@]}" "${files[@]}" "$build/cells.sv" > "$folder/build.log" 2>&1; then
     echo "REQ_DEPTH $depth: build failed, see $folder/build.log"
