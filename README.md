@@ -6,49 +6,54 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-Figures of `qm_bank` come from its whole sign-off run (`make signoff-qm_bank`) on commit e6e1fff. Figures of `qm_slice` come from its placement (run qm_slice-13 in [runs/](runs/)) on commit 51d232f, and from the bench on that commit. The top is placed, not routed, so its timing is an estimate with ideal clocks. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+`qm_bank` figures come from its whole sign-off run, which ends SIGNOFF PASS (run qm_bank-10 in [runs/](runs/), on commit a211099; the netlist of commit 437e1a9 is the same byte for byte). `qm_slice` figures come from its routed layout and a sign-off run of the timing and layout checks (run qm_slice-18, on the RTL of commit c1a8dda), from flat timing with the banks' netlists and parasitics (`make flat-timing`), and from the bench. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.074 ns (signed off) | +0.054 ns at placement (estimate) |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.040 / +0.012 ns (signed off) | +0.001 ns at placement, ideal clocks |
-| shift mode, 100 MHz | slack >= 0 | setup +4.718 ns, hold +0.012 ns | not timed yet |
-| port budgets: writer 500 ps, scheduler and reader 680 ps, APB 4 ns | constraints hold | bank budgets 0.8 ns in and out (own) | constraints pass early sign-off |
-| sustained enqueues and dequeues a cycle | >= 6.0 | bench, tested in place | 6.500 and 6.502; 6.5 at `REQ_DEPTH` 4, 8 and 16 |
-| dequeue loop | <= 10 cycles | | 7 cycles (`deq_refetch_cycles`) |
-| partition utilization | 56% | 65.2% (open) | |
-| channels between banks | <= 10 um | | 9.34 to 9.77 um |
-| routing layers | M1-M6 bank, M1-M7 top | M2-M6, 0 router markers | not routed |
-| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.70% | not run |
-| SLVT share | <= 35% | 0.0% | 0.0% (placed netlist) |
-| cells after synthesis | planned 20,000 bank, 32,000 top | 20,155 (`REQ_DEPTH` 10) | 64,180 (open) |
-| DRC, LVS | clean | clean (0 judged markers) | not run |
-| power on the sustained workload | | 30.96 mW at TT, 28.17 mW of it in the register files (estimate) | not run |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.019 ns, flat +0.019 ns |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.010 ns, flat +0.010 ns |
+| shift mode at 100 MHz | slack >= 0 | setup +4.719 ns, hold +0.011 ns | setup +0.731 ns, hold +0.010 ns |
+| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out | met; port skew 29 ps |
+| sustained enqueues and dequeues a cycle | >= 6.0 | tested in place | 6.500 and 6.502; 6.49 to 6.50 at `REQ_DEPTH` 4, 8 and 16 |
+| dequeue loop | <= 10 cycles | | 8 cycles (`deq_refetch_cycles`) |
+| partition utilization | 56% | 55.8% | |
+| channels between banks | <= 10 um | | 9.45 to 9.88 um |
+| routing layers | M1-M6 bank, M1-M7 top | 0 router markers | 0 router markers |
+| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | not judged yet |
+| SLVT share | <= 35% | 0.0% | 0.0% |
+| cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 65,666 (open) |
+| DRC and LVS | clean | clean | not run yet |
+| mutants caught, all and control | 85%, 70% | 86.7%, 85% | 96.7%, 75% |
+| lines and branches covered | 90% | 100%, 98.98% | 99.73%, 98.92% |
+| power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | not run yet |
+
+The bank's die is 138.294 x 70.740 um and the top's 583.686 x 250.020 um.
 
 ## Status
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench with its sustained, dequeue-loop, reset and directed runs, and the bank partition from RTL to GDS. The bank's sign-off ends SIGNOFF OPEN with only its mutant check open.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, and the bank partition, which signs off (SIGNOFF PASS). The top is routed to GDS, and sign-off's slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics, placement, macros, grid and routing checks pass on it.
 
-Open, each with its figure in `signoff/pending` or above:
+Open, each listed in `signoff/pending` or below:
 
-- The top synthesizes to 64,180 cells, twice the specification's planned 32,000, so its size check fails. The crossbars of the queue table and the storage at the bank ports are the largest parts.
-- The bench catches too few of sign-off's mutants at both levels, and coverage is not yet judged.
-- The bank fills 65.2% of its outline against 56%. A larger outline left router markers at two register-file pin columns (run qm_bank-08).
-- The top has no clock tree, routing, GDS or sign-off yet, and flat timing across the levels is not run.
+- The top synthesizes to 65,666 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows. The crossbars of the queue table and the storage at the bank ports are the largest parts.
+- The top's drc, lvs, power, ir and function checks have not been run, and the flow's own drop estimate (2.35% and 2.73%, with its own feed points) is above the top's 2.0%.
+- The strip between the bank rows is 100 um, set by global routing, where the plan estimated 70 um.
+- A shift-mode false path on the APB ports has no proof or bench assertion yet.
+- The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates.
 
-The design is not signed off.
+The design is not signed off: the top has no SIGNOFF PASS.
 
 ## Building and testing
 
-The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Rumur for the protocol models, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Rumur for the protocol models, ImageMagick for the pictures, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench and mutant checks of both levels, the bank flow to placement with its checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan check with its failing case |
 | `make model` | the two protocol models (outside CI) |
 | `make sweep` | the sustained workload at `REQ_DEPTH` 4, 8 and 16 |
-| `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS and its whole sign-off |
-| `make place-qm_slice` | the top to placement |
+| `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS, and its whole sign-off |
+| `make place-qm_slice`, `make layout-qm_slice`, `make flat-timing` | the top to placement and to GDS, and flat timing across both levels |
 | `make checks-qm_bank`, `make check-cases` | the project's own checks of a finished level, and their failing cases |
 
 Build results go to `build/`, which may be a link to a cache folder.
