@@ -67,12 +67,12 @@ Hand-off
    * - LEF
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - timing model at the SS, TT and FF corners
+     - timing model at the SS, TT and FF corners for ``qm_bank``, and at SS and FF for ``qm_slice``
    * - netlist
      - final Verilog netlist
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics, one set for the ASAP7 rules
    * - SDC
      - constraints of the modes ``func`` and ``shift``, with the port budgets
 
-The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``, and ``signoff/qm_bank_eco.toml`` and ``signoff/qm_slice_eco.toml`` for the late change. ``make signoff`` rebuilds every level, the late change included, and runs the command and the project's own checks. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.
+The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``. ``make signoff`` rebuilds every level and runs the command and the project's own checks. The late change has no configuration yet. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.

@@ -6,6 +6,7 @@ qm_slice_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 qm_slice_CLOCKS := clk pclk
 qm_slice_SCAN_HELD := scan_en test_mode
 qm_slice_SCAN_OUTPUTS := scan_out
+qm_slice_VIEW_CORNERS := slow fast
 qm_slice_LAYOUT_SCRIPTS := $(wildcard flow/scripts/top_*.tcl) flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
 QM_BANK_VIEWS ?= $(BUILD)/qm_bank/views
 qm_slice_FLOW_VARS = BANK_VIEWS=$(abspath $(QM_BANK_VIEWS))

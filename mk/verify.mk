@@ -9,3 +9,34 @@ sweep:
 
 function:
 	signoff run signoff/qm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_qm_slice
+
+# every level from its sources to GDS, sign-off and the project's own checks;
+# each step runs whatever the others gave, and the target fails if any failed
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) final-qm_bank views-qm_bank || status=1; \
+	$(MAKE) signoff-qm_bank || status=1; \
+	$(MAKE) checks-qm_bank || status=1; \
+	$(MAKE) layout-qm_slice || status=1; \
+	signoff run signoff/qm_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qm_slice || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) checks-qm_slice || status=1; \
+	$(MAKE) check-cases || status=1; \
+	exit $$status
+
+# hand-off views of both levels, collected in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) final-qm_bank views-qm_bank layout-qm_slice views-qm_slice
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice
+	cp $(BUILD)/qm_bank/final/qm_bank.gds $(BUILD)/qm_bank/final/qm_bank.v $(BUILD)/qm_bank/final/qm_bank.def $(HANDOFF)/qm_bank/
+	cp $(BUILD)/qm_bank/views/qm_bank.lef $(BUILD)/qm_bank/views/qm_bank_*.lib $(HANDOFF)/qm_bank/
+	cp $(BUILD)/qm_bank/orfs/results/asap7/qm_bank/base/6_final_*.spef $(HANDOFF)/qm_bank/
+	cp constraints/qm_bank_func.sdc constraints/qm_bank_shift.sdc $(HANDOFF)/qm_bank/
+	cp $(BUILD)/qm_slice/final/qm_slice.gds $(BUILD)/qm_slice/final/qm_slice.v $(BUILD)/qm_slice/final/qm_slice.def $(BUILD)/qm_slice/final/qm_slice.spef $(HANDOFF)/qm_slice/
+	cp $(BUILD)/qm_slice/views/qm_slice.lef $(BUILD)/qm_slice/views/qm_slice_*.lib $(HANDOFF)/qm_slice/
+	cp constraints/qm_slice_func.sdc constraints/qm_slice_shift.sdc $(HANDOFF)/qm_slice/
+	ls $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice

@@ -55,6 +55,7 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 | `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS, and its whole sign-off |
 | `make place-qm_slice`, `make layout-qm_slice`, `make flat-timing` | the top to placement and to GDS, and flat timing across both levels |
 | `make checks-qm_bank`, `make check-cases` | the project's own checks of a finished level, and their failing cases |
+| `make signoff`, `make handoff` | every level rebuilt and judged, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels; neither has yet run end to end in one call |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
