@@ -76,3 +76,5 @@ The bank at its frozen outline (run qm_bank-09), with the guarded request-queue 
      - 100%, 98.98%
 
 Power and IR drop rest on the register files' typical-only view and the 1.2 mW each that the limits give them, so they are estimates. The DRC deck ran on 36 of the die's windows, and 15,752 markers lie in rules that stock ASAP7 blocks break too and are not judged.
+
+After the head guard of the request queues was widened for power-of-two depths (commit 437e1a9), the bank's synthesized netlist was the same byte for byte, and a second whole run gave SIGNOFF PASS with the same figures, the record check included (28 checks passed).

@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-`qm_bank` figures come from its whole sign-off run, which ends SIGNOFF PASS (run qm_bank-10 in [runs/](runs/), on commit a211099; the netlist of commit 437e1a9 is the same byte for byte). `qm_slice` figures come from its routed layout and a sign-off run of the timing and layout checks (run qm_slice-18, on the RTL of commit c1a8dda), from flat timing with the banks' netlists and parasitics (`make flat-timing`), and from the bench. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+`qm_bank` figures come from its whole sign-off run, which ends SIGNOFF PASS (run qm_bank-10 in [runs/](runs/), on commit a211099, and again with the same figures on commit 437e1a9, whose netlist is the same byte for byte). `qm_slice` figures come from its routed layout and a sign-off run of the timing and layout checks (run qm_slice-18, on the RTL of commit c1a8dda), from flat timing with the banks' netlists and parasitics (`make flat-timing`), and from the bench. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
