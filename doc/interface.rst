@@ -133,11 +133,11 @@ Lane ``i`` of a lane bus occupies bits ``[i*W +: W]``, for a field of ``W`` bits
    * - ``apb_prdata``
      - out
      - 32
-     - read data
+     - read data, from a register
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
-     - APB completion and error
+     - APB completion and error, from registers
    * - ``clk``, ``pclk``
      - in
      - 1 each
@@ -192,7 +192,7 @@ Free
 
 A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A free of a cell that is still in a queue, or of a cell whose copies are all freed, is outside the protocol.
 
-A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free.
+A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that is already free (state 0 and not claimed) is dropped and counted as event 6 by the design with the late change, and dropped without an event by the frozen design. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free.
 
 Collisions
 ----------
@@ -226,7 +226,7 @@ Collisions
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. An access to an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about six ``pclk`` cycles).
+Registers are 32 bits at word-aligned byte addresses. An access to an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about seven ``pclk`` cycles).
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,10 @@ Each bank reports at most one event a cycle on a 3-bit code, and the slice count
      - copy update of a multicast enqueue applied
    * - 5
      - free of a claimed cell dropped
-   * - 6, 7
-     - spare, always 0 in this design
+   * - 6
+     - free of a cell that is already free dropped (late change; always 0 in the frozen design)
+   * - 7
+     - spare, always 0
 
 Which of codes 1 and 2 a last free gives depends on the pool's fill level. Their sum equals the number of last frees.
 
@@ -407,7 +409,7 @@ Every input is registered at the pins and every output comes from a register. A 
 
 A link read returns the value of every link write to its word that reached the bank in an earlier cycle or in the same cycle. A read waits while any write of its word is queued, so it can also return a write that arrived after it. The slice never sends a write to a cell whose link read is pending, so this does not arise in operation. Responses of one sub-bank come in request order, three cycles after the request reaches the pins when its queue is empty. A read and a write of the same word never reach the memory in the same cycle, because the memory would return a corrupt word.
 
-The update queue feeds one read-modify-write of the state memory a cycle. A free of a cell at state 1 takes it to 0, and the cell is recycled straight into the pool when the pool holds fewer than 16 cells and has two free entries (state written as 1). A free of a cell at a higher state decrements it. A free of a claimed cell (in the pool or in a slot) is dropped. A free of a cell at state 0 that is not claimed leaves the state unchanged and reports no event. An add of ``n`` raises the state by ``n``. The pool is refilled from the next word with a free cell after the one last refilled, which claims up to eight free cells of that word (state 1) in one masked write.
+The update queue feeds one read-modify-write of the state memory a cycle. A free of a cell at state 1 takes it to 0, and the cell is recycled straight into the pool when the pool holds fewer than 16 cells and has two free entries (state written as 1). A free of a cell at a higher state decrements it. A free of a claimed cell (in the pool or in a slot) is dropped. A free of a cell at state 0 that is not claimed leaves the state unchanged, and reports event 6 with the late change and no event without it. An add of ``n`` raises the state by ``n``. The pool is refilled from the next word with a free cell after the one last refilled, which claims up to eight free cells of that word (state 1) in one masked write.
 
 ``pool_valid`` sends a claimed cell with a free slot number. The slot stays occupied until the slice raises ``pool_taken`` for it, two cycles after the writer has taken the cell. The bank sends at most one cell a cycle and only into a free slot, so at most 16 of its cells are outside it at once.
 

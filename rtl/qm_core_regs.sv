@@ -110,11 +110,14 @@ module qm_core_regs
     end
   end
 
-  // read sources, settled within the access wait
+  // read sources, taken as the synchronized request starts an access and
+  // settled within the access wait
   always_ff @(posedge clk) begin
-    counter_bank <= request_address[7:5];
-    counter_code <= request_address[4:2];
-    length_queue <= request_address[6:2];
+    if (state == IDLE && request_sync) begin
+      counter_bank <= request_address[7:5];
+      counter_code <= request_address[4:2];
+      length_queue <= request_address[6:2];
+    end
   end
 
 endmodule

@@ -30,18 +30,16 @@ module qm_event_counters
 
   // one incrementer a bank, since a bank reports at most one event a cycle;
   // a clear in the same cycle wins over the event
+  logic [BANKS-1:0][31:0] count_selected;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      count_next[b] = '0;
+      count_selected[b] = '0;
       for (int c = 1; c <= CODES; c++) begin
-        if (event_code[b] == 3'(c)) begin
-          count_next[b] = count[b][c] + 32'd1;
-        end
+        count_selected[b] = count_selected[b] | (event_code[b] == 3'(c) ? count[b][c] : 32'd0);
         count_enable[b][c] = clear || !rst_n || event_code[b] == 3'(c);
       end
-      if (clear || !rst_n) begin
-        count_next[b] = '0;
-      end
+      count_next[b] = (clear || !rst_n) ? 32'd0 : count_selected[b] + 32'd1;
     end
   end
 

@@ -171,8 +171,8 @@ module qm_queue_table
       end
       claim_first[q]  = one && givable[2*q + int'(deq_select[q])];
       claim_second[q] = two && claim_first[q] && givable[2*q + int'(!deq_select[q])];
-      pop[2*q + int'(deq_select[q])]  = claim_first[q];
-      pop[2*q + int'(!deq_select[q])] = claim_second[q];
+      pop[2*q]     = deq_select[q] ? claim_second[q] : claim_first[q];
+      pop[2*q + 1] = deq_select[q] ? claim_first[q] : claim_second[q];
     end
   end
 

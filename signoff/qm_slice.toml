@@ -28,7 +28,7 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank0/scan_in*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched by location"
 
@@ -54,6 +54,12 @@ scheme = "synchroniser"
 from = ["u_core_regs.acknowledge"]
 to = ["u_apb.u_acknowledge_sync.stage"]
 reason = "core acknowledge, four-phase handshake into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n_sync"]
+to = ["u_apb.u_core_reset_sync.stage"]
+reason = "synchronized core reset, read by the APB block as a level through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
