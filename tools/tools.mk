@@ -194,3 +194,23 @@ space := $(subst ,, )
 EQCHECK_WALL_S ?= 900
 ROUTED_PICTURE_RESOLUTION ?= 0.35
 
+
+# synthesis of a level's sources as patched for a late change, with the
+# libraries and cell choices of the level's own synthesis; called with the
+# level, the patched sources and the netlist to write
+define eco_synthesis
+$(3): $(2) $$($(1)_NETLIST) tools/synth.tcl
+	rm -rf $$(@D)/stages
+	mkdir -p $$(@D)/stages
+	SYNTH_TOP=$(1) THREADS=$$(THREADS) \
+	SYNTH_SOURCES='$(2)' \
+	SYNTH_LIBS="$$$$(sed -n 's/^SLOW_LIB_FILES: //p' $$($(1)_DIR)/synth/flow_settings.txt)" \
+	SYNTH_LEFS="$$$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $$($(1)_DIR)/synth/flow_settings.txt | tr '\n' ' ')" \
+	SYNTH_TIE_HIGH="$$$$(sed -n 's/^TIEHI_CELL_AND_PORT: //p' $$($(1)_DIR)/synth/flow_settings.txt)" \
+	SYNTH_TIE_LOW="$$$$(sed -n 's/^TIELO_CELL_AND_PORT: //p' $$($(1)_DIR)/synth/flow_settings.txt)" \
+	SYNTH_DONT_USE='$$($(1)_DONT_USE)' \
+	SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$$(@D)/stages SYNTH_REPORTS=$$(@D) SYNTH_NETLIST=$$@.new \
+	$$(SYNTHESIS) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
+	mv $$@.new $$@
+endef
