@@ -41,7 +41,7 @@ The slice reaches its stated throughput and keeps its guarantees only while its 
 - The writer completes one packet on a queue before it starts another packet on that queue. Lanes of one cycle are taken in lane order, and the cells of one cycle are accepted together by one common ``ready``.
 - The scheduler spreads each egress port's traffic over its queues and keeps every queue within the per-queue rate. A queue gives at most two cells per dequeue loop, 0.25 cells a cycle at the 8 cycles measured, so six dequeues a cycle need at least 24 busy queues. An empty response is normal and carries no cell.
 - The readers free each cell exactly once per copy, and never free a cell that is still in a queue.
-- A stale free of a cell that is still claimed (in a bank's pool, in the slice's buffers or on an allocate lane) is dropped and counted as event 5. A stale free of a cell that the writer has taken again is taken as a valid free and corrupts the buffer, so the egress side must keep such frees out. A free of a cell that is already free is outside the protocol until the late change, after which it is dropped and counted on a spare event code.
+- A stale free of a cell that is still claimed (in a bank's pool, in the slice's buffers or on an allocate lane) is dropped and counted as event 5. A stale free of a cell that the writer has taken again is taken as a valid free and corrupts the buffer, so the egress side must keep such frees out. A free of a cell that is already free is dropped, and with the late change it is counted as event 6.
 - Both clocks run while either reset is low. ``rst_n`` and ``presetn`` are held low for at least the minimum lengths of the interface specification, section Resets, and may be applied alone or together, in either order.
 - After ``rst_n`` rises, the neighbours wait for ``STATUS`` bit 0 or for the first cycle in which a ``ready`` or ``alloc_valid`` is high. A transfer in that cycle is accepted.
 
@@ -75,4 +75,4 @@ Hand-off
    * - SDC
      - constraints of the modes ``func`` and ``shift``, with the port budgets
 
-The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``. ``make signoff`` rebuilds every level and runs the command and the project's own checks. The late change has no configuration yet. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.
+The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``. ``make signoff`` rebuilds every level and runs the command and the project's own checks. The late change is signed off with ``signoff/qm_bank_eco.toml`` and ``signoff/qm_slice_eco.toml``. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.

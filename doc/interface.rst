@@ -190,9 +190,9 @@ The bench measures ``deq_refetch_cycles`` as the interval between two cells of t
 Free
 ~~~~
 
-A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A free of a cell that is still in a queue, or of a cell whose copies are all freed, is outside the protocol.
+A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A free of a cell that is still in a queue is outside the protocol. A free of a cell whose copies are all freed is a stale free, described below.
 
-A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that is already free (state 0 and not claimed) is dropped and counted as event 6 by the design with the late change, and dropped without an event by the frozen design. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free.
+A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that is already free (state 0 and not claimed) is dropped and counted as event 6 by the design with the late change, and dropped without an event by the frozen design. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free. After a core reset each bank refills from state word 0 upward, and at most 48 of its cells are claimed and not yet offered at any time (32 in its pool and 16 in the slice's buffers).
 
 Collisions
 ----------

@@ -260,7 +260,7 @@ Ordering rules
 2. Within a cycle, lanes are taken in lane order. Lane 0 enqueues or dequeues ahead of lane 1 on the same queue.
 3. A copy update reaches its bank's update queue ahead of every free of the same cell. A free waits in its lane queue while any copy update of its bank waits in an enqueue lane queue, and the copy update enters its lane queue in the cycle in which its cell is enqueued, before the cell can be dequeued.
 4. A cell in the pool, in a slot or on an allocate lane has state 1 and is in one place only.
-5. A free of a claimed cell is dropped and reported as event 5. A free whose cell has state 0 and is not claimed changes nothing and reports no event until the late change, which drops it and reports it on a spare code. A stale free of a cell that the writer has taken again cannot be told from a valid free, and the interface specification states this limit.
+5. A free of a claimed cell is dropped and reported as event 5. A free whose cell has state 0 and is not claimed changes nothing and reports no event until the late change, which drops it and reports it as event 6. A stale free of a cell that the writer has taken again cannot be told from a valid free, and the interface specification states this limit.
 
 The design also keeps these rules:
 
@@ -519,3 +519,26 @@ Verification figures
      - one long queue drained alone
 
 The sign-off configurations are ``qm_bank`` and ``qm_slice``, and ``qm_bank_eco`` and ``qm_slice_eco`` for the late change.
+
+Late change
+-----------
+
+Egress can send a stale free after a port flush to a cell that is already free. The frozen bank drops such a free without an event, and the late change reports it as event 6 on the existing event bus, which the slice already counts. It is made as an ECO on the signed-off bank. The RTL and bench changes are patches in ``eco/``, which ``make`` applies to a copy of the sources, so that the frozen design is still rebuilt from the sources as they are.
+
+In the state pipeline a valid update that is not a refill reports no event only when it is a free of a cell at state 0 that is not claimed. The change therefore needs no new state and no new input. The event register takes code 6 when its next value is 0, the write stage's valid input is 1 (which already carries the reset) and the update is not a refill. In the routed bank this takes four cells: a NOR3 over the three bits of the event register's next value, an AND3 with the write stage's valid input and the inverted refill flag, and an OR2 into each of bits 1 and 2 of the event register. The cells are placed in free sites east of the state macro, beside the event logic, and every other cell stays where it is. Outline, pins, macros and the clock tree are unchanged. The changed nets are routed again, and the top is merged again with the changed bank's GDS and timed flat with its netlist and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen bank
+     - Bank with the late change
+   * - free of a cell at state 0, not claimed
+     - dropped, no event
+     - dropped, event 6
+   * - cells added, moved
+     -
+     - 4, 0
+   * - sign-off configuration
+     - ``signoff/qm_bank.toml``
+     - ``signoff/qm_bank_eco.toml`` with a ``[frozen]`` table

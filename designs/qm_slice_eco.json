@@ -1,0 +1,98 @@
+{
+  "top": "qm_slice",
+  "files": [
+    "build/eco/src/rtl/qm_pkg.sv",
+    "build/eco/src/rtl/qm_clock_gate.sv",
+    "build/eco/src/rtl/qm_sync.sv",
+    "build/eco/src/rtl/qm_reset_sync.sv",
+    "build/eco/src/rtl/qm_ram_128x64.sv",
+    "build/eco/src/rtl/qm_bank_ingress.sv",
+    "build/eco/src/rtl/qm_link_subbank.sv",
+    "build/eco/src/rtl/qm_state.sv",
+    "build/eco/src/rtl/qm_summary.sv",
+    "build/eco/src/rtl/qm_pool.sv",
+    "build/eco/src/rtl/qm_bank.sv",
+    "build/eco/src/rtl/qm_alloc.sv",
+    "build/eco/src/rtl/qm_enqueue.sv",
+    "build/eco/src/rtl/qm_queue_table.sv",
+    "build/eco/src/rtl/qm_dequeue.sv",
+    "build/eco/src/rtl/qm_free.sv",
+    "build/eco/src/rtl/qm_bank_router.sv",
+    "build/eco/src/rtl/qm_core_regs.sv",
+    "build/eco/src/rtl/qm_apb.sv",
+    "build/eco/src/rtl/qm_event_counters.sv",
+    "build/eco/src/rtl/qm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qm_slice_tb",
+    "files": [
+      "build/eco/src/model/fakeregfile_128x64.sv",
+      "build/eco/src/model/qm_ref_model.sv",
+      "build/eco/src/tb/qm_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=deq_loop +seed=2",
+      "+test=multicast +seed=3",
+      "+test=full +seed=4",
+      "+test=lanes +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=state_word +seed=10",
+      "+test=link_word +seed=11",
+      "+test=link_credit +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/qm_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "qm_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qm_slice/config.mk",
+    "sdc": [
+      "constraints/qm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
