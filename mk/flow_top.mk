@@ -47,10 +47,10 @@ image-routed-qm_slice:
 	mkdir -p doc/images
 	magick $(qm_slice_FINAL)/qm_slice_routed.png -resize 50% -colors 64 doc/images/qm_slice_routed.png
 
-# flat timing of the routed top and its routed banks in the functional mode, one
-# corner a session; the banks' parasitics are extracted from their final DEF
-QM_FLAT := $(abspath $(BUILD))/qm_slice/flat
-QM_BANK_FINAL := $(abspath $(BUILD))/qm_bank/final
+# flat timing of the routed top and its routed banks in both modes, one corner
+# a session; the banks' parasitics are extracted from their final DEF
+QM_FLAT ?= $(abspath $(BUILD))/qm_slice/flat
+QM_BANK_FINAL ?= $(abspath $(BUILD))/qm_bank/final
 QM_FLAT_BANKS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 QM_FLAT_CORNERS := slow fast
 QM_REGISTER_FILE := fakeregfile_128x64
@@ -63,13 +63,18 @@ $(QM_FLAT)/qm_bank.spef: $(QM_BANK_FINAL)/qm_bank.def
 
 .PHONY: flat-timing
 flat-timing: $(QM_FLAT)/qm_bank.spef
-	for corner in $(QM_FLAT_CORNERS); do \
-		$(qm_slice_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$corner \
-			FLAT_CORNER=$$corner FLAT_DIR=$(QM_FLAT) FLAT_BANKS='$(QM_FLAT_BANKS)' \
-			FLAT_REGISTER_FILE_LIB=lib/NLDM/$(QM_REGISTER_FILE).lib \
-			FLAT_TOP_NETLIST=$(abspath $(qm_slice_FINAL))/qm_slice.v FLAT_TOP_SPEF=$(abspath $(qm_slice_FINAL))/qm_slice.spef \
-			FLAT_BANK_NETLIST=$(QM_BANK_FINAL)/qm_bank.v FLAT_BANK_SPEF=$(QM_FLAT)/qm_bank.spef \
-			FLAT_SDC=$(CURDIR)/$(qm_slice_SDC) > $(QM_FLAT)/$$corner.log 2>&1; \
-		grep -q '^flat timing at '$$corner' written' $(QM_FLAT)/$$corner.log || { tail -n 20 $(QM_FLAT)/$$corner.log; exit 1; }; \
+	rm -f $(QM_FLAT)/summary_*.txt
+	for sdc in $(qm_slice_MODE_SDCS); do \
+		mode=$$(basename $$sdc .sdc | sed 's/^qm_slice_//'); \
+		for corner in $(QM_FLAT_CORNERS); do \
+			$(qm_slice_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
+				FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(QM_FLAT) FLAT_BANKS='$(QM_FLAT_BANKS)' \
+				FLAT_REGISTER_FILE_LIB=lib/NLDM/$(QM_REGISTER_FILE).lib \
+				FLAT_TOP_NETLIST=$(abspath $(qm_slice_FINAL))/qm_slice.v FLAT_TOP_SPEF=$(abspath $(qm_slice_FINAL))/qm_slice.spef \
+				FLAT_BANK_NETLIST=$(QM_BANK_FINAL)/qm_bank.v FLAT_BANK_SPEF=$(QM_FLAT)/qm_bank.spef \
+				FLAT_SDC=$(CURDIR)/$$sdc > $(QM_FLAT)/$${mode}_$$corner.log 2>&1; \
+			grep -q "^flat timing of $$mode at $$corner written" $(QM_FLAT)/$${mode}_$$corner.log || \
+				{ tail -n 20 $(QM_FLAT)/$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
-	cat $(QM_FLAT)/summary_*.txt
+	head -n 8 $(QM_FLAT)/summary_*.txt

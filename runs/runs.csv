@@ -27,3 +27,6 @@ qm_slice-16,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.005,0,0,15505.4,
 qm_slice-17,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.006,0,0,15727.9,126139,port buffers dont_touch behind the tree; shift APB feed-through not timed; sign-off slack passed; port_buffers still failed (7 deq_valid inputs)
 qm_slice-18,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,16071.8,126446,RTL of c1a8dda; inputs buffered again behind the tree; sign-off 12 checks passed (no drc/lvs/power/ir/function); flat SS +0.019 / FF hold +0.010 ns
 qm_bank-10,2026-12-23,qm_bank,a211099,signoff,0.000,0.000,0.011,0,0,3746.3,25687,SIGNOFF PASS; setup +0.047 ns; IR 0.69%; 31.12 mW; mutants 26/30 and 17/20
+qm_slice-19,2026-12-23,qm_slice,58db9c1,grt,-0.399,-518.701,,0,,,,reworked top RTL (63391 cells after synthesis) at the 100 um strip; repair after global routing stalled on the link responses into the queue table; stopped
+qm_slice-20,2026-12-23,qm_slice,58db9c1,grt,-0.774,-921.930,,,,,,placement density 0.50 in place of 0.61; more overflow of the first routes; stopped
+qm_slice-21,2026-12-23,qm_slice,58db9c1,grt,0.000,0.000,0.015,0,,,,strip 110 um; die 583.686 x 260.020 um; setup +0.024 ns after repair at global routing

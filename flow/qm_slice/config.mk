@@ -36,8 +36,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(QM_SCRIPTS)/dont_use.tcl
 # between; the die follows from the bank outline, the channels and the strip.
 # Only the strip carries horizontal wires, because the banks block M1 to M6, and
 # at 70 um global routing overflowed in its middle: 6,245 nets crossed a cut of
-# 5,753 tracks. At 100 um every gcell edge keeps free tracks.
-export STRIP_HEIGHT = 100
+# 5,753 tracks. At 100 um the queue table and the response path of the router
+# still crowded its upper east part, and repair after global routing stalled at
+# -0.40 ns; at 110 um timing met there.
+export STRIP_HEIGHT = 110
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 4.05
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,6 @@
 # the top and its banks timed as one netlist at one corner, each bank with its own
 # extracted parasitics
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_DIR)
 set banks $::env(FLAT_BANKS)
@@ -67,8 +68,8 @@ proc owner {pin banks} {
   return top
 }
 
-set summary [open $out/summary_$corner.txt w]
-puts $summary "corner $corner"
+set summary [open $out/summary_${mode}_$corner.txt w]
+puts $summary "mode $mode, corner $corner"
 puts $summary "registers: top [llength $top_registers], banks [llength [concat {*}[dict values $bank_registers]]]"
 puts $summary [format "worst setup slack %.1f ps" [worst_slack -max]]
 puts $summary [format "setup tns %.1f ps" [total_negative_slack -max]]
@@ -115,6 +116,6 @@ foreach delay {max min} {
 }
 close $summary
 
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/setup_$corner.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/hold_$corner.txt
-puts "flat timing at $corner written"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/setup_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/hold_${mode}_$corner.txt
+puts "flat timing of $mode at $corner written"

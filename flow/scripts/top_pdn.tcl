@@ -11,11 +11,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# die-wide straps over banks and strip; each rail's M9 strap lies under a bump column,
-# 50 um from the next one of the same rail
+# die-wide straps over banks and strip. Each bank draws about 44 mA, and M8 and M9
+# are at most 2 um wide, so each rail gets two M8 straps every 20 um and four M9
+# straps under each bump column, whose bumps lie 50 um apart on each rail
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0 -extend_to_boundary
+foreach offset {1.0 4.2} {
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset $offset -extend_to_boundary
+}
+foreach offset {5.2 8.4 11.6 14.8} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -extend_to_boundary
+}
 
 # vias: default arrays between M6 and M7 and between M8 and M9 break the cut spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
