@@ -43,10 +43,14 @@ $$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl flow/$(1)/config
 	SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$$($(1)_STAGES) SYNTH_REPORTS=$$(@D) SYNTH_NETLIST=$$@.new \
 	$$(SYNTHESIS) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
-	mv $$@.new $$@
-	cp $$@ $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
-	rm -f $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc
+	if cmp -s $$@.new $$@ && cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; then \
+		echo "$(1): netlist unchanged, layout kept"; rm $$@.new; touch $$@; \
+	else \
+		mv $$@.new $$@; \
+		cp $$@ $$($(1)_RESULTS)/1_2_yosys.v; \
+		cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
+		rm -f $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc; \
+	fi
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
 synth-$(1): $$($(1)_NETLIST)
