@@ -47,6 +47,10 @@ set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+# apb reads pass from the address to prdata, pready and pslverr through logic
+# alone, and the budgets of this mode leave them no time. The bus is idle while
+# the chains shift, so these port-to-port paths are not timed here.
+set_false_path -from $apb_inputs -to $apb_outputs
 
 # scan chains, north edge
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -133,11 +133,11 @@ Lane ``i`` of a lane bus occupies bits ``[i*W +: W]``, for a field of ``W`` bits
    * - ``apb_prdata``
      - out
      - 32
-     - read data, from a register
+     - read data
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
-     - APB completion and error, from registers
+     - APB completion and error
    * - ``clk``, ``pclk``
      - in
      - 1 each
@@ -226,7 +226,7 @@ Collisions
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. An access to an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about seven ``pclk`` cycles).
+Registers are 32 bits at word-aligned byte addresses. An access to an unmapped or unaligned address, or a write to a read-only register, ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Registers marked APB answer without wait states. All others are in the ``clk`` domain and answer after a request and acknowledge handshake between the clocks, which adds wait states (about six ``pclk`` cycles).
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ QM_BANK_ECO_RESULTS := $(qm_bank_WORK)/results/asap7/qm_bank/eco
 eco-qm_bank: $(QM_BANK_ECO)/synth/qm_bank.v
 	test -s $(qm_bank_RESULTS)/6_final.odb
 	rm -rf $(QM_BANK_ECO_RESULTS) $(QM_BANK_ECO)/final
-	mkdir -p $(QM_BANK_ECO_RESULTS) $(QM_BANK_ECO)/final
+	mkdir -p $(QM_BANK_ECO_RESULTS) $(QM_BANK_ECO)/final $(qm_bank_WORK)/logs/asap7/qm_bank/eco
 	$(qm_bank_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_late_change.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_START_ODB=$(qm_bank_RESULTS)/6_final.odb ECO_START_SDC=$(qm_bank_RESULTS)/6_final.sdc \
 		> $(QM_BANK_ECO)/final/eco.log 2>&1 || { tail -n 20 $(QM_BANK_ECO)/final/eco.log; exit 1; }
@@ -73,7 +73,7 @@ eco-qm_slice:
 	test -s $(qm_slice_RESULTS)/6_final.def
 	test -s $(QM_BANK_ECO)/final/qm_bank.gds
 	rm -rf $(QM_SLICE_ECO_RESULTS) $(QM_SLICE_ECO)/final
-	mkdir -p $(QM_SLICE_ECO_RESULTS) $(QM_SLICE_ECO)/final
+	mkdir -p $(QM_SLICE_ECO_RESULTS) $(QM_SLICE_ECO)/final $(qm_slice_WORK)/logs/asap7/qm_slice/eco
 	cp $(qm_slice_RESULTS)/6_final.def $(QM_SLICE_ECO_RESULTS)/
 	$(qm_slice_FLOW) FLOW_VARIANT=eco BANK_VIEWS=$(QM_BANK_ECO_VIEWS) BANK_GDS=$(abspath $(QM_BANK_ECO))/final/qm_bank.gds \
 		do-gds > $(QM_SLICE_ECO)/final/gds.log 2>&1 || { tail -n 20 $(QM_SLICE_ECO)/final/gds.log; exit 1; }

@@ -87,43 +87,14 @@ module qm_apb
     end
   end
 
-  // completion from registers: a local register answers in the first access
-  // cycle, decoded in the setup phase, and a core register once the handshake
-  // has ended; an access that sees the core's synchronized reset before it
-  // ends is cut, and ends with an error once the core is back
-  logic        ready_q;
-  logic        error_q;
-  logic [31:0] data_q;
-  logic        ending;
-  logic        local_open;
-
-  assign ending      = apb_psel && apb_penable && ready_q;
-  assign local_open  = state == IDLE || (state == DONE && !apb_penable);
-  assign local_ready = apb_psel && !core_access && local_open;
-  assign core_ready  = apb_psel && apb_penable && state == DONE && core_up_sync;
-  assign apb_pready  = ready_q;
-  assign apb_pslverr = error_q;
-  assign apb_prdata  = data_q;
-
-  always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      error_q <= 1'b0;
-      data_q  <= '0;
-    end else if (ending) begin
-      ready_q <= 1'b0;
-      error_q <= 1'b0;
-      data_q  <= '0;
-    end else if (local_ready) begin
-      ready_q <= 1'b1;
-      error_q <= local_error;
-      data_q  <= local_error ? '0 : local_data;
-    end else if (core_ready) begin
-      ready_q <= 1'b1;
-      error_q <= core_error || core_reset_seen;
-      data_q  <= core_error || core_reset_seen ? '0 : core_data;
-    end
-  end
+  // completion: local registers without wait states, core registers once the
+  // handshake has ended; an access that sees the core's synchronized reset
+  // before it ends is cut, and ends with an error once the core is back
+  assign local_ready = state == IDLE && !core_access;
+  assign core_ready  = state == DONE && core_up_sync;
+  assign apb_pready  = apb_psel && apb_penable && (local_ready || core_ready);
+  assign apb_pslverr = apb_pready && (state == DONE ? core_error || core_reset_seen : local_error);
+  assign apb_prdata  = !apb_pready || apb_pslverr ? '0 : (state == DONE ? core_data : local_data);
 
   // the settle wait lets the acknowledge synchronizer show the clk side's
   // state before a new request may start; requests and writes are taken in

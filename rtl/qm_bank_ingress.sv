@@ -217,9 +217,19 @@ module qm_bank_ingress
       end
     end
 
-    // the slice holds one credit per entry, so every arrival finds a free entry
+    // the slice holds one credit per entry, so every arrival finds a free entry;
+    // the check waits for a first reset, because the state is undefined before
+    // it, and its flag feeds nothing else, so synthesis removes it
+    bit reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (routed == hit && (load & occupied & ~release_entry) == '0);
       end
     end

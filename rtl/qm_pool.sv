@@ -139,9 +139,19 @@ module qm_pool
     end
   end
 
-  // the state pipeline reserves an entry before it pushes
+  // the state pipeline reserves an entry before it pushes; the check waits for
+  // a first reset, because the state is undefined before it, and its flag
+  // feeds nothing else, so synthesis removes it
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push_valid && occupied[tail]));
     end
   end

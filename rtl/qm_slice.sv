@@ -361,8 +361,11 @@ module qm_slice
   );
 
   // scan: chain i runs through chain i of every bank in order, and the
-  // top's own segments and chain 8 are stitched by the flow
-  assign scan_chain[0] = scan_in[7:0];
+  // top's own segments and chain 8 are stitched by the flow. The chains enter
+  // bank 0 through a gate on scan_en, ahead of which the flow puts the top's
+  // segments, so that the banks' scan inputs stay low outside shift and the
+  // functional netlist keeps the RTL's values at the bank pins.
+  assign scan_chain[0] = scan_in[7:0] & {8{scan_en}};
   assign scan_out = {1'b0, scan_chain[BANKS]};
 
   // banks

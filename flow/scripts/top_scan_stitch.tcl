@@ -86,17 +86,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains 0 to 7: each group ends at the scan input of bank 0
+# chains 0 to 7: each group ends at the scan_en gate in front of the scan
+# input of bank 0, on the gate's input that the port drove
 set bank [$block findInst $::env(SCAN_FIRST_BANK)]
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set group [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set input [port_net "scan_in\[$chain\]"]
-  set bank_input [$bank findITerm "scan_in\[$chain\]"]
-  $bank_input disconnect
-  set order [order_chain $group {*}[pin_place $bank_input]]
-  $bank_input connect [stitch $order $input]
+  set bank_net [[$bank findITerm "scan_in\[$chain\]"] getNet]
+  set gate_input ""
+  foreach iterm [$bank_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] eq $input} { set gate_input $pin }
+      }
+    }
+  }
+  if {$gate_input eq ""} {
+    utl::error FLW 968 "scan_in\[$chain\] reaches bank 0 through no gate that the port drives"
+  }
+  $gate_input disconnect
+  set order [order_chain $group {*}[pin_place $gate_input]]
+  $gate_input connect [stitch $order $input]
   utl::info FLW 966 "scan chain $chain: [llength $order] flip-flops of the top, then the banks"
 }
 
