@@ -4,7 +4,7 @@ import argparse
 
 CORE_X = 0.54
 PITCH = 50.0
-STRAP_OFFSETS = (5.2, 8.4, 11.6, 14.8)
+STRAP_OFFSETS = (5.2, 11.6)
 STRAP_WIDTH = 2.0
 RAIL_OFFSET = {"VSS": 0.0, "VDD": 25.0}
 ROWS = (25.0, 75.0, 125.0, 175.0, 225.0)
@@ -16,12 +16,12 @@ def points(rail, die_width):
     column = 0
     while True:
         base = CORE_X + RAIL_OFFSET[rail] + column * PITCH
-        if base + STRAP_OFFSETS[-1] + STRAP_WIDTH > die_width - CORE_X:
+        if base + STRAP_OFFSETS[-1] + STRAP_WIDTH / 2 > die_width - CORE_X:
             break
         for row in ROWS:
             for offset in STRAP_OFFSETS:
                 for step in ALONG:
-                    found.append((round(base + offset + STRAP_WIDTH / 2, 3), row + step))
+                    found.append((round(base + offset, 3), row + step))
         column += 1
     return found
 

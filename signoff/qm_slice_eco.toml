@@ -83,357 +83,185 @@ keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "out
 reason = "the late change is inside the banks, whose outline and pins are unchanged, so the top is only timed and checked again"
 
 # bumps 16 um wide, 50 um apart on each rail in both directions, in five rows
-# 25 um from the die edges; each bump covers its rail's four M9 straps and is
-# given as points on each of them, 6 um apart along the strap. The list is
+# 25 um from the die edges; each bump covers its rail's two M9 straps and is
+# given as points on both of them, 6 um apart along the strap. The list is
 # printed by scripts/bump_sources.py.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 31.74, 19.0], ["M9", 31.74, 25.0], ["M9", 31.74, 31.0], ["M9", 34.94, 19.0],
-    ["M9", 34.94, 25.0], ["M9", 34.94, 31.0], ["M9", 38.14, 19.0], ["M9", 38.14, 25.0],
-    ["M9", 38.14, 31.0], ["M9", 41.34, 19.0], ["M9", 41.34, 25.0], ["M9", 41.34, 31.0],
-    ["M9", 31.74, 69.0], ["M9", 31.74, 75.0], ["M9", 31.74, 81.0], ["M9", 34.94, 69.0],
-    ["M9", 34.94, 75.0], ["M9", 34.94, 81.0], ["M9", 38.14, 69.0], ["M9", 38.14, 75.0],
-    ["M9", 38.14, 81.0], ["M9", 41.34, 69.0], ["M9", 41.34, 75.0], ["M9", 41.34, 81.0],
-    ["M9", 31.74, 119.0], ["M9", 31.74, 125.0], ["M9", 31.74, 131.0], ["M9", 34.94, 119.0],
-    ["M9", 34.94, 125.0], ["M9", 34.94, 131.0], ["M9", 38.14, 119.0], ["M9", 38.14, 125.0],
-    ["M9", 38.14, 131.0], ["M9", 41.34, 119.0], ["M9", 41.34, 125.0], ["M9", 41.34, 131.0],
-    ["M9", 31.74, 169.0], ["M9", 31.74, 175.0], ["M9", 31.74, 181.0], ["M9", 34.94, 169.0],
-    ["M9", 34.94, 175.0], ["M9", 34.94, 181.0], ["M9", 38.14, 169.0], ["M9", 38.14, 175.0],
-    ["M9", 38.14, 181.0], ["M9", 41.34, 169.0], ["M9", 41.34, 175.0], ["M9", 41.34, 181.0],
-    ["M9", 31.74, 219.0], ["M9", 31.74, 225.0], ["M9", 31.74, 231.0], ["M9", 34.94, 219.0],
-    ["M9", 34.94, 225.0], ["M9", 34.94, 231.0], ["M9", 38.14, 219.0], ["M9", 38.14, 225.0],
-    ["M9", 38.14, 231.0], ["M9", 41.34, 219.0], ["M9", 41.34, 225.0], ["M9", 41.34, 231.0],
-    ["M9", 81.74, 19.0], ["M9", 81.74, 25.0], ["M9", 81.74, 31.0], ["M9", 84.94, 19.0],
-    ["M9", 84.94, 25.0], ["M9", 84.94, 31.0], ["M9", 88.14, 19.0], ["M9", 88.14, 25.0],
-    ["M9", 88.14, 31.0], ["M9", 91.34, 19.0], ["M9", 91.34, 25.0], ["M9", 91.34, 31.0],
-    ["M9", 81.74, 69.0], ["M9", 81.74, 75.0], ["M9", 81.74, 81.0], ["M9", 84.94, 69.0],
-    ["M9", 84.94, 75.0], ["M9", 84.94, 81.0], ["M9", 88.14, 69.0], ["M9", 88.14, 75.0],
-    ["M9", 88.14, 81.0], ["M9", 91.34, 69.0], ["M9", 91.34, 75.0], ["M9", 91.34, 81.0],
-    ["M9", 81.74, 119.0], ["M9", 81.74, 125.0], ["M9", 81.74, 131.0], ["M9", 84.94, 119.0],
-    ["M9", 84.94, 125.0], ["M9", 84.94, 131.0], ["M9", 88.14, 119.0], ["M9", 88.14, 125.0],
-    ["M9", 88.14, 131.0], ["M9", 91.34, 119.0], ["M9", 91.34, 125.0], ["M9", 91.34, 131.0],
-    ["M9", 81.74, 169.0], ["M9", 81.74, 175.0], ["M9", 81.74, 181.0], ["M9", 84.94, 169.0],
-    ["M9", 84.94, 175.0], ["M9", 84.94, 181.0], ["M9", 88.14, 169.0], ["M9", 88.14, 175.0],
-    ["M9", 88.14, 181.0], ["M9", 91.34, 169.0], ["M9", 91.34, 175.0], ["M9", 91.34, 181.0],
-    ["M9", 81.74, 219.0], ["M9", 81.74, 225.0], ["M9", 81.74, 231.0], ["M9", 84.94, 219.0],
-    ["M9", 84.94, 225.0], ["M9", 84.94, 231.0], ["M9", 88.14, 219.0], ["M9", 88.14, 225.0],
-    ["M9", 88.14, 231.0], ["M9", 91.34, 219.0], ["M9", 91.34, 225.0], ["M9", 91.34, 231.0],
-    ["M9", 131.74, 19.0], ["M9", 131.74, 25.0], ["M9", 131.74, 31.0], ["M9", 134.94, 19.0],
-    ["M9", 134.94, 25.0], ["M9", 134.94, 31.0], ["M9", 138.14, 19.0], ["M9", 138.14, 25.0],
-    ["M9", 138.14, 31.0], ["M9", 141.34, 19.0], ["M9", 141.34, 25.0], ["M9", 141.34, 31.0],
-    ["M9", 131.74, 69.0], ["M9", 131.74, 75.0], ["M9", 131.74, 81.0], ["M9", 134.94, 69.0],
-    ["M9", 134.94, 75.0], ["M9", 134.94, 81.0], ["M9", 138.14, 69.0], ["M9", 138.14, 75.0],
-    ["M9", 138.14, 81.0], ["M9", 141.34, 69.0], ["M9", 141.34, 75.0], ["M9", 141.34, 81.0],
-    ["M9", 131.74, 119.0], ["M9", 131.74, 125.0], ["M9", 131.74, 131.0], ["M9", 134.94, 119.0],
-    ["M9", 134.94, 125.0], ["M9", 134.94, 131.0], ["M9", 138.14, 119.0], ["M9", 138.14, 125.0],
-    ["M9", 138.14, 131.0], ["M9", 141.34, 119.0], ["M9", 141.34, 125.0], ["M9", 141.34, 131.0],
-    ["M9", 131.74, 169.0], ["M9", 131.74, 175.0], ["M9", 131.74, 181.0], ["M9", 134.94, 169.0],
-    ["M9", 134.94, 175.0], ["M9", 134.94, 181.0], ["M9", 138.14, 169.0], ["M9", 138.14, 175.0],
-    ["M9", 138.14, 181.0], ["M9", 141.34, 169.0], ["M9", 141.34, 175.0], ["M9", 141.34, 181.0],
-    ["M9", 131.74, 219.0], ["M9", 131.74, 225.0], ["M9", 131.74, 231.0], ["M9", 134.94, 219.0],
-    ["M9", 134.94, 225.0], ["M9", 134.94, 231.0], ["M9", 138.14, 219.0], ["M9", 138.14, 225.0],
-    ["M9", 138.14, 231.0], ["M9", 141.34, 219.0], ["M9", 141.34, 225.0], ["M9", 141.34, 231.0],
-    ["M9", 181.74, 19.0], ["M9", 181.74, 25.0], ["M9", 181.74, 31.0], ["M9", 184.94, 19.0],
-    ["M9", 184.94, 25.0], ["M9", 184.94, 31.0], ["M9", 188.14, 19.0], ["M9", 188.14, 25.0],
-    ["M9", 188.14, 31.0], ["M9", 191.34, 19.0], ["M9", 191.34, 25.0], ["M9", 191.34, 31.0],
-    ["M9", 181.74, 69.0], ["M9", 181.74, 75.0], ["M9", 181.74, 81.0], ["M9", 184.94, 69.0],
-    ["M9", 184.94, 75.0], ["M9", 184.94, 81.0], ["M9", 188.14, 69.0], ["M9", 188.14, 75.0],
-    ["M9", 188.14, 81.0], ["M9", 191.34, 69.0], ["M9", 191.34, 75.0], ["M9", 191.34, 81.0],
-    ["M9", 181.74, 119.0], ["M9", 181.74, 125.0], ["M9", 181.74, 131.0], ["M9", 184.94, 119.0],
-    ["M9", 184.94, 125.0], ["M9", 184.94, 131.0], ["M9", 188.14, 119.0], ["M9", 188.14, 125.0],
-    ["M9", 188.14, 131.0], ["M9", 191.34, 119.0], ["M9", 191.34, 125.0], ["M9", 191.34, 131.0],
-    ["M9", 181.74, 169.0], ["M9", 181.74, 175.0], ["M9", 181.74, 181.0], ["M9", 184.94, 169.0],
-    ["M9", 184.94, 175.0], ["M9", 184.94, 181.0], ["M9", 188.14, 169.0], ["M9", 188.14, 175.0],
-    ["M9", 188.14, 181.0], ["M9", 191.34, 169.0], ["M9", 191.34, 175.0], ["M9", 191.34, 181.0],
-    ["M9", 181.74, 219.0], ["M9", 181.74, 225.0], ["M9", 181.74, 231.0], ["M9", 184.94, 219.0],
-    ["M9", 184.94, 225.0], ["M9", 184.94, 231.0], ["M9", 188.14, 219.0], ["M9", 188.14, 225.0],
-    ["M9", 188.14, 231.0], ["M9", 191.34, 219.0], ["M9", 191.34, 225.0], ["M9", 191.34, 231.0],
-    ["M9", 231.74, 19.0], ["M9", 231.74, 25.0], ["M9", 231.74, 31.0], ["M9", 234.94, 19.0],
-    ["M9", 234.94, 25.0], ["M9", 234.94, 31.0], ["M9", 238.14, 19.0], ["M9", 238.14, 25.0],
-    ["M9", 238.14, 31.0], ["M9", 241.34, 19.0], ["M9", 241.34, 25.0], ["M9", 241.34, 31.0],
-    ["M9", 231.74, 69.0], ["M9", 231.74, 75.0], ["M9", 231.74, 81.0], ["M9", 234.94, 69.0],
-    ["M9", 234.94, 75.0], ["M9", 234.94, 81.0], ["M9", 238.14, 69.0], ["M9", 238.14, 75.0],
-    ["M9", 238.14, 81.0], ["M9", 241.34, 69.0], ["M9", 241.34, 75.0], ["M9", 241.34, 81.0],
-    ["M9", 231.74, 119.0], ["M9", 231.74, 125.0], ["M9", 231.74, 131.0], ["M9", 234.94, 119.0],
-    ["M9", 234.94, 125.0], ["M9", 234.94, 131.0], ["M9", 238.14, 119.0], ["M9", 238.14, 125.0],
-    ["M9", 238.14, 131.0], ["M9", 241.34, 119.0], ["M9", 241.34, 125.0], ["M9", 241.34, 131.0],
-    ["M9", 231.74, 169.0], ["M9", 231.74, 175.0], ["M9", 231.74, 181.0], ["M9", 234.94, 169.0],
-    ["M9", 234.94, 175.0], ["M9", 234.94, 181.0], ["M9", 238.14, 169.0], ["M9", 238.14, 175.0],
-    ["M9", 238.14, 181.0], ["M9", 241.34, 169.0], ["M9", 241.34, 175.0], ["M9", 241.34, 181.0],
-    ["M9", 231.74, 219.0], ["M9", 231.74, 225.0], ["M9", 231.74, 231.0], ["M9", 234.94, 219.0],
-    ["M9", 234.94, 225.0], ["M9", 234.94, 231.0], ["M9", 238.14, 219.0], ["M9", 238.14, 225.0],
-    ["M9", 238.14, 231.0], ["M9", 241.34, 219.0], ["M9", 241.34, 225.0], ["M9", 241.34, 231.0],
-    ["M9", 281.74, 19.0], ["M9", 281.74, 25.0], ["M9", 281.74, 31.0], ["M9", 284.94, 19.0],
-    ["M9", 284.94, 25.0], ["M9", 284.94, 31.0], ["M9", 288.14, 19.0], ["M9", 288.14, 25.0],
-    ["M9", 288.14, 31.0], ["M9", 291.34, 19.0], ["M9", 291.34, 25.0], ["M9", 291.34, 31.0],
-    ["M9", 281.74, 69.0], ["M9", 281.74, 75.0], ["M9", 281.74, 81.0], ["M9", 284.94, 69.0],
-    ["M9", 284.94, 75.0], ["M9", 284.94, 81.0], ["M9", 288.14, 69.0], ["M9", 288.14, 75.0],
-    ["M9", 288.14, 81.0], ["M9", 291.34, 69.0], ["M9", 291.34, 75.0], ["M9", 291.34, 81.0],
-    ["M9", 281.74, 119.0], ["M9", 281.74, 125.0], ["M9", 281.74, 131.0], ["M9", 284.94, 119.0],
-    ["M9", 284.94, 125.0], ["M9", 284.94, 131.0], ["M9", 288.14, 119.0], ["M9", 288.14, 125.0],
-    ["M9", 288.14, 131.0], ["M9", 291.34, 119.0], ["M9", 291.34, 125.0], ["M9", 291.34, 131.0],
-    ["M9", 281.74, 169.0], ["M9", 281.74, 175.0], ["M9", 281.74, 181.0], ["M9", 284.94, 169.0],
-    ["M9", 284.94, 175.0], ["M9", 284.94, 181.0], ["M9", 288.14, 169.0], ["M9", 288.14, 175.0],
-    ["M9", 288.14, 181.0], ["M9", 291.34, 169.0], ["M9", 291.34, 175.0], ["M9", 291.34, 181.0],
-    ["M9", 281.74, 219.0], ["M9", 281.74, 225.0], ["M9", 281.74, 231.0], ["M9", 284.94, 219.0],
-    ["M9", 284.94, 225.0], ["M9", 284.94, 231.0], ["M9", 288.14, 219.0], ["M9", 288.14, 225.0],
-    ["M9", 288.14, 231.0], ["M9", 291.34, 219.0], ["M9", 291.34, 225.0], ["M9", 291.34, 231.0],
-    ["M9", 331.74, 19.0], ["M9", 331.74, 25.0], ["M9", 331.74, 31.0], ["M9", 334.94, 19.0],
-    ["M9", 334.94, 25.0], ["M9", 334.94, 31.0], ["M9", 338.14, 19.0], ["M9", 338.14, 25.0],
-    ["M9", 338.14, 31.0], ["M9", 341.34, 19.0], ["M9", 341.34, 25.0], ["M9", 341.34, 31.0],
-    ["M9", 331.74, 69.0], ["M9", 331.74, 75.0], ["M9", 331.74, 81.0], ["M9", 334.94, 69.0],
-    ["M9", 334.94, 75.0], ["M9", 334.94, 81.0], ["M9", 338.14, 69.0], ["M9", 338.14, 75.0],
-    ["M9", 338.14, 81.0], ["M9", 341.34, 69.0], ["M9", 341.34, 75.0], ["M9", 341.34, 81.0],
-    ["M9", 331.74, 119.0], ["M9", 331.74, 125.0], ["M9", 331.74, 131.0], ["M9", 334.94, 119.0],
-    ["M9", 334.94, 125.0], ["M9", 334.94, 131.0], ["M9", 338.14, 119.0], ["M9", 338.14, 125.0],
-    ["M9", 338.14, 131.0], ["M9", 341.34, 119.0], ["M9", 341.34, 125.0], ["M9", 341.34, 131.0],
-    ["M9", 331.74, 169.0], ["M9", 331.74, 175.0], ["M9", 331.74, 181.0], ["M9", 334.94, 169.0],
-    ["M9", 334.94, 175.0], ["M9", 334.94, 181.0], ["M9", 338.14, 169.0], ["M9", 338.14, 175.0],
-    ["M9", 338.14, 181.0], ["M9", 341.34, 169.0], ["M9", 341.34, 175.0], ["M9", 341.34, 181.0],
-    ["M9", 331.74, 219.0], ["M9", 331.74, 225.0], ["M9", 331.74, 231.0], ["M9", 334.94, 219.0],
-    ["M9", 334.94, 225.0], ["M9", 334.94, 231.0], ["M9", 338.14, 219.0], ["M9", 338.14, 225.0],
-    ["M9", 338.14, 231.0], ["M9", 341.34, 219.0], ["M9", 341.34, 225.0], ["M9", 341.34, 231.0],
-    ["M9", 381.74, 19.0], ["M9", 381.74, 25.0], ["M9", 381.74, 31.0], ["M9", 384.94, 19.0],
-    ["M9", 384.94, 25.0], ["M9", 384.94, 31.0], ["M9", 388.14, 19.0], ["M9", 388.14, 25.0],
-    ["M9", 388.14, 31.0], ["M9", 391.34, 19.0], ["M9", 391.34, 25.0], ["M9", 391.34, 31.0],
-    ["M9", 381.74, 69.0], ["M9", 381.74, 75.0], ["M9", 381.74, 81.0], ["M9", 384.94, 69.0],
-    ["M9", 384.94, 75.0], ["M9", 384.94, 81.0], ["M9", 388.14, 69.0], ["M9", 388.14, 75.0],
-    ["M9", 388.14, 81.0], ["M9", 391.34, 69.0], ["M9", 391.34, 75.0], ["M9", 391.34, 81.0],
-    ["M9", 381.74, 119.0], ["M9", 381.74, 125.0], ["M9", 381.74, 131.0], ["M9", 384.94, 119.0],
-    ["M9", 384.94, 125.0], ["M9", 384.94, 131.0], ["M9", 388.14, 119.0], ["M9", 388.14, 125.0],
-    ["M9", 388.14, 131.0], ["M9", 391.34, 119.0], ["M9", 391.34, 125.0], ["M9", 391.34, 131.0],
-    ["M9", 381.74, 169.0], ["M9", 381.74, 175.0], ["M9", 381.74, 181.0], ["M9", 384.94, 169.0],
-    ["M9", 384.94, 175.0], ["M9", 384.94, 181.0], ["M9", 388.14, 169.0], ["M9", 388.14, 175.0],
-    ["M9", 388.14, 181.0], ["M9", 391.34, 169.0], ["M9", 391.34, 175.0], ["M9", 391.34, 181.0],
-    ["M9", 381.74, 219.0], ["M9", 381.74, 225.0], ["M9", 381.74, 231.0], ["M9", 384.94, 219.0],
-    ["M9", 384.94, 225.0], ["M9", 384.94, 231.0], ["M9", 388.14, 219.0], ["M9", 388.14, 225.0],
-    ["M9", 388.14, 231.0], ["M9", 391.34, 219.0], ["M9", 391.34, 225.0], ["M9", 391.34, 231.0],
-    ["M9", 431.74, 19.0], ["M9", 431.74, 25.0], ["M9", 431.74, 31.0], ["M9", 434.94, 19.0],
-    ["M9", 434.94, 25.0], ["M9", 434.94, 31.0], ["M9", 438.14, 19.0], ["M9", 438.14, 25.0],
-    ["M9", 438.14, 31.0], ["M9", 441.34, 19.0], ["M9", 441.34, 25.0], ["M9", 441.34, 31.0],
-    ["M9", 431.74, 69.0], ["M9", 431.74, 75.0], ["M9", 431.74, 81.0], ["M9", 434.94, 69.0],
-    ["M9", 434.94, 75.0], ["M9", 434.94, 81.0], ["M9", 438.14, 69.0], ["M9", 438.14, 75.0],
-    ["M9", 438.14, 81.0], ["M9", 441.34, 69.0], ["M9", 441.34, 75.0], ["M9", 441.34, 81.0],
-    ["M9", 431.74, 119.0], ["M9", 431.74, 125.0], ["M9", 431.74, 131.0], ["M9", 434.94, 119.0],
-    ["M9", 434.94, 125.0], ["M9", 434.94, 131.0], ["M9", 438.14, 119.0], ["M9", 438.14, 125.0],
-    ["M9", 438.14, 131.0], ["M9", 441.34, 119.0], ["M9", 441.34, 125.0], ["M9", 441.34, 131.0],
-    ["M9", 431.74, 169.0], ["M9", 431.74, 175.0], ["M9", 431.74, 181.0], ["M9", 434.94, 169.0],
-    ["M9", 434.94, 175.0], ["M9", 434.94, 181.0], ["M9", 438.14, 169.0], ["M9", 438.14, 175.0],
-    ["M9", 438.14, 181.0], ["M9", 441.34, 169.0], ["M9", 441.34, 175.0], ["M9", 441.34, 181.0],
-    ["M9", 431.74, 219.0], ["M9", 431.74, 225.0], ["M9", 431.74, 231.0], ["M9", 434.94, 219.0],
-    ["M9", 434.94, 225.0], ["M9", 434.94, 231.0], ["M9", 438.14, 219.0], ["M9", 438.14, 225.0],
-    ["M9", 438.14, 231.0], ["M9", 441.34, 219.0], ["M9", 441.34, 225.0], ["M9", 441.34, 231.0],
-    ["M9", 481.74, 19.0], ["M9", 481.74, 25.0], ["M9", 481.74, 31.0], ["M9", 484.94, 19.0],
-    ["M9", 484.94, 25.0], ["M9", 484.94, 31.0], ["M9", 488.14, 19.0], ["M9", 488.14, 25.0],
-    ["M9", 488.14, 31.0], ["M9", 491.34, 19.0], ["M9", 491.34, 25.0], ["M9", 491.34, 31.0],
-    ["M9", 481.74, 69.0], ["M9", 481.74, 75.0], ["M9", 481.74, 81.0], ["M9", 484.94, 69.0],
-    ["M9", 484.94, 75.0], ["M9", 484.94, 81.0], ["M9", 488.14, 69.0], ["M9", 488.14, 75.0],
-    ["M9", 488.14, 81.0], ["M9", 491.34, 69.0], ["M9", 491.34, 75.0], ["M9", 491.34, 81.0],
-    ["M9", 481.74, 119.0], ["M9", 481.74, 125.0], ["M9", 481.74, 131.0], ["M9", 484.94, 119.0],
-    ["M9", 484.94, 125.0], ["M9", 484.94, 131.0], ["M9", 488.14, 119.0], ["M9", 488.14, 125.0],
-    ["M9", 488.14, 131.0], ["M9", 491.34, 119.0], ["M9", 491.34, 125.0], ["M9", 491.34, 131.0],
-    ["M9", 481.74, 169.0], ["M9", 481.74, 175.0], ["M9", 481.74, 181.0], ["M9", 484.94, 169.0],
-    ["M9", 484.94, 175.0], ["M9", 484.94, 181.0], ["M9", 488.14, 169.0], ["M9", 488.14, 175.0],
-    ["M9", 488.14, 181.0], ["M9", 491.34, 169.0], ["M9", 491.34, 175.0], ["M9", 491.34, 181.0],
-    ["M9", 481.74, 219.0], ["M9", 481.74, 225.0], ["M9", 481.74, 231.0], ["M9", 484.94, 219.0],
-    ["M9", 484.94, 225.0], ["M9", 484.94, 231.0], ["M9", 488.14, 219.0], ["M9", 488.14, 225.0],
-    ["M9", 488.14, 231.0], ["M9", 491.34, 219.0], ["M9", 491.34, 225.0], ["M9", 491.34, 231.0],
-    ["M9", 531.74, 19.0], ["M9", 531.74, 25.0], ["M9", 531.74, 31.0], ["M9", 534.94, 19.0],
-    ["M9", 534.94, 25.0], ["M9", 534.94, 31.0], ["M9", 538.14, 19.0], ["M9", 538.14, 25.0],
-    ["M9", 538.14, 31.0], ["M9", 541.34, 19.0], ["M9", 541.34, 25.0], ["M9", 541.34, 31.0],
-    ["M9", 531.74, 69.0], ["M9", 531.74, 75.0], ["M9", 531.74, 81.0], ["M9", 534.94, 69.0],
-    ["M9", 534.94, 75.0], ["M9", 534.94, 81.0], ["M9", 538.14, 69.0], ["M9", 538.14, 75.0],
-    ["M9", 538.14, 81.0], ["M9", 541.34, 69.0], ["M9", 541.34, 75.0], ["M9", 541.34, 81.0],
-    ["M9", 531.74, 119.0], ["M9", 531.74, 125.0], ["M9", 531.74, 131.0], ["M9", 534.94, 119.0],
-    ["M9", 534.94, 125.0], ["M9", 534.94, 131.0], ["M9", 538.14, 119.0], ["M9", 538.14, 125.0],
-    ["M9", 538.14, 131.0], ["M9", 541.34, 119.0], ["M9", 541.34, 125.0], ["M9", 541.34, 131.0],
-    ["M9", 531.74, 169.0], ["M9", 531.74, 175.0], ["M9", 531.74, 181.0], ["M9", 534.94, 169.0],
-    ["M9", 534.94, 175.0], ["M9", 534.94, 181.0], ["M9", 538.14, 169.0], ["M9", 538.14, 175.0],
-    ["M9", 538.14, 181.0], ["M9", 541.34, 169.0], ["M9", 541.34, 175.0], ["M9", 541.34, 181.0],
-    ["M9", 531.74, 219.0], ["M9", 531.74, 225.0], ["M9", 531.74, 231.0], ["M9", 534.94, 219.0],
-    ["M9", 534.94, 225.0], ["M9", 534.94, 231.0], ["M9", 538.14, 219.0], ["M9", 538.14, 225.0],
-    ["M9", 538.14, 231.0], ["M9", 541.34, 219.0], ["M9", 541.34, 225.0], ["M9", 541.34, 231.0],
+    ["M9", 30.74, 19.0], ["M9", 30.74, 25.0], ["M9", 30.74, 31.0], ["M9", 37.14, 19.0],
+    ["M9", 37.14, 25.0], ["M9", 37.14, 31.0], ["M9", 30.74, 69.0], ["M9", 30.74, 75.0],
+    ["M9", 30.74, 81.0], ["M9", 37.14, 69.0], ["M9", 37.14, 75.0], ["M9", 37.14, 81.0],
+    ["M9", 30.74, 119.0], ["M9", 30.74, 125.0], ["M9", 30.74, 131.0], ["M9", 37.14, 119.0],
+    ["M9", 37.14, 125.0], ["M9", 37.14, 131.0], ["M9", 30.74, 169.0], ["M9", 30.74, 175.0],
+    ["M9", 30.74, 181.0], ["M9", 37.14, 169.0], ["M9", 37.14, 175.0], ["M9", 37.14, 181.0],
+    ["M9", 30.74, 219.0], ["M9", 30.74, 225.0], ["M9", 30.74, 231.0], ["M9", 37.14, 219.0],
+    ["M9", 37.14, 225.0], ["M9", 37.14, 231.0], ["M9", 80.74, 19.0], ["M9", 80.74, 25.0],
+    ["M9", 80.74, 31.0], ["M9", 87.14, 19.0], ["M9", 87.14, 25.0], ["M9", 87.14, 31.0],
+    ["M9", 80.74, 69.0], ["M9", 80.74, 75.0], ["M9", 80.74, 81.0], ["M9", 87.14, 69.0],
+    ["M9", 87.14, 75.0], ["M9", 87.14, 81.0], ["M9", 80.74, 119.0], ["M9", 80.74, 125.0],
+    ["M9", 80.74, 131.0], ["M9", 87.14, 119.0], ["M9", 87.14, 125.0], ["M9", 87.14, 131.0],
+    ["M9", 80.74, 169.0], ["M9", 80.74, 175.0], ["M9", 80.74, 181.0], ["M9", 87.14, 169.0],
+    ["M9", 87.14, 175.0], ["M9", 87.14, 181.0], ["M9", 80.74, 219.0], ["M9", 80.74, 225.0],
+    ["M9", 80.74, 231.0], ["M9", 87.14, 219.0], ["M9", 87.14, 225.0], ["M9", 87.14, 231.0],
+    ["M9", 130.74, 19.0], ["M9", 130.74, 25.0], ["M9", 130.74, 31.0], ["M9", 137.14, 19.0],
+    ["M9", 137.14, 25.0], ["M9", 137.14, 31.0], ["M9", 130.74, 69.0], ["M9", 130.74, 75.0],
+    ["M9", 130.74, 81.0], ["M9", 137.14, 69.0], ["M9", 137.14, 75.0], ["M9", 137.14, 81.0],
+    ["M9", 130.74, 119.0], ["M9", 130.74, 125.0], ["M9", 130.74, 131.0], ["M9", 137.14, 119.0],
+    ["M9", 137.14, 125.0], ["M9", 137.14, 131.0], ["M9", 130.74, 169.0], ["M9", 130.74, 175.0],
+    ["M9", 130.74, 181.0], ["M9", 137.14, 169.0], ["M9", 137.14, 175.0], ["M9", 137.14, 181.0],
+    ["M9", 130.74, 219.0], ["M9", 130.74, 225.0], ["M9", 130.74, 231.0], ["M9", 137.14, 219.0],
+    ["M9", 137.14, 225.0], ["M9", 137.14, 231.0], ["M9", 180.74, 19.0], ["M9", 180.74, 25.0],
+    ["M9", 180.74, 31.0], ["M9", 187.14, 19.0], ["M9", 187.14, 25.0], ["M9", 187.14, 31.0],
+    ["M9", 180.74, 69.0], ["M9", 180.74, 75.0], ["M9", 180.74, 81.0], ["M9", 187.14, 69.0],
+    ["M9", 187.14, 75.0], ["M9", 187.14, 81.0], ["M9", 180.74, 119.0], ["M9", 180.74, 125.0],
+    ["M9", 180.74, 131.0], ["M9", 187.14, 119.0], ["M9", 187.14, 125.0], ["M9", 187.14, 131.0],
+    ["M9", 180.74, 169.0], ["M9", 180.74, 175.0], ["M9", 180.74, 181.0], ["M9", 187.14, 169.0],
+    ["M9", 187.14, 175.0], ["M9", 187.14, 181.0], ["M9", 180.74, 219.0], ["M9", 180.74, 225.0],
+    ["M9", 180.74, 231.0], ["M9", 187.14, 219.0], ["M9", 187.14, 225.0], ["M9", 187.14, 231.0],
+    ["M9", 230.74, 19.0], ["M9", 230.74, 25.0], ["M9", 230.74, 31.0], ["M9", 237.14, 19.0],
+    ["M9", 237.14, 25.0], ["M9", 237.14, 31.0], ["M9", 230.74, 69.0], ["M9", 230.74, 75.0],
+    ["M9", 230.74, 81.0], ["M9", 237.14, 69.0], ["M9", 237.14, 75.0], ["M9", 237.14, 81.0],
+    ["M9", 230.74, 119.0], ["M9", 230.74, 125.0], ["M9", 230.74, 131.0], ["M9", 237.14, 119.0],
+    ["M9", 237.14, 125.0], ["M9", 237.14, 131.0], ["M9", 230.74, 169.0], ["M9", 230.74, 175.0],
+    ["M9", 230.74, 181.0], ["M9", 237.14, 169.0], ["M9", 237.14, 175.0], ["M9", 237.14, 181.0],
+    ["M9", 230.74, 219.0], ["M9", 230.74, 225.0], ["M9", 230.74, 231.0], ["M9", 237.14, 219.0],
+    ["M9", 237.14, 225.0], ["M9", 237.14, 231.0], ["M9", 280.74, 19.0], ["M9", 280.74, 25.0],
+    ["M9", 280.74, 31.0], ["M9", 287.14, 19.0], ["M9", 287.14, 25.0], ["M9", 287.14, 31.0],
+    ["M9", 280.74, 69.0], ["M9", 280.74, 75.0], ["M9", 280.74, 81.0], ["M9", 287.14, 69.0],
+    ["M9", 287.14, 75.0], ["M9", 287.14, 81.0], ["M9", 280.74, 119.0], ["M9", 280.74, 125.0],
+    ["M9", 280.74, 131.0], ["M9", 287.14, 119.0], ["M9", 287.14, 125.0], ["M9", 287.14, 131.0],
+    ["M9", 280.74, 169.0], ["M9", 280.74, 175.0], ["M9", 280.74, 181.0], ["M9", 287.14, 169.0],
+    ["M9", 287.14, 175.0], ["M9", 287.14, 181.0], ["M9", 280.74, 219.0], ["M9", 280.74, 225.0],
+    ["M9", 280.74, 231.0], ["M9", 287.14, 219.0], ["M9", 287.14, 225.0], ["M9", 287.14, 231.0],
+    ["M9", 330.74, 19.0], ["M9", 330.74, 25.0], ["M9", 330.74, 31.0], ["M9", 337.14, 19.0],
+    ["M9", 337.14, 25.0], ["M9", 337.14, 31.0], ["M9", 330.74, 69.0], ["M9", 330.74, 75.0],
+    ["M9", 330.74, 81.0], ["M9", 337.14, 69.0], ["M9", 337.14, 75.0], ["M9", 337.14, 81.0],
+    ["M9", 330.74, 119.0], ["M9", 330.74, 125.0], ["M9", 330.74, 131.0], ["M9", 337.14, 119.0],
+    ["M9", 337.14, 125.0], ["M9", 337.14, 131.0], ["M9", 330.74, 169.0], ["M9", 330.74, 175.0],
+    ["M9", 330.74, 181.0], ["M9", 337.14, 169.0], ["M9", 337.14, 175.0], ["M9", 337.14, 181.0],
+    ["M9", 330.74, 219.0], ["M9", 330.74, 225.0], ["M9", 330.74, 231.0], ["M9", 337.14, 219.0],
+    ["M9", 337.14, 225.0], ["M9", 337.14, 231.0], ["M9", 380.74, 19.0], ["M9", 380.74, 25.0],
+    ["M9", 380.74, 31.0], ["M9", 387.14, 19.0], ["M9", 387.14, 25.0], ["M9", 387.14, 31.0],
+    ["M9", 380.74, 69.0], ["M9", 380.74, 75.0], ["M9", 380.74, 81.0], ["M9", 387.14, 69.0],
+    ["M9", 387.14, 75.0], ["M9", 387.14, 81.0], ["M9", 380.74, 119.0], ["M9", 380.74, 125.0],
+    ["M9", 380.74, 131.0], ["M9", 387.14, 119.0], ["M9", 387.14, 125.0], ["M9", 387.14, 131.0],
+    ["M9", 380.74, 169.0], ["M9", 380.74, 175.0], ["M9", 380.74, 181.0], ["M9", 387.14, 169.0],
+    ["M9", 387.14, 175.0], ["M9", 387.14, 181.0], ["M9", 380.74, 219.0], ["M9", 380.74, 225.0],
+    ["M9", 380.74, 231.0], ["M9", 387.14, 219.0], ["M9", 387.14, 225.0], ["M9", 387.14, 231.0],
+    ["M9", 430.74, 19.0], ["M9", 430.74, 25.0], ["M9", 430.74, 31.0], ["M9", 437.14, 19.0],
+    ["M9", 437.14, 25.0], ["M9", 437.14, 31.0], ["M9", 430.74, 69.0], ["M9", 430.74, 75.0],
+    ["M9", 430.74, 81.0], ["M9", 437.14, 69.0], ["M9", 437.14, 75.0], ["M9", 437.14, 81.0],
+    ["M9", 430.74, 119.0], ["M9", 430.74, 125.0], ["M9", 430.74, 131.0], ["M9", 437.14, 119.0],
+    ["M9", 437.14, 125.0], ["M9", 437.14, 131.0], ["M9", 430.74, 169.0], ["M9", 430.74, 175.0],
+    ["M9", 430.74, 181.0], ["M9", 437.14, 169.0], ["M9", 437.14, 175.0], ["M9", 437.14, 181.0],
+    ["M9", 430.74, 219.0], ["M9", 430.74, 225.0], ["M9", 430.74, 231.0], ["M9", 437.14, 219.0],
+    ["M9", 437.14, 225.0], ["M9", 437.14, 231.0], ["M9", 480.74, 19.0], ["M9", 480.74, 25.0],
+    ["M9", 480.74, 31.0], ["M9", 487.14, 19.0], ["M9", 487.14, 25.0], ["M9", 487.14, 31.0],
+    ["M9", 480.74, 69.0], ["M9", 480.74, 75.0], ["M9", 480.74, 81.0], ["M9", 487.14, 69.0],
+    ["M9", 487.14, 75.0], ["M9", 487.14, 81.0], ["M9", 480.74, 119.0], ["M9", 480.74, 125.0],
+    ["M9", 480.74, 131.0], ["M9", 487.14, 119.0], ["M9", 487.14, 125.0], ["M9", 487.14, 131.0],
+    ["M9", 480.74, 169.0], ["M9", 480.74, 175.0], ["M9", 480.74, 181.0], ["M9", 487.14, 169.0],
+    ["M9", 487.14, 175.0], ["M9", 487.14, 181.0], ["M9", 480.74, 219.0], ["M9", 480.74, 225.0],
+    ["M9", 480.74, 231.0], ["M9", 487.14, 219.0], ["M9", 487.14, 225.0], ["M9", 487.14, 231.0],
+    ["M9", 530.74, 19.0], ["M9", 530.74, 25.0], ["M9", 530.74, 31.0], ["M9", 537.14, 19.0],
+    ["M9", 537.14, 25.0], ["M9", 537.14, 31.0], ["M9", 530.74, 69.0], ["M9", 530.74, 75.0],
+    ["M9", 530.74, 81.0], ["M9", 537.14, 69.0], ["M9", 537.14, 75.0], ["M9", 537.14, 81.0],
+    ["M9", 530.74, 119.0], ["M9", 530.74, 125.0], ["M9", 530.74, 131.0], ["M9", 537.14, 119.0],
+    ["M9", 537.14, 125.0], ["M9", 537.14, 131.0], ["M9", 530.74, 169.0], ["M9", 530.74, 175.0],
+    ["M9", 530.74, 181.0], ["M9", 537.14, 169.0], ["M9", 537.14, 175.0], ["M9", 537.14, 181.0],
+    ["M9", 530.74, 219.0], ["M9", 530.74, 225.0], ["M9", 530.74, 231.0], ["M9", 537.14, 219.0],
+    ["M9", 537.14, 225.0], ["M9", 537.14, 231.0],
 ]
 sources.VSS = [
-    ["M9", 6.74, 19.0], ["M9", 6.74, 25.0], ["M9", 6.74, 31.0], ["M9", 9.94, 19.0],
-    ["M9", 9.94, 25.0], ["M9", 9.94, 31.0], ["M9", 13.14, 19.0], ["M9", 13.14, 25.0],
-    ["M9", 13.14, 31.0], ["M9", 16.34, 19.0], ["M9", 16.34, 25.0], ["M9", 16.34, 31.0],
-    ["M9", 6.74, 69.0], ["M9", 6.74, 75.0], ["M9", 6.74, 81.0], ["M9", 9.94, 69.0],
-    ["M9", 9.94, 75.0], ["M9", 9.94, 81.0], ["M9", 13.14, 69.0], ["M9", 13.14, 75.0],
-    ["M9", 13.14, 81.0], ["M9", 16.34, 69.0], ["M9", 16.34, 75.0], ["M9", 16.34, 81.0],
-    ["M9", 6.74, 119.0], ["M9", 6.74, 125.0], ["M9", 6.74, 131.0], ["M9", 9.94, 119.0],
-    ["M9", 9.94, 125.0], ["M9", 9.94, 131.0], ["M9", 13.14, 119.0], ["M9", 13.14, 125.0],
-    ["M9", 13.14, 131.0], ["M9", 16.34, 119.0], ["M9", 16.34, 125.0], ["M9", 16.34, 131.0],
-    ["M9", 6.74, 169.0], ["M9", 6.74, 175.0], ["M9", 6.74, 181.0], ["M9", 9.94, 169.0],
-    ["M9", 9.94, 175.0], ["M9", 9.94, 181.0], ["M9", 13.14, 169.0], ["M9", 13.14, 175.0],
-    ["M9", 13.14, 181.0], ["M9", 16.34, 169.0], ["M9", 16.34, 175.0], ["M9", 16.34, 181.0],
-    ["M9", 6.74, 219.0], ["M9", 6.74, 225.0], ["M9", 6.74, 231.0], ["M9", 9.94, 219.0],
-    ["M9", 9.94, 225.0], ["M9", 9.94, 231.0], ["M9", 13.14, 219.0], ["M9", 13.14, 225.0],
-    ["M9", 13.14, 231.0], ["M9", 16.34, 219.0], ["M9", 16.34, 225.0], ["M9", 16.34, 231.0],
-    ["M9", 56.74, 19.0], ["M9", 56.74, 25.0], ["M9", 56.74, 31.0], ["M9", 59.94, 19.0],
-    ["M9", 59.94, 25.0], ["M9", 59.94, 31.0], ["M9", 63.14, 19.0], ["M9", 63.14, 25.0],
-    ["M9", 63.14, 31.0], ["M9", 66.34, 19.0], ["M9", 66.34, 25.0], ["M9", 66.34, 31.0],
-    ["M9", 56.74, 69.0], ["M9", 56.74, 75.0], ["M9", 56.74, 81.0], ["M9", 59.94, 69.0],
-    ["M9", 59.94, 75.0], ["M9", 59.94, 81.0], ["M9", 63.14, 69.0], ["M9", 63.14, 75.0],
-    ["M9", 63.14, 81.0], ["M9", 66.34, 69.0], ["M9", 66.34, 75.0], ["M9", 66.34, 81.0],
-    ["M9", 56.74, 119.0], ["M9", 56.74, 125.0], ["M9", 56.74, 131.0], ["M9", 59.94, 119.0],
-    ["M9", 59.94, 125.0], ["M9", 59.94, 131.0], ["M9", 63.14, 119.0], ["M9", 63.14, 125.0],
-    ["M9", 63.14, 131.0], ["M9", 66.34, 119.0], ["M9", 66.34, 125.0], ["M9", 66.34, 131.0],
-    ["M9", 56.74, 169.0], ["M9", 56.74, 175.0], ["M9", 56.74, 181.0], ["M9", 59.94, 169.0],
-    ["M9", 59.94, 175.0], ["M9", 59.94, 181.0], ["M9", 63.14, 169.0], ["M9", 63.14, 175.0],
-    ["M9", 63.14, 181.0], ["M9", 66.34, 169.0], ["M9", 66.34, 175.0], ["M9", 66.34, 181.0],
-    ["M9", 56.74, 219.0], ["M9", 56.74, 225.0], ["M9", 56.74, 231.0], ["M9", 59.94, 219.0],
-    ["M9", 59.94, 225.0], ["M9", 59.94, 231.0], ["M9", 63.14, 219.0], ["M9", 63.14, 225.0],
-    ["M9", 63.14, 231.0], ["M9", 66.34, 219.0], ["M9", 66.34, 225.0], ["M9", 66.34, 231.0],
-    ["M9", 106.74, 19.0], ["M9", 106.74, 25.0], ["M9", 106.74, 31.0], ["M9", 109.94, 19.0],
-    ["M9", 109.94, 25.0], ["M9", 109.94, 31.0], ["M9", 113.14, 19.0], ["M9", 113.14, 25.0],
-    ["M9", 113.14, 31.0], ["M9", 116.34, 19.0], ["M9", 116.34, 25.0], ["M9", 116.34, 31.0],
-    ["M9", 106.74, 69.0], ["M9", 106.74, 75.0], ["M9", 106.74, 81.0], ["M9", 109.94, 69.0],
-    ["M9", 109.94, 75.0], ["M9", 109.94, 81.0], ["M9", 113.14, 69.0], ["M9", 113.14, 75.0],
-    ["M9", 113.14, 81.0], ["M9", 116.34, 69.0], ["M9", 116.34, 75.0], ["M9", 116.34, 81.0],
-    ["M9", 106.74, 119.0], ["M9", 106.74, 125.0], ["M9", 106.74, 131.0], ["M9", 109.94, 119.0],
-    ["M9", 109.94, 125.0], ["M9", 109.94, 131.0], ["M9", 113.14, 119.0], ["M9", 113.14, 125.0],
-    ["M9", 113.14, 131.0], ["M9", 116.34, 119.0], ["M9", 116.34, 125.0], ["M9", 116.34, 131.0],
-    ["M9", 106.74, 169.0], ["M9", 106.74, 175.0], ["M9", 106.74, 181.0], ["M9", 109.94, 169.0],
-    ["M9", 109.94, 175.0], ["M9", 109.94, 181.0], ["M9", 113.14, 169.0], ["M9", 113.14, 175.0],
-    ["M9", 113.14, 181.0], ["M9", 116.34, 169.0], ["M9", 116.34, 175.0], ["M9", 116.34, 181.0],
-    ["M9", 106.74, 219.0], ["M9", 106.74, 225.0], ["M9", 106.74, 231.0], ["M9", 109.94, 219.0],
-    ["M9", 109.94, 225.0], ["M9", 109.94, 231.0], ["M9", 113.14, 219.0], ["M9", 113.14, 225.0],
-    ["M9", 113.14, 231.0], ["M9", 116.34, 219.0], ["M9", 116.34, 225.0], ["M9", 116.34, 231.0],
-    ["M9", 156.74, 19.0], ["M9", 156.74, 25.0], ["M9", 156.74, 31.0], ["M9", 159.94, 19.0],
-    ["M9", 159.94, 25.0], ["M9", 159.94, 31.0], ["M9", 163.14, 19.0], ["M9", 163.14, 25.0],
-    ["M9", 163.14, 31.0], ["M9", 166.34, 19.0], ["M9", 166.34, 25.0], ["M9", 166.34, 31.0],
-    ["M9", 156.74, 69.0], ["M9", 156.74, 75.0], ["M9", 156.74, 81.0], ["M9", 159.94, 69.0],
-    ["M9", 159.94, 75.0], ["M9", 159.94, 81.0], ["M9", 163.14, 69.0], ["M9", 163.14, 75.0],
-    ["M9", 163.14, 81.0], ["M9", 166.34, 69.0], ["M9", 166.34, 75.0], ["M9", 166.34, 81.0],
-    ["M9", 156.74, 119.0], ["M9", 156.74, 125.0], ["M9", 156.74, 131.0], ["M9", 159.94, 119.0],
-    ["M9", 159.94, 125.0], ["M9", 159.94, 131.0], ["M9", 163.14, 119.0], ["M9", 163.14, 125.0],
-    ["M9", 163.14, 131.0], ["M9", 166.34, 119.0], ["M9", 166.34, 125.0], ["M9", 166.34, 131.0],
-    ["M9", 156.74, 169.0], ["M9", 156.74, 175.0], ["M9", 156.74, 181.0], ["M9", 159.94, 169.0],
-    ["M9", 159.94, 175.0], ["M9", 159.94, 181.0], ["M9", 163.14, 169.0], ["M9", 163.14, 175.0],
-    ["M9", 163.14, 181.0], ["M9", 166.34, 169.0], ["M9", 166.34, 175.0], ["M9", 166.34, 181.0],
-    ["M9", 156.74, 219.0], ["M9", 156.74, 225.0], ["M9", 156.74, 231.0], ["M9", 159.94, 219.0],
-    ["M9", 159.94, 225.0], ["M9", 159.94, 231.0], ["M9", 163.14, 219.0], ["M9", 163.14, 225.0],
-    ["M9", 163.14, 231.0], ["M9", 166.34, 219.0], ["M9", 166.34, 225.0], ["M9", 166.34, 231.0],
-    ["M9", 206.74, 19.0], ["M9", 206.74, 25.0], ["M9", 206.74, 31.0], ["M9", 209.94, 19.0],
-    ["M9", 209.94, 25.0], ["M9", 209.94, 31.0], ["M9", 213.14, 19.0], ["M9", 213.14, 25.0],
-    ["M9", 213.14, 31.0], ["M9", 216.34, 19.0], ["M9", 216.34, 25.0], ["M9", 216.34, 31.0],
-    ["M9", 206.74, 69.0], ["M9", 206.74, 75.0], ["M9", 206.74, 81.0], ["M9", 209.94, 69.0],
-    ["M9", 209.94, 75.0], ["M9", 209.94, 81.0], ["M9", 213.14, 69.0], ["M9", 213.14, 75.0],
-    ["M9", 213.14, 81.0], ["M9", 216.34, 69.0], ["M9", 216.34, 75.0], ["M9", 216.34, 81.0],
-    ["M9", 206.74, 119.0], ["M9", 206.74, 125.0], ["M9", 206.74, 131.0], ["M9", 209.94, 119.0],
-    ["M9", 209.94, 125.0], ["M9", 209.94, 131.0], ["M9", 213.14, 119.0], ["M9", 213.14, 125.0],
-    ["M9", 213.14, 131.0], ["M9", 216.34, 119.0], ["M9", 216.34, 125.0], ["M9", 216.34, 131.0],
-    ["M9", 206.74, 169.0], ["M9", 206.74, 175.0], ["M9", 206.74, 181.0], ["M9", 209.94, 169.0],
-    ["M9", 209.94, 175.0], ["M9", 209.94, 181.0], ["M9", 213.14, 169.0], ["M9", 213.14, 175.0],
-    ["M9", 213.14, 181.0], ["M9", 216.34, 169.0], ["M9", 216.34, 175.0], ["M9", 216.34, 181.0],
-    ["M9", 206.74, 219.0], ["M9", 206.74, 225.0], ["M9", 206.74, 231.0], ["M9", 209.94, 219.0],
-    ["M9", 209.94, 225.0], ["M9", 209.94, 231.0], ["M9", 213.14, 219.0], ["M9", 213.14, 225.0],
-    ["M9", 213.14, 231.0], ["M9", 216.34, 219.0], ["M9", 216.34, 225.0], ["M9", 216.34, 231.0],
-    ["M9", 256.74, 19.0], ["M9", 256.74, 25.0], ["M9", 256.74, 31.0], ["M9", 259.94, 19.0],
-    ["M9", 259.94, 25.0], ["M9", 259.94, 31.0], ["M9", 263.14, 19.0], ["M9", 263.14, 25.0],
-    ["M9", 263.14, 31.0], ["M9", 266.34, 19.0], ["M9", 266.34, 25.0], ["M9", 266.34, 31.0],
-    ["M9", 256.74, 69.0], ["M9", 256.74, 75.0], ["M9", 256.74, 81.0], ["M9", 259.94, 69.0],
-    ["M9", 259.94, 75.0], ["M9", 259.94, 81.0], ["M9", 263.14, 69.0], ["M9", 263.14, 75.0],
-    ["M9", 263.14, 81.0], ["M9", 266.34, 69.0], ["M9", 266.34, 75.0], ["M9", 266.34, 81.0],
-    ["M9", 256.74, 119.0], ["M9", 256.74, 125.0], ["M9", 256.74, 131.0], ["M9", 259.94, 119.0],
-    ["M9", 259.94, 125.0], ["M9", 259.94, 131.0], ["M9", 263.14, 119.0], ["M9", 263.14, 125.0],
-    ["M9", 263.14, 131.0], ["M9", 266.34, 119.0], ["M9", 266.34, 125.0], ["M9", 266.34, 131.0],
-    ["M9", 256.74, 169.0], ["M9", 256.74, 175.0], ["M9", 256.74, 181.0], ["M9", 259.94, 169.0],
-    ["M9", 259.94, 175.0], ["M9", 259.94, 181.0], ["M9", 263.14, 169.0], ["M9", 263.14, 175.0],
-    ["M9", 263.14, 181.0], ["M9", 266.34, 169.0], ["M9", 266.34, 175.0], ["M9", 266.34, 181.0],
-    ["M9", 256.74, 219.0], ["M9", 256.74, 225.0], ["M9", 256.74, 231.0], ["M9", 259.94, 219.0],
-    ["M9", 259.94, 225.0], ["M9", 259.94, 231.0], ["M9", 263.14, 219.0], ["M9", 263.14, 225.0],
-    ["M9", 263.14, 231.0], ["M9", 266.34, 219.0], ["M9", 266.34, 225.0], ["M9", 266.34, 231.0],
-    ["M9", 306.74, 19.0], ["M9", 306.74, 25.0], ["M9", 306.74, 31.0], ["M9", 309.94, 19.0],
-    ["M9", 309.94, 25.0], ["M9", 309.94, 31.0], ["M9", 313.14, 19.0], ["M9", 313.14, 25.0],
-    ["M9", 313.14, 31.0], ["M9", 316.34, 19.0], ["M9", 316.34, 25.0], ["M9", 316.34, 31.0],
-    ["M9", 306.74, 69.0], ["M9", 306.74, 75.0], ["M9", 306.74, 81.0], ["M9", 309.94, 69.0],
-    ["M9", 309.94, 75.0], ["M9", 309.94, 81.0], ["M9", 313.14, 69.0], ["M9", 313.14, 75.0],
-    ["M9", 313.14, 81.0], ["M9", 316.34, 69.0], ["M9", 316.34, 75.0], ["M9", 316.34, 81.0],
-    ["M9", 306.74, 119.0], ["M9", 306.74, 125.0], ["M9", 306.74, 131.0], ["M9", 309.94, 119.0],
-    ["M9", 309.94, 125.0], ["M9", 309.94, 131.0], ["M9", 313.14, 119.0], ["M9", 313.14, 125.0],
-    ["M9", 313.14, 131.0], ["M9", 316.34, 119.0], ["M9", 316.34, 125.0], ["M9", 316.34, 131.0],
-    ["M9", 306.74, 169.0], ["M9", 306.74, 175.0], ["M9", 306.74, 181.0], ["M9", 309.94, 169.0],
-    ["M9", 309.94, 175.0], ["M9", 309.94, 181.0], ["M9", 313.14, 169.0], ["M9", 313.14, 175.0],
-    ["M9", 313.14, 181.0], ["M9", 316.34, 169.0], ["M9", 316.34, 175.0], ["M9", 316.34, 181.0],
-    ["M9", 306.74, 219.0], ["M9", 306.74, 225.0], ["M9", 306.74, 231.0], ["M9", 309.94, 219.0],
-    ["M9", 309.94, 225.0], ["M9", 309.94, 231.0], ["M9", 313.14, 219.0], ["M9", 313.14, 225.0],
-    ["M9", 313.14, 231.0], ["M9", 316.34, 219.0], ["M9", 316.34, 225.0], ["M9", 316.34, 231.0],
-    ["M9", 356.74, 19.0], ["M9", 356.74, 25.0], ["M9", 356.74, 31.0], ["M9", 359.94, 19.0],
-    ["M9", 359.94, 25.0], ["M9", 359.94, 31.0], ["M9", 363.14, 19.0], ["M9", 363.14, 25.0],
-    ["M9", 363.14, 31.0], ["M9", 366.34, 19.0], ["M9", 366.34, 25.0], ["M9", 366.34, 31.0],
-    ["M9", 356.74, 69.0], ["M9", 356.74, 75.0], ["M9", 356.74, 81.0], ["M9", 359.94, 69.0],
-    ["M9", 359.94, 75.0], ["M9", 359.94, 81.0], ["M9", 363.14, 69.0], ["M9", 363.14, 75.0],
-    ["M9", 363.14, 81.0], ["M9", 366.34, 69.0], ["M9", 366.34, 75.0], ["M9", 366.34, 81.0],
-    ["M9", 356.74, 119.0], ["M9", 356.74, 125.0], ["M9", 356.74, 131.0], ["M9", 359.94, 119.0],
-    ["M9", 359.94, 125.0], ["M9", 359.94, 131.0], ["M9", 363.14, 119.0], ["M9", 363.14, 125.0],
-    ["M9", 363.14, 131.0], ["M9", 366.34, 119.0], ["M9", 366.34, 125.0], ["M9", 366.34, 131.0],
-    ["M9", 356.74, 169.0], ["M9", 356.74, 175.0], ["M9", 356.74, 181.0], ["M9", 359.94, 169.0],
-    ["M9", 359.94, 175.0], ["M9", 359.94, 181.0], ["M9", 363.14, 169.0], ["M9", 363.14, 175.0],
-    ["M9", 363.14, 181.0], ["M9", 366.34, 169.0], ["M9", 366.34, 175.0], ["M9", 366.34, 181.0],
-    ["M9", 356.74, 219.0], ["M9", 356.74, 225.0], ["M9", 356.74, 231.0], ["M9", 359.94, 219.0],
-    ["M9", 359.94, 225.0], ["M9", 359.94, 231.0], ["M9", 363.14, 219.0], ["M9", 363.14, 225.0],
-    ["M9", 363.14, 231.0], ["M9", 366.34, 219.0], ["M9", 366.34, 225.0], ["M9", 366.34, 231.0],
-    ["M9", 406.74, 19.0], ["M9", 406.74, 25.0], ["M9", 406.74, 31.0], ["M9", 409.94, 19.0],
-    ["M9", 409.94, 25.0], ["M9", 409.94, 31.0], ["M9", 413.14, 19.0], ["M9", 413.14, 25.0],
-    ["M9", 413.14, 31.0], ["M9", 416.34, 19.0], ["M9", 416.34, 25.0], ["M9", 416.34, 31.0],
-    ["M9", 406.74, 69.0], ["M9", 406.74, 75.0], ["M9", 406.74, 81.0], ["M9", 409.94, 69.0],
-    ["M9", 409.94, 75.0], ["M9", 409.94, 81.0], ["M9", 413.14, 69.0], ["M9", 413.14, 75.0],
-    ["M9", 413.14, 81.0], ["M9", 416.34, 69.0], ["M9", 416.34, 75.0], ["M9", 416.34, 81.0],
-    ["M9", 406.74, 119.0], ["M9", 406.74, 125.0], ["M9", 406.74, 131.0], ["M9", 409.94, 119.0],
-    ["M9", 409.94, 125.0], ["M9", 409.94, 131.0], ["M9", 413.14, 119.0], ["M9", 413.14, 125.0],
-    ["M9", 413.14, 131.0], ["M9", 416.34, 119.0], ["M9", 416.34, 125.0], ["M9", 416.34, 131.0],
-    ["M9", 406.74, 169.0], ["M9", 406.74, 175.0], ["M9", 406.74, 181.0], ["M9", 409.94, 169.0],
-    ["M9", 409.94, 175.0], ["M9", 409.94, 181.0], ["M9", 413.14, 169.0], ["M9", 413.14, 175.0],
-    ["M9", 413.14, 181.0], ["M9", 416.34, 169.0], ["M9", 416.34, 175.0], ["M9", 416.34, 181.0],
-    ["M9", 406.74, 219.0], ["M9", 406.74, 225.0], ["M9", 406.74, 231.0], ["M9", 409.94, 219.0],
-    ["M9", 409.94, 225.0], ["M9", 409.94, 231.0], ["M9", 413.14, 219.0], ["M9", 413.14, 225.0],
-    ["M9", 413.14, 231.0], ["M9", 416.34, 219.0], ["M9", 416.34, 225.0], ["M9", 416.34, 231.0],
-    ["M9", 456.74, 19.0], ["M9", 456.74, 25.0], ["M9", 456.74, 31.0], ["M9", 459.94, 19.0],
-    ["M9", 459.94, 25.0], ["M9", 459.94, 31.0], ["M9", 463.14, 19.0], ["M9", 463.14, 25.0],
-    ["M9", 463.14, 31.0], ["M9", 466.34, 19.0], ["M9", 466.34, 25.0], ["M9", 466.34, 31.0],
-    ["M9", 456.74, 69.0], ["M9", 456.74, 75.0], ["M9", 456.74, 81.0], ["M9", 459.94, 69.0],
-    ["M9", 459.94, 75.0], ["M9", 459.94, 81.0], ["M9", 463.14, 69.0], ["M9", 463.14, 75.0],
-    ["M9", 463.14, 81.0], ["M9", 466.34, 69.0], ["M9", 466.34, 75.0], ["M9", 466.34, 81.0],
-    ["M9", 456.74, 119.0], ["M9", 456.74, 125.0], ["M9", 456.74, 131.0], ["M9", 459.94, 119.0],
-    ["M9", 459.94, 125.0], ["M9", 459.94, 131.0], ["M9", 463.14, 119.0], ["M9", 463.14, 125.0],
-    ["M9", 463.14, 131.0], ["M9", 466.34, 119.0], ["M9", 466.34, 125.0], ["M9", 466.34, 131.0],
-    ["M9", 456.74, 169.0], ["M9", 456.74, 175.0], ["M9", 456.74, 181.0], ["M9", 459.94, 169.0],
-    ["M9", 459.94, 175.0], ["M9", 459.94, 181.0], ["M9", 463.14, 169.0], ["M9", 463.14, 175.0],
-    ["M9", 463.14, 181.0], ["M9", 466.34, 169.0], ["M9", 466.34, 175.0], ["M9", 466.34, 181.0],
-    ["M9", 456.74, 219.0], ["M9", 456.74, 225.0], ["M9", 456.74, 231.0], ["M9", 459.94, 219.0],
-    ["M9", 459.94, 225.0], ["M9", 459.94, 231.0], ["M9", 463.14, 219.0], ["M9", 463.14, 225.0],
-    ["M9", 463.14, 231.0], ["M9", 466.34, 219.0], ["M9", 466.34, 225.0], ["M9", 466.34, 231.0],
-    ["M9", 506.74, 19.0], ["M9", 506.74, 25.0], ["M9", 506.74, 31.0], ["M9", 509.94, 19.0],
-    ["M9", 509.94, 25.0], ["M9", 509.94, 31.0], ["M9", 513.14, 19.0], ["M9", 513.14, 25.0],
-    ["M9", 513.14, 31.0], ["M9", 516.34, 19.0], ["M9", 516.34, 25.0], ["M9", 516.34, 31.0],
-    ["M9", 506.74, 69.0], ["M9", 506.74, 75.0], ["M9", 506.74, 81.0], ["M9", 509.94, 69.0],
-    ["M9", 509.94, 75.0], ["M9", 509.94, 81.0], ["M9", 513.14, 69.0], ["M9", 513.14, 75.0],
-    ["M9", 513.14, 81.0], ["M9", 516.34, 69.0], ["M9", 516.34, 75.0], ["M9", 516.34, 81.0],
-    ["M9", 506.74, 119.0], ["M9", 506.74, 125.0], ["M9", 506.74, 131.0], ["M9", 509.94, 119.0],
-    ["M9", 509.94, 125.0], ["M9", 509.94, 131.0], ["M9", 513.14, 119.0], ["M9", 513.14, 125.0],
-    ["M9", 513.14, 131.0], ["M9", 516.34, 119.0], ["M9", 516.34, 125.0], ["M9", 516.34, 131.0],
-    ["M9", 506.74, 169.0], ["M9", 506.74, 175.0], ["M9", 506.74, 181.0], ["M9", 509.94, 169.0],
-    ["M9", 509.94, 175.0], ["M9", 509.94, 181.0], ["M9", 513.14, 169.0], ["M9", 513.14, 175.0],
-    ["M9", 513.14, 181.0], ["M9", 516.34, 169.0], ["M9", 516.34, 175.0], ["M9", 516.34, 181.0],
-    ["M9", 506.74, 219.0], ["M9", 506.74, 225.0], ["M9", 506.74, 231.0], ["M9", 509.94, 219.0],
-    ["M9", 509.94, 225.0], ["M9", 509.94, 231.0], ["M9", 513.14, 219.0], ["M9", 513.14, 225.0],
-    ["M9", 513.14, 231.0], ["M9", 516.34, 219.0], ["M9", 516.34, 225.0], ["M9", 516.34, 231.0],
-    ["M9", 556.74, 19.0], ["M9", 556.74, 25.0], ["M9", 556.74, 31.0], ["M9", 559.94, 19.0],
-    ["M9", 559.94, 25.0], ["M9", 559.94, 31.0], ["M9", 563.14, 19.0], ["M9", 563.14, 25.0],
-    ["M9", 563.14, 31.0], ["M9", 566.34, 19.0], ["M9", 566.34, 25.0], ["M9", 566.34, 31.0],
-    ["M9", 556.74, 69.0], ["M9", 556.74, 75.0], ["M9", 556.74, 81.0], ["M9", 559.94, 69.0],
-    ["M9", 559.94, 75.0], ["M9", 559.94, 81.0], ["M9", 563.14, 69.0], ["M9", 563.14, 75.0],
-    ["M9", 563.14, 81.0], ["M9", 566.34, 69.0], ["M9", 566.34, 75.0], ["M9", 566.34, 81.0],
-    ["M9", 556.74, 119.0], ["M9", 556.74, 125.0], ["M9", 556.74, 131.0], ["M9", 559.94, 119.0],
-    ["M9", 559.94, 125.0], ["M9", 559.94, 131.0], ["M9", 563.14, 119.0], ["M9", 563.14, 125.0],
-    ["M9", 563.14, 131.0], ["M9", 566.34, 119.0], ["M9", 566.34, 125.0], ["M9", 566.34, 131.0],
-    ["M9", 556.74, 169.0], ["M9", 556.74, 175.0], ["M9", 556.74, 181.0], ["M9", 559.94, 169.0],
-    ["M9", 559.94, 175.0], ["M9", 559.94, 181.0], ["M9", 563.14, 169.0], ["M9", 563.14, 175.0],
-    ["M9", 563.14, 181.0], ["M9", 566.34, 169.0], ["M9", 566.34, 175.0], ["M9", 566.34, 181.0],
-    ["M9", 556.74, 219.0], ["M9", 556.74, 225.0], ["M9", 556.74, 231.0], ["M9", 559.94, 219.0],
-    ["M9", 559.94, 225.0], ["M9", 559.94, 231.0], ["M9", 563.14, 219.0], ["M9", 563.14, 225.0],
-    ["M9", 563.14, 231.0], ["M9", 566.34, 219.0], ["M9", 566.34, 225.0], ["M9", 566.34, 231.0],
+    ["M9", 5.74, 19.0], ["M9", 5.74, 25.0], ["M9", 5.74, 31.0], ["M9", 12.14, 19.0],
+    ["M9", 12.14, 25.0], ["M9", 12.14, 31.0], ["M9", 5.74, 69.0], ["M9", 5.74, 75.0],
+    ["M9", 5.74, 81.0], ["M9", 12.14, 69.0], ["M9", 12.14, 75.0], ["M9", 12.14, 81.0],
+    ["M9", 5.74, 119.0], ["M9", 5.74, 125.0], ["M9", 5.74, 131.0], ["M9", 12.14, 119.0],
+    ["M9", 12.14, 125.0], ["M9", 12.14, 131.0], ["M9", 5.74, 169.0], ["M9", 5.74, 175.0],
+    ["M9", 5.74, 181.0], ["M9", 12.14, 169.0], ["M9", 12.14, 175.0], ["M9", 12.14, 181.0],
+    ["M9", 5.74, 219.0], ["M9", 5.74, 225.0], ["M9", 5.74, 231.0], ["M9", 12.14, 219.0],
+    ["M9", 12.14, 225.0], ["M9", 12.14, 231.0], ["M9", 55.74, 19.0], ["M9", 55.74, 25.0],
+    ["M9", 55.74, 31.0], ["M9", 62.14, 19.0], ["M9", 62.14, 25.0], ["M9", 62.14, 31.0],
+    ["M9", 55.74, 69.0], ["M9", 55.74, 75.0], ["M9", 55.74, 81.0], ["M9", 62.14, 69.0],
+    ["M9", 62.14, 75.0], ["M9", 62.14, 81.0], ["M9", 55.74, 119.0], ["M9", 55.74, 125.0],
+    ["M9", 55.74, 131.0], ["M9", 62.14, 119.0], ["M9", 62.14, 125.0], ["M9", 62.14, 131.0],
+    ["M9", 55.74, 169.0], ["M9", 55.74, 175.0], ["M9", 55.74, 181.0], ["M9", 62.14, 169.0],
+    ["M9", 62.14, 175.0], ["M9", 62.14, 181.0], ["M9", 55.74, 219.0], ["M9", 55.74, 225.0],
+    ["M9", 55.74, 231.0], ["M9", 62.14, 219.0], ["M9", 62.14, 225.0], ["M9", 62.14, 231.0],
+    ["M9", 105.74, 19.0], ["M9", 105.74, 25.0], ["M9", 105.74, 31.0], ["M9", 112.14, 19.0],
+    ["M9", 112.14, 25.0], ["M9", 112.14, 31.0], ["M9", 105.74, 69.0], ["M9", 105.74, 75.0],
+    ["M9", 105.74, 81.0], ["M9", 112.14, 69.0], ["M9", 112.14, 75.0], ["M9", 112.14, 81.0],
+    ["M9", 105.74, 119.0], ["M9", 105.74, 125.0], ["M9", 105.74, 131.0], ["M9", 112.14, 119.0],
+    ["M9", 112.14, 125.0], ["M9", 112.14, 131.0], ["M9", 105.74, 169.0], ["M9", 105.74, 175.0],
+    ["M9", 105.74, 181.0], ["M9", 112.14, 169.0], ["M9", 112.14, 175.0], ["M9", 112.14, 181.0],
+    ["M9", 105.74, 219.0], ["M9", 105.74, 225.0], ["M9", 105.74, 231.0], ["M9", 112.14, 219.0],
+    ["M9", 112.14, 225.0], ["M9", 112.14, 231.0], ["M9", 155.74, 19.0], ["M9", 155.74, 25.0],
+    ["M9", 155.74, 31.0], ["M9", 162.14, 19.0], ["M9", 162.14, 25.0], ["M9", 162.14, 31.0],
+    ["M9", 155.74, 69.0], ["M9", 155.74, 75.0], ["M9", 155.74, 81.0], ["M9", 162.14, 69.0],
+    ["M9", 162.14, 75.0], ["M9", 162.14, 81.0], ["M9", 155.74, 119.0], ["M9", 155.74, 125.0],
+    ["M9", 155.74, 131.0], ["M9", 162.14, 119.0], ["M9", 162.14, 125.0], ["M9", 162.14, 131.0],
+    ["M9", 155.74, 169.0], ["M9", 155.74, 175.0], ["M9", 155.74, 181.0], ["M9", 162.14, 169.0],
+    ["M9", 162.14, 175.0], ["M9", 162.14, 181.0], ["M9", 155.74, 219.0], ["M9", 155.74, 225.0],
+    ["M9", 155.74, 231.0], ["M9", 162.14, 219.0], ["M9", 162.14, 225.0], ["M9", 162.14, 231.0],
+    ["M9", 205.74, 19.0], ["M9", 205.74, 25.0], ["M9", 205.74, 31.0], ["M9", 212.14, 19.0],
+    ["M9", 212.14, 25.0], ["M9", 212.14, 31.0], ["M9", 205.74, 69.0], ["M9", 205.74, 75.0],
+    ["M9", 205.74, 81.0], ["M9", 212.14, 69.0], ["M9", 212.14, 75.0], ["M9", 212.14, 81.0],
+    ["M9", 205.74, 119.0], ["M9", 205.74, 125.0], ["M9", 205.74, 131.0], ["M9", 212.14, 119.0],
+    ["M9", 212.14, 125.0], ["M9", 212.14, 131.0], ["M9", 205.74, 169.0], ["M9", 205.74, 175.0],
+    ["M9", 205.74, 181.0], ["M9", 212.14, 169.0], ["M9", 212.14, 175.0], ["M9", 212.14, 181.0],
+    ["M9", 205.74, 219.0], ["M9", 205.74, 225.0], ["M9", 205.74, 231.0], ["M9", 212.14, 219.0],
+    ["M9", 212.14, 225.0], ["M9", 212.14, 231.0], ["M9", 255.74, 19.0], ["M9", 255.74, 25.0],
+    ["M9", 255.74, 31.0], ["M9", 262.14, 19.0], ["M9", 262.14, 25.0], ["M9", 262.14, 31.0],
+    ["M9", 255.74, 69.0], ["M9", 255.74, 75.0], ["M9", 255.74, 81.0], ["M9", 262.14, 69.0],
+    ["M9", 262.14, 75.0], ["M9", 262.14, 81.0], ["M9", 255.74, 119.0], ["M9", 255.74, 125.0],
+    ["M9", 255.74, 131.0], ["M9", 262.14, 119.0], ["M9", 262.14, 125.0], ["M9", 262.14, 131.0],
+    ["M9", 255.74, 169.0], ["M9", 255.74, 175.0], ["M9", 255.74, 181.0], ["M9", 262.14, 169.0],
+    ["M9", 262.14, 175.0], ["M9", 262.14, 181.0], ["M9", 255.74, 219.0], ["M9", 255.74, 225.0],
+    ["M9", 255.74, 231.0], ["M9", 262.14, 219.0], ["M9", 262.14, 225.0], ["M9", 262.14, 231.0],
+    ["M9", 305.74, 19.0], ["M9", 305.74, 25.0], ["M9", 305.74, 31.0], ["M9", 312.14, 19.0],
+    ["M9", 312.14, 25.0], ["M9", 312.14, 31.0], ["M9", 305.74, 69.0], ["M9", 305.74, 75.0],
+    ["M9", 305.74, 81.0], ["M9", 312.14, 69.0], ["M9", 312.14, 75.0], ["M9", 312.14, 81.0],
+    ["M9", 305.74, 119.0], ["M9", 305.74, 125.0], ["M9", 305.74, 131.0], ["M9", 312.14, 119.0],
+    ["M9", 312.14, 125.0], ["M9", 312.14, 131.0], ["M9", 305.74, 169.0], ["M9", 305.74, 175.0],
+    ["M9", 305.74, 181.0], ["M9", 312.14, 169.0], ["M9", 312.14, 175.0], ["M9", 312.14, 181.0],
+    ["M9", 305.74, 219.0], ["M9", 305.74, 225.0], ["M9", 305.74, 231.0], ["M9", 312.14, 219.0],
+    ["M9", 312.14, 225.0], ["M9", 312.14, 231.0], ["M9", 355.74, 19.0], ["M9", 355.74, 25.0],
+    ["M9", 355.74, 31.0], ["M9", 362.14, 19.0], ["M9", 362.14, 25.0], ["M9", 362.14, 31.0],
+    ["M9", 355.74, 69.0], ["M9", 355.74, 75.0], ["M9", 355.74, 81.0], ["M9", 362.14, 69.0],
+    ["M9", 362.14, 75.0], ["M9", 362.14, 81.0], ["M9", 355.74, 119.0], ["M9", 355.74, 125.0],
+    ["M9", 355.74, 131.0], ["M9", 362.14, 119.0], ["M9", 362.14, 125.0], ["M9", 362.14, 131.0],
+    ["M9", 355.74, 169.0], ["M9", 355.74, 175.0], ["M9", 355.74, 181.0], ["M9", 362.14, 169.0],
+    ["M9", 362.14, 175.0], ["M9", 362.14, 181.0], ["M9", 355.74, 219.0], ["M9", 355.74, 225.0],
+    ["M9", 355.74, 231.0], ["M9", 362.14, 219.0], ["M9", 362.14, 225.0], ["M9", 362.14, 231.0],
+    ["M9", 405.74, 19.0], ["M9", 405.74, 25.0], ["M9", 405.74, 31.0], ["M9", 412.14, 19.0],
+    ["M9", 412.14, 25.0], ["M9", 412.14, 31.0], ["M9", 405.74, 69.0], ["M9", 405.74, 75.0],
+    ["M9", 405.74, 81.0], ["M9", 412.14, 69.0], ["M9", 412.14, 75.0], ["M9", 412.14, 81.0],
+    ["M9", 405.74, 119.0], ["M9", 405.74, 125.0], ["M9", 405.74, 131.0], ["M9", 412.14, 119.0],
+    ["M9", 412.14, 125.0], ["M9", 412.14, 131.0], ["M9", 405.74, 169.0], ["M9", 405.74, 175.0],
+    ["M9", 405.74, 181.0], ["M9", 412.14, 169.0], ["M9", 412.14, 175.0], ["M9", 412.14, 181.0],
+    ["M9", 405.74, 219.0], ["M9", 405.74, 225.0], ["M9", 405.74, 231.0], ["M9", 412.14, 219.0],
+    ["M9", 412.14, 225.0], ["M9", 412.14, 231.0], ["M9", 455.74, 19.0], ["M9", 455.74, 25.0],
+    ["M9", 455.74, 31.0], ["M9", 462.14, 19.0], ["M9", 462.14, 25.0], ["M9", 462.14, 31.0],
+    ["M9", 455.74, 69.0], ["M9", 455.74, 75.0], ["M9", 455.74, 81.0], ["M9", 462.14, 69.0],
+    ["M9", 462.14, 75.0], ["M9", 462.14, 81.0], ["M9", 455.74, 119.0], ["M9", 455.74, 125.0],
+    ["M9", 455.74, 131.0], ["M9", 462.14, 119.0], ["M9", 462.14, 125.0], ["M9", 462.14, 131.0],
+    ["M9", 455.74, 169.0], ["M9", 455.74, 175.0], ["M9", 455.74, 181.0], ["M9", 462.14, 169.0],
+    ["M9", 462.14, 175.0], ["M9", 462.14, 181.0], ["M9", 455.74, 219.0], ["M9", 455.74, 225.0],
+    ["M9", 455.74, 231.0], ["M9", 462.14, 219.0], ["M9", 462.14, 225.0], ["M9", 462.14, 231.0],
+    ["M9", 505.74, 19.0], ["M9", 505.74, 25.0], ["M9", 505.74, 31.0], ["M9", 512.14, 19.0],
+    ["M9", 512.14, 25.0], ["M9", 512.14, 31.0], ["M9", 505.74, 69.0], ["M9", 505.74, 75.0],
+    ["M9", 505.74, 81.0], ["M9", 512.14, 69.0], ["M9", 512.14, 75.0], ["M9", 512.14, 81.0],
+    ["M9", 505.74, 119.0], ["M9", 505.74, 125.0], ["M9", 505.74, 131.0], ["M9", 512.14, 119.0],
+    ["M9", 512.14, 125.0], ["M9", 512.14, 131.0], ["M9", 505.74, 169.0], ["M9", 505.74, 175.0],
+    ["M9", 505.74, 181.0], ["M9", 512.14, 169.0], ["M9", 512.14, 175.0], ["M9", 512.14, 181.0],
+    ["M9", 505.74, 219.0], ["M9", 505.74, 225.0], ["M9", 505.74, 231.0], ["M9", 512.14, 219.0],
+    ["M9", 512.14, 225.0], ["M9", 512.14, 231.0], ["M9", 555.74, 19.0], ["M9", 555.74, 25.0],
+    ["M9", 555.74, 31.0], ["M9", 562.14, 19.0], ["M9", 562.14, 25.0], ["M9", 562.14, 31.0],
+    ["M9", 555.74, 69.0], ["M9", 555.74, 75.0], ["M9", 555.74, 81.0], ["M9", 562.14, 69.0],
+    ["M9", 562.14, 75.0], ["M9", 562.14, 81.0], ["M9", 555.74, 119.0], ["M9", 555.74, 125.0],
+    ["M9", 555.74, 131.0], ["M9", 562.14, 119.0], ["M9", 562.14, 125.0], ["M9", 562.14, 131.0],
+    ["M9", 555.74, 169.0], ["M9", 555.74, 175.0], ["M9", 555.74, 181.0], ["M9", 562.14, 169.0],
+    ["M9", 562.14, 175.0], ["M9", 562.14, 181.0], ["M9", 555.74, 219.0], ["M9", 555.74, 225.0],
+    ["M9", 555.74, 231.0], ["M9", 562.14, 219.0], ["M9", 562.14, 225.0], ["M9", 562.14, 231.0],
 ]

@@ -12,13 +12,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # die-wide straps over banks and strip. Each bank draws about 44 mA, and M8 and M9
-# are at most 2 um wide, so each rail gets two M8 straps every 20 um and four M9
-# straps under each bump column, whose bumps lie 50 um apart on each rail
+# are at most 2 um wide, so the straps there are 2 um wide: one M8 strap a rail
+# every 20 um, and two M9 straps a rail under each bump column, whose bumps lie
+# 50 um apart on each rail
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-foreach offset {1.0 4.2} {
-  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset $offset -extend_to_boundary
-}
-foreach offset {5.2 8.4 11.6 14.8} {
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 1.0 -extend_to_boundary
+foreach offset {5.2 11.6} {
   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -extend_to_boundary
 }
 
