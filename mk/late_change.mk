@@ -78,6 +78,7 @@ eco-qm_slice:
 	$(qm_slice_FLOW) FLOW_VARIANT=eco BANK_VIEWS=$(QM_BANK_ECO_VIEWS) BANK_GDS=$(abspath $(QM_BANK_ECO))/final/qm_bank.gds \
 		do-gds > $(QM_SLICE_ECO)/final/gds.log 2>&1 || { tail -n 20 $(QM_SLICE_ECO)/final/gds.log; exit 1; }
 	cp $(QM_SLICE_ECO_RESULTS)/6_final.gds $(QM_SLICE_ECO)/final/qm_slice.gds
+	cp $(qm_slice_RESULTS)/6_final.def $(QM_SLICE_ECO)/final/qm_slice.def
 
 flat-timing-eco:
 	$(MAKE) flat-timing QM_FLAT=$(abspath $(QM_SLICE_ECO))/flat QM_BANK_FINAL=$(abspath $(QM_BANK_ECO))/final

@@ -22,6 +22,10 @@ signoff:
 	signoff run signoff/qm_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qm_slice || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) checks-qm_slice || status=1; \
+	$(MAKE) synth-qm_bank_eco eco-qm_bank views-qm_bank_eco || status=1; \
+	$(MAKE) signoff-qm_bank_eco || status=1; \
+	$(MAKE) eco-qm_slice flat-timing-eco || status=1; \
+	$(MAKE) signoff-qm_slice_eco || status=1; \
 	$(MAKE) check-cases || status=1; \
 	exit $$status
 
@@ -30,8 +34,9 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff:
 	$(MAKE) final-qm_bank views-qm_bank layout-qm_slice views-qm_slice
+	$(MAKE) synth-qm_bank_eco eco-qm_bank views-qm_bank_eco eco-qm_slice
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice
+	mkdir -p $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice $(HANDOFF)/qm_bank_eco $(HANDOFF)/qm_slice_eco
 	cp $(BUILD)/qm_bank/final/qm_bank.gds $(BUILD)/qm_bank/final/qm_bank.v $(BUILD)/qm_bank/final/qm_bank.def $(HANDOFF)/qm_bank/
 	cp $(BUILD)/qm_bank/views/qm_bank.lef $(BUILD)/qm_bank/views/qm_bank_*.lib $(HANDOFF)/qm_bank/
 	cp $(BUILD)/qm_bank/orfs/results/asap7/qm_bank/base/6_final_*.spef $(HANDOFF)/qm_bank/
@@ -39,4 +44,9 @@ handoff:
 	cp $(BUILD)/qm_slice/final/qm_slice.gds $(BUILD)/qm_slice/final/qm_slice.v $(BUILD)/qm_slice/final/qm_slice.def $(BUILD)/qm_slice/final/qm_slice.spef $(HANDOFF)/qm_slice/
 	cp $(BUILD)/qm_slice/views/qm_slice.lef $(BUILD)/qm_slice/views/qm_slice_*.lib $(HANDOFF)/qm_slice/
 	cp constraints/qm_slice_func.sdc constraints/qm_slice_shift.sdc $(HANDOFF)/qm_slice/
-	ls $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice
+	cp $(BUILD)/qm_bank_eco/final/qm_bank.gds $(BUILD)/qm_bank_eco/final/qm_bank.v $(BUILD)/qm_bank_eco/final/qm_bank.def $(HANDOFF)/qm_bank_eco/
+	cp $(QM_BANK_ECO_RESULTS)/6_final.odb $(QM_BANK_ECO_RESULTS)/6_final.spef $(HANDOFF)/qm_bank_eco/
+	cp $(BUILD)/qm_bank_eco/views/qm_bank.lef $(BUILD)/qm_bank_eco/views/qm_bank_*.lib $(HANDOFF)/qm_bank_eco/
+	cp $(BUILD)/qm_slice_eco/final/qm_slice.gds $(HANDOFF)/qm_slice_eco/
+	cp $(BUILD)/qm_slice/flat/summary_*.txt $(HANDOFF)/qm_slice/
+	ls $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice $(HANDOFF)/qm_bank_eco $(HANDOFF)/qm_slice_eco

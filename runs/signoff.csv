@@ -20,3 +20,24 @@ qm_bank,setup_slack_ns,0.046884
 qm_bank,synth_cells,20150
 qm_bank,timed_endpoints,16578
 qm_bank,wire_length_um,170102
+qm_bank_eco,bench_cycles,2000
+qm_bank_eco,bench_deq_per_cycle,6.502
+qm_bank_eco,bench_deq_refetch_cycles,8
+qm_bank_eco,bench_deq_refetch_mean_cycles,7.9
+qm_bank_eco,bench_deq_single_queue_per_cycle,0.255
+qm_bank_eco,bench_enq_per_cycle,6.5
+qm_bank_eco,bench_occupied_cells,14910
+qm_bank_eco,bench_occupied_deq_per_cycle,6.504
+qm_bank_eco,bench_occupied_enq_per_cycle,6.5
+qm_bank_eco,cell_area_um2,3746.68
+qm_bank_eco,core_area_um2,9336.07
+qm_bank_eco,die_area_um2,9782.92
+qm_bank_eco,excepted_endpoints,0
+qm_bank_eco,exceptions,4
+qm_bank_eco,hold_slack_ns,0.011341
+qm_bank_eco,period_ns,1.25
+qm_bank_eco,power_mw,31.117
+qm_bank_eco,setup_slack_ns,0.046613
+qm_bank_eco,synth_cells,20165
+qm_bank_eco,timed_endpoints,16578
+qm_bank_eco,wire_length_um,170192
