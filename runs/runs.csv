@@ -33,3 +33,4 @@ qm_slice-21,2026-12-23,qm_slice,58db9c1,grt,0.000,0.000,0.015,0,,,,strip 110 um;
 qm_slice-22,2026-12-23,qm_slice,5a15606,signoff,0.000,0.000,0.010,0,0,15781,,strip 110 um and 2 um M8 and M9 straps; setup +9 ps in the flow; sign-off found the APB race, the random-start assertion and supply points off the straps; drc and lvs passed
 qm_bank-11,2026-12-23,qm_bank,39006b9,signoff,0.000,0.000,0.011,0,0,3746.3,25687,SIGNOFF PASS on the frozen RTL (bank netlist unchanged); setup +0.047 ns; IR 0.69%; 31.12 mW
 qm_bank_eco-01,2026-12-23,qm_bank_eco,39006b9,signoff,0.000,0.000,0.011,0,0,3746.7,25691,late change: SIGNOFF PASS; 4 cells added and 0 moved; setup +0.047 ns
+qm_slice-23,2026-12-23,qm_slice,39006b9,signoff,0.000,0.000,0.011,0,0,15305,119433,frozen RTL; 27 checks passed; ir failed 4.43% VDD 3.53% VSS at the bank centres; size open 63136

@@ -2,44 +2,47 @@
 
 Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switch chip, in ASAP7 at 800 MHz. One slice allocates, links and frees the 16,384 cells of a quarter of the shared buffer for eight egress ports, with eight lanes each for allocate, enqueue, dequeue and free, 32 queues kept as two linked lists each, and an APB register block with 56 event counters. Cell states and next-cell links sit in 40 two-port register files, five in each of eight hardened bank partitions (`qm_bank`), placed in two rows around the central strip of the top level (`qm_slice`).
 
-![qm_bank, routed](doc/images/qm_bank_routed.png)
+![qm_slice, routed](doc/images/qm_slice_routed.png)
 
 ## Targets and results
 
-`qm_bank` figures come from its whole sign-off run, which ends SIGNOFF PASS (run qm_bank-10 in [runs/](runs/), on commit a211099, and again with the same figures on commit 437e1a9, whose netlist is the same byte for byte). `qm_slice` figures come from its routed layout and a sign-off run of the timing and layout checks (run qm_slice-18, on the RTL of commit c1a8dda), from flat timing with the banks' netlists and parasitics (`make flat-timing`), and from the bench. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures come from whole sign-off runs on the frozen RTL of commit 39006b9 and the layouts built from it (runs qm_bank-11, qm_bank_eco-01 and qm_slice-23 in [runs/](runs/)). `qm_bank` and its late change (`qm_bank_eco`) end SIGNOFF PASS. `qm_slice` ends SIGNOFF FAIL, with 27 checks passed, size open and ir failed; its drop now stands in `signoff/pending`, which was written after that run started. The whole run of `qm_slice_eco` had passed 21 checks, its size and drop open as for the top, when these figures were committed, and its drc, gate simulation, mutants and levels checks were still running. Flat timing comes from `make flat-timing` and `make flat-timing-eco`, the last column of the own checks from `make checks-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.019 ns, flat +0.019 ns |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.010 ns, flat +0.010 ns |
-| shift mode at 100 MHz | slack >= 0 | setup +4.719 ns, hold +0.011 ns | setup +0.731 ns, hold +0.010 ns |
-| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out | met; port skew 29 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.036 ns, flat +0.024 ns |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.011 ns, flat +0.011 ns |
+| shift mode at 100 MHz, flat | slack >= 0 | | setup +0.698 ns, hold +0.011 ns |
+| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out, proved by flat timing (worst path across a bank edge +58 ps) | met; port registers within 18 ps of the mean at SS |
 | sustained enqueues and dequeues a cycle | >= 6.0 | tested in place | 6.500 and 6.502; 6.49 to 6.50 at `REQ_DEPTH` 4, 8 and 16 |
 | dequeue loop | <= 10 cycles | | 8 cycles (`deq_refetch_cycles`) |
-| partition utilization | 56% | 55.8% | |
+| partition utilization | 56% | 55.8% (outline 138.294 x 70.740 um) | |
 | channels between banks | <= 10 um | | 9.45 to 9.88 um |
-| routing layers | M1-M6 bank, M1-M7 top | 0 router markers | 0 router markers |
-| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | not judged yet |
+| routing layers | M1-M6 bank, M1-M7 top | clean | clean |
+| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 4.43% VDD, 3.53% VSS at the banks; 1.7% in the strip (open) |
 | SLVT share | <= 35% | 0.0% | 0.0% |
-| cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 65,666 (open) |
-| DRC and LVS | clean | clean | not run yet |
-| mutants caught, all and control | 85%, 70% | 86.7%, 85% | 96.7%, 75% |
-| lines and branches covered | 90% | 100%, 98.98% | 99.73%, 98.92% |
-| power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | not run yet |
+| cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
+| DRC and LVS | clean | clean | clean |
+| mutants caught, all and control | 85%, 70% | 86.7%, 85% | 96.7%, 80% |
+| lines and branches covered | 90% | 100%, 99.0% | 99.7%, 99.0% |
+| power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
+| late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
 
-The bank's die is 138.294 x 70.740 um and the top's 583.686 x 250.020 um.
+The top's die is 583.686 x 259.740 um.
 
 ## Status
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, and the bank partition, which signs off (SIGNOFF PASS). The top is routed to GDS, and sign-off's slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics, placement, macros, grid and routing checks pass on it.
+RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Open, each listed in `signoff/pending` or below:
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but those below: timing in both modes at SS and FF, flat timing, DRC, LVS, equivalence, gate simulation, crossings, coverage and mutants.
 
-- The top synthesizes to 65,666 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows. The crossbars of the queue table and the storage at the bank ports are the largest parts.
-- The top's drc, lvs, power, ir and function checks have not been run, and the flow's own drop estimate (2.35% and 2.73%, with its own feed points) is above the top's 2.0%.
-- The strip between the bank rows is 100 um, set by global routing, where the plan estimated 70 um.
-- A shift-mode false path on the APB ports has no proof or bench assertion yet.
+Open, each listed in `signoff/pending`:
+
+- The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework. The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
+- The top's static drop reads 4.43% on VDD and 3.53% on VSS against its 2.0%, at the banks' centres, where the drop check puts each bank's whole current on one point of the top grid; cells of the strip see at most 1.7%.
+- A shift-mode false path on the APB ports has no proof or bench assertion. An attempt with APB outputs from registers raced with the bench, which drives the bus on the clock edge, and was taken back.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates.
+- The bench's scripted free path (`free_script`) is miscompiled by the simulator so that scripted frees are lost; no run uses it, and the late change's case goes through the reader's own path.
 
 The design is not signed off: the top has no SIGNOFF PASS.
 
@@ -49,19 +52,20 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench and mutant checks of both levels, the bank flow to placement with its checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan check with its failing case |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks of both levels and the late change's bench, the bank flow to placement with its checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan check with its failing case |
 | `make model` | the two protocol models (outside CI) |
 | `make sweep` | the sustained workload at `REQ_DEPTH` 4, 8 and 16 |
 | `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS, and its whole sign-off |
-| `make place-qm_slice`, `make layout-qm_slice`, `make flat-timing` | the top to placement and to GDS, and flat timing across both levels |
-| `make checks-qm_bank`, `make check-cases` | the project's own checks of a finished level, and their failing cases |
-| `make signoff`, `make handoff` | every level rebuilt and judged, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels; neither has yet run end to end in one call |
+| `make layout-qm_slice`, `make flat-timing` | the top to GDS, and flat timing across both levels in both modes |
+| `make eco-qm_bank`, `make eco-qm_slice`, `make flat-timing-eco` | the late change on the routed bank, the top's GDS over it, and flat timing with it |
+| `make checks-qm_bank`, `make checks-qm_slice`, `make check-cases` | the project's own checks of a finished level (scan shift, unknowns after reset, SLVT share, utilization and channels, clock trees), and their failing cases |
+| `make signoff`, `make handoff` | every level rebuilt and judged, the late change included, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, floorplan and clocking
+- [doc/plan.rst](doc/plan.rst): the specification, floorplan, clocking and the late change
 - [doc/interface.rst](doc/interface.rst): ports, transfers, registers and resets of the slice and the bank
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
