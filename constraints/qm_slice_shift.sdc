@@ -49,7 +49,8 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # apb reads pass from the address to prdata, pready and pslverr through logic
 # alone, and the budgets of this mode leave them no time. The bus is idle while
-# the chains shift, so these port-to-port paths are not timed here.
+# the chains shift, so these port-to-port paths are not timed here. The scan
+# shift simulation binds tests/shift_bus_rule.sv, which fails on a busy bus.
 set_false_path -from $apb_inputs -to $apb_outputs
 
 # scan chains, north edge

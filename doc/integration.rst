@@ -48,7 +48,7 @@ The slice reaches its stated throughput and keeps its guarantees only while its 
 Clocks and power
 ----------------
 
-``clk`` (800 MHz) and ``pclk`` (100 MHz) enter at the north edge, in the middle channel, and are asynchronous to each other. In scan shift both run at 100 MHz with ``scan_en`` and ``test_mode`` high. The root of ``clk`` inside the slice is at the centre of its strip. The slice has no clock generation of its own.
+``clk`` (800 MHz) and ``pclk`` (100 MHz) enter at the north edge, in the middle channel, and are asynchronous to each other. In scan shift both run at 100 MHz with ``scan_en`` and ``test_mode`` high. The APB bus must stay idle (``apb_psel`` low) while ``scan_en`` is high, because the shift mode leaves the paths from the APB inputs to the APB outputs untimed. The checker ``tests/shift_bus_rule.sv`` binds to ``qm_slice`` and fails a simulation that breaks this rule. The project's scan shift simulation of the routed slice includes it. The root of ``clk`` inside the slice is at the centre of its strip. The slice has no clock generation of its own.
 
 The slice has one supply pair (``VDD`` and ``VSS``), on a grid of M8 and M9 that is fed from above. It needs bumps of each rail 50 um apart over its whole area. Its static IR drop is budgeted at 2.0% in its top grid and 1.0% inside each bank, which together make the chip's 3% per rail.
 

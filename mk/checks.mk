@@ -47,14 +47,15 @@ chains-$(1): $$($(1)_CHAIN_DEPENDS)
 	mkdir -p $$($(1)_CHECKS)
 	$$(PYTHON) scripts/scan_chains.py $$($(1)_CHAIN_SOURCES) -o $$($(1)_CHECKS)/chains.txt
 
-# scan shift through every chain, scan_en and test_mode high, on the netlist
+# scan shift through every chain, scan_en and test_mode high, on the netlist,
+# with the level's rules for the ports while it shifts
 scan-shift-$(1): $$(CELL_MODELS) chains-$(1)
 	$$(PYTHON) scripts/sim_harness.py scan --level $(1) --design $$($(1)_DESIGN) \
 		$$(foreach netlist,$$($(1)_SIM_NETLISTS),--netlist $$(netlist)) --chains $$($(1)_CHECKS)/chains.txt \
 		$$(foreach port,$$($(1)_SCAN_HELD),--hold $$(port)=1) -o $$($(1)_CHECKS)/scan_harness.sv
 	$$(CHECK_RUN) $$($(1)_CHECKS)/scan_shift.log "scan shift of $(1)" \
 		$$(SIMULATE_CHECK) scan_shift_tb $$(CELL_MODELS) $$($(1)_SIM_MODELS) $$($(1)_SIM_NETLISTS) \
-		$$($(1)_CHECKS)/scan_harness.sv tests/scan_shift_tb.sv
+		$$($(1)_SHIFT_RULES) $$($(1)_CHECKS)/scan_harness.sv tests/scan_shift_tb.sv
 
 # control outputs known after reset, from an unknown start
 reset-unknowns-$(1): $$(CELL_MODELS)
@@ -123,13 +124,15 @@ qm_slice_CHAIN_SOURCES = --log $(qm_slice_WORK)/logs/asap7/qm_slice/base/3_1_pla
 	--bank-chains $(qm_bank_CHECKS)/chains.txt --banks 8
 qm_slice_SIM_NETLISTS = $(qm_slice_FINAL_NETLIST) $(qm_bank_FINAL_NETLIST)
 qm_slice_SIM_MODELS := model/fakeregfile_128x64.sv
+qm_slice_SHIFT_RULES := tests/shift_bus_rule.sv
 qm_slice_MACRO_CELLS := fakeregfile_128x64 qm_bank
 qm_slice_BLOCK_LEFS = $(QM_BANK_VIEWS)/qm_bank.lef
 qm_slice_UTILIZATION_ARGS = --block qm_bank --widest-channel $(WIDEST_CHANNEL_UM)
 $(eval $(call level_checks,qm_slice))
 
 # faulty cases: each check must fail on its case, for the reasons in expected.txt
-CHECK_CASES := scan_chain_broken scan_flops_swapped reset_missing vt_share_high utilization_high channels_wide
+CHECK_CASES := scan_chain_broken scan_flops_swapped reset_missing vt_share_high utilization_high channels_wide \
+	apb_busy_in_shift
 CASE_DIR := $(CHECK_DIR)/cases
 .PHONY: check-cases $(addprefix case-,$(CHECK_CASES))
 
@@ -162,6 +165,12 @@ case-channels_wide:
 	$(CHECK_RUN) --expect tests/cases/channels_wide/expected.txt $(CASE_DIR)/channels_wide/case.log "case channels_wide" \
 		$(MAKE) --no-print-directory utilization-qm_slice qm_slice_FINAL_DEF=tests/cases/channels_wide/layout.def \
 		qm_slice_BLOCK_LEFS=tests/cases/channels_wide/qm_bank.lef qm_slice_CHECKS=$(CASE_DIR)/channels_wide
+
+case-apb_busy_in_shift: $(CELL_MODELS)
+	$(CHECK_RUN) --expect tests/cases/apb_busy_in_shift/expected.txt $(CASE_DIR)/apb_busy_in_shift/case.log \
+		"case apb_busy_in_shift" \
+		$(MAKE) --no-print-directory scan-shift-qm_slice qm_slice_SCAN_HELD='$(qm_slice_SCAN_HELD) apb_psel' \
+		qm_slice_CHECKS=$(CASE_DIR)/apb_busy_in_shift qm_bank_CHECKS=$(CASE_DIR)/apb_busy_in_shift/qm_bank
 
 check-cases:
 	status=0; \
