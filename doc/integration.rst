@@ -1,7 +1,7 @@
 Integration of qm_slice
 =======================
 
-The slice sits between the packet writer, the egress crossbar and the chip's APB. It is delivered as a hard macro with its eight banks inside, with all signal pins on the west, east and north edges. Its die follows from the bank outline, four banks and three channels wide and two banks and a 100 um strip high, 583.686 x 250.020 um, as derived in the design specification, section Top area and outline. Its ports, registers and resets are specified in the interface specification, and its design and floorplan in the design specification.
+The slice sits between the packet writer, the egress crossbar and the chip's APB. It is delivered as a hard macro with its eight banks inside, with all signal pins on the west, east and north edges. Its die follows from the bank outline, four banks and three channels wide and two banks and a 110 um strip high, 583.686 x 259.740 um, as derived in the design specification, section Top area and outline. Its ports, registers and resets are specified in the interface specification, and its design and floorplan in the design specification.
 
 Neighbours
 ----------

@@ -369,7 +369,7 @@ The height of the core is an even number of rows, to keep the rails of a mirrore
 Top area and outline
 ~~~~~~~~~~~~~~~~~~~~
 
-The die of the top is derived from the bank outline. Its width is four banks and three channels of at most 10 um with a step of the bank placement grid (0.432 um) at each end, and its height is two banks and the strip, rounded up to an even number of rows, with core margins around both. With the bank die of 138.3 x 70.7 um and the channels set to 9.5 um that is 4 x 138.3 + 3 x 9.5 = 582 um by 2 x 70.7 + strip before the margins. On the placement grid the channels come out between 9.45 and 9.88 um. The strip was planned at 70 um, and global routing set it at 100 um (run qm_slice-16): at 70 um the nets across the middle of the strip needed 6,245 tracks where 5,753 were left, because the banks block M1 to M6 over their outline and every horizontal wire runs in the strip. The die is 583.686 x 250.020 um.
+The die of the top is derived from the bank outline. Its width is four banks and three channels of at most 10 um with a step of the bank placement grid (0.432 um) at each end, and its height is two banks and the strip, rounded up to an even number of rows, with core margins around both. With the bank die of 138.3 x 70.7 um and the channels set to 9.5 um that is 4 x 138.3 + 3 x 9.5 = 582 um by 2 x 70.7 + strip before the margins. The bank columns stand at one pitch on the placement grid, 147.744 um, so every channel is 9.45 um and the top's M7 supply straps meet every bank at the same place. The strip was planned at 70 um, and global routing set it at 100 um (run qm_slice-16): at 70 um the nets across the middle of the strip needed 6,245 tracks where 5,753 were left, because the banks block M1 to M6 over their outline and every horizontal wire runs in the strip. At 100 um the queue table and the bank responses still crowded the east half of the strip, and repair after global routing stalled at -0.40 ns (run qm_slice-19). At 110 um it met (run qm_slice-21). The die is 583.686 x 259.740 um.
 
 The plan gave the top 16,000 to 25,000 cells (*estimate*), about 2,100 to 3,250 um², against the strip's 70 um height. After synthesis it has about 61,000 cells, with the lane crossbars of the queue table and the storage at the bank ports as the largest parts, and this excess is open. The strip is set by wiring as well as by cells. About 1,400 signals cross the middle of the strip: the enqueue lanes to the queue table, the link writes, link reads, copy updates and frees to the far half of the banks, the link responses of the near half, the pool streams and the event codes (*estimate*). In 70 um there are about 1,460 horizontal tracks on M4 and 1,090 on M6, so these signals alone would take about 55% of them (*estimate*). The router's count, with the platform's reduced capacity and the local nets included, showed 70 um to be too little, and the strip is 100 um.
 
@@ -377,6 +377,8 @@ IR drop
 ~~~~~~~
 
 The limit of 3% static drop per rail is shared between the levels, because their drops add: 1.0% inside a bank, from its M6 supply pins to its cells, and 2.0% in the top grid, from the bumps to the bank pins and the top's cells. At the nominal 0.7 V that is 7 mV and 14 mV. The macros alone draw 6.0 mW a bank (5 x 1.2 mW at full activity), about 8.6 mA at 0.7 V, and 48 mW for the slice.
+
+The drop check at the top takes each bank as one load of its own signed-off power (31.1 mW, about 44 mA) and feeds it into the bank's M6 supply pins at their middle. With one 2 um M8 strap a rail every 20 um, two 2 um M9 straps a rail under each bump column and M7 straps every 10.8 um, that point sat 2.7 um of 0.288 um M6 away from the nearest M7 strap, and the drop read 4.43% on VDD and 3.53% on VSS (run qm_slice-23). The grid of the Top section, with an M7 pair across that point and M8 and M9 filled with straps, reads 1.43% on VDD and 1.17% on VSS, both at a bank's pin middle (run qm_slice-24).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -479,7 +481,7 @@ The 653 signal pins are on M5 along the pin edge, grouped by bus, with the clock
 Top
 ~~~
 
-The top places the banks in two rows of four around the central strip. Banks 0 to 3 form the upper row from west to east. Banks 4 to 7 form the lower row from west to east, each below its upper counterpart and mirrored about the horizontal axis, so that every bank's pins face the strip. The channels between banks are at most 10 um wide, about 9.3 to 9.8 um on the placement grid, and hold only buffers.
+The top places the banks in two rows of four around the central strip. Banks 0 to 3 form the upper row from west to east. Banks 4 to 7 form the lower row from west to east, each below its upper counterpart and mirrored about the horizontal axis, so that every bank's pins face the strip. The channels between banks are at most 10 um wide, 9.45 um on the placement grid, and hold only buffers.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +499,7 @@ The top places the banks in two rows of four around the central strip. Banks 0 t
    * - middle channel, from the north edge
      - APB, ``clk``, ``pclk``, resets and test ports
 
-Signals route on M1 to M7, and M8 and M9 carry only supply. Over each bank the top places M7 straps that join the bank's M6 supply pins to the M8 grid, because M6 and M8 run in the same direction. The grid is fed from bumps 50 um apart on each rail, about 40 a rail over the slice (*estimate*).
+Signals route on M1 to M7, and M8 and M9 carry only supply. M7 straps join the banks' M6 supply pins and the strip's M6 straps to the M8 grid, because M6 and M8 run in the same direction. They come in pairs of a VSS and a VDD strap, 0.544 um wide and 0.5 um apart, every 9.234 um (a sixteenth of the bank pitch), and one pair straddles the middle of every bank's pins. M8 and M9 are filled with 2 um straps of alternate rails, 1.2 um apart on M8 (a rail every 6.4 um) and 1.57 um apart on M9 (a rail every 7.14 um, seven to the 50 um between a rail's bumps). The grid is fed from bumps 16 um wide and 50 um apart on each rail, 55 for VDD and 60 for VSS over the slice, and each bump lies over three M9 straps of its rail.
 
 Verification figures
 --------------------

@@ -3,26 +3,36 @@
 import argparse
 
 CORE_X = 0.54
-PITCH = 50.0
-STRAP_OFFSETS = (5.2, 11.6)
-STRAP_WIDTH = 2.0
-RAIL_OFFSET = {"VSS": 0.0, "VDD": 25.0}
+BUMP_PITCH = 50.0
+BUMP_HALF = 8.0
+BUMP_FIRST = {"VSS": 9.94, "VDD": 34.94}
 ROWS = (25.0, 75.0, 125.0, 175.0, 225.0)
 ALONG = (-6.0, 0.0, 6.0)
+
+STRAP_PITCH = 7.14
+STRAP_FIRST = {"VSS": CORE_X + 2.26, "VDD": CORE_X + 2.26 + 3.57}
+
+
+def straps(rail, die_width):
+    found = []
+    x = STRAP_FIRST[rail]
+    while x + 1.0 <= die_width - CORE_X:
+        found.append(round(x, 3))
+        x += STRAP_PITCH
+    return found
 
 
 def points(rail, die_width):
     found = []
-    column = 0
-    while True:
-        base = CORE_X + RAIL_OFFSET[rail] + column * PITCH
-        if base + STRAP_OFFSETS[-1] + STRAP_WIDTH / 2 > die_width - CORE_X:
-            break
+    lines = straps(rail, die_width)
+    bump = BUMP_FIRST[rail]
+    while bump + BUMP_HALF <= die_width:
+        under = [x for x in lines if abs(x - bump) <= BUMP_HALF - 0.5]
         for row in ROWS:
-            for offset in STRAP_OFFSETS:
+            for x in under:
                 for step in ALONG:
-                    found.append((round(base + offset, 3), row + step))
-        column += 1
+                    found.append((x, row + step))
+        bump += BUMP_PITCH
     return found
 
 
@@ -31,7 +41,7 @@ def main():
     parser.add_argument("--die-width", type=float, default=583.686)
     args = parser.parse_args()
     for rail in ("VDD", "VSS"):
-        entries = [f'["M9", {x:.2f}, {y:.1f}]' for x, y in points(rail, args.die_width)]
+        entries = [f'["M9", {x:.3f}, {y:.1f}]' for x, y in points(rail, args.die_width)]
         print(f"sources.{rail} = [")
         for start in range(0, len(entries), 4):
             print("    " + ", ".join(entries[start:start + 4]) + ",")

@@ -20,13 +20,15 @@ set master [[lindex $banks 0 1] getMaster]
 set width [expr {[$master getWidth] / $microns}]
 set height [expr {[$master getHeight] / $microns}]
 
-# columns centred on the die, on a grid common to the sites and the M5 tracks
+# columns centred on the die at one pitch, on a grid common to the sites and the
+# M5 tracks, so that the top's M7 straps meet every bank alike
 set grid 0.432
 set channel $::env(BANK_CHANNEL)
-set row_width [expr {4 * $width + 3 * $channel}]
+set pitch [expr {round(($width + $channel) / $grid) * $grid}]
+set row_width [expr {3 * $pitch + $width}]
 set die_left [expr {[$die xMin] / $microns}]
 set die_width [expr {[$die dx] / $microns}]
-set left [expr {$die_left + ($die_width - $row_width) / 2}]
+set left [expr {round(($die_left + ($die_width - $row_width) / 2) / $grid) * $grid}]
 
 # the bank rows line the top and bottom of the core, and the strip lies between
 # them; the lower row is mirrored so that its pins face up
@@ -41,7 +43,7 @@ utl::info FLW 962 [format "strip %.2f um between the bank rows" $strip]
 foreach bank $banks {
   lassign $bank number inst
   set column [expr {$number % 4}]
-  set x [expr {round(($left + $column * ($width + $channel)) / $grid) * $grid}]
+  set x [expr {$left + $column * $pitch}]
   if {$number < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $upper] -orientation R0
   } else {
