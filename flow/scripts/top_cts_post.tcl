@@ -2,6 +2,13 @@
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
+
+# flat timing, with each bank's netlist and parasitics, read the paths from the
+# banks' last scan flops to scan_out up to 75 ps slower than the banks' views
+# (run qm_slice-24), so the repairs see that much more output delay there
+set test_outside [at_mean_arrival clk]
+set_output_delay {*}$test_outside -max [expr {625 + 75}] \
+  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 estimate_parasitics -placement
 
 # tree arrivals before repair, at the banks and at the registers of each clock
