@@ -75,13 +75,19 @@ utilization-$(1):
 		$$(PYTHON) scripts/utilization.py --level $(1) --def $$($(1)_FINAL_DEF) \
 		$$(foreach lef,$$(ASAP7_LEFS) $$($(1)_BLOCK_LEFS),--lef $$(lef)) $$($(1)_UTILIZATION_ARGS)
 
-# insertion delay and skew at the slow and fast corners, one session each
+# insertion delay and skew at the slow and fast corners, one session each, from
+# the parasitics that the level's views were written with
 clock-report-$(1):
 	mkdir -p $$($(1)_CHECKS)
 	$$($(1)_FLOW) -s print-SLOW_LIB_FILES print-FAST_LIB_FILES > $$($(1)_CHECKS)/libraries.txt
 	status=0; \
 	for corner in SS FF; do \
 		case $$$$corner in SS) speed=SLOW spef='$$($(1)_CLOCK_SPEF_SS)' ;; FF) speed=FAST spef='$$($(1)_CLOCK_SPEF_FF)' ;; esac; \
+		if [ -n "$$$$spef" ] && [ ! "$$$$spef" -nt '$$($(1)_FINAL_NETLIST)' ]; then \
+			echo "FAIL clock report of $(1) at $$$$corner: parasitics $$$$spef missing or older than the netlist" \
+				| tee $$($(1)_CHECKS)/clock_$$$$corner.log; \
+			status=1; continue; \
+		fi; \
 		CLOCK_CORNER=$$$$corner CLOCK_LEVEL=$(1) CLOCK_SPEF=$$$$spef \
 		CLOCK_LIBS="$$$$(sed -n "s/^$$$${speed}_LIB_FILES: //p" $$($(1)_CHECKS)/libraries.txt)" \
 		CLOCK_NETLISTS='$$($(1)_CLOCK_NETLISTS)' CLOCK_SDC='$$($(1)_CLOCK_SDC)' \
