@@ -18,7 +18,7 @@ signoff:
 	$(MAKE) final-qm_bank views-qm_bank || status=1; \
 	$(MAKE) signoff-qm_bank || status=1; \
 	$(MAKE) checks-qm_bank || status=1; \
-	$(MAKE) layout-qm_slice || status=1; \
+	$(MAKE) layout-qm_slice views-qm_slice || status=1; \
 	signoff run signoff/qm_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qm_slice || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) checks-qm_slice || status=1; \
