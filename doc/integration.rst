@@ -80,6 +80,6 @@ Hand-off
 Bank port budgets
 -----------------
 
-Every bank input is registered at its pin and every bank output comes from a register, so the bank's configuration gives each port 0.8 ns of the 1.25 ns period outside the bank, counted from the mean clock arrival. Flat timing of the routed top with the eight routed banks, each with its own extracted parasitics (``make flat-timing``), meets setup and hold in both modes at SS and FF; the worst path across a bank edge in the functional mode at SS has 58 ps of slack (a bank's last scan flop to ``scan_out``), and the worst functional one 91 ps.
+Every bank input is registered at its pin and every bank output comes from a register, so the bank's configuration gives each port 0.8 ns of the 1.25 ns period outside the bank, counted from the mean clock arrival. Flat timing of the routed top with the eight routed banks, each with its own extracted parasitics (``make flat-timing``), meets setup and hold in both modes at SS and FF; the worst path across a bank edge in the functional mode at SS has 9 ps of slack (bank 7's last scan flop to ``scan_out[2]``), and the worst functional one 26 ps (a link write into bank 4).
 
 The views are signed off with the sign-off command ``signoff``, which is the required sign-off tool for this block. Its configurations are ``signoff/qm_bank.toml`` and ``signoff/qm_slice.toml``. ``make signoff`` rebuilds every level and runs the command and the project's own checks. The late change is signed off with ``signoff/qm_bank_eco.toml`` and ``signoff/qm_slice_eco.toml``. The block is signed off when that run gives ``SIGNOFF PASS`` at every level.

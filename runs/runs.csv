@@ -35,3 +35,5 @@ qm_bank-11,2026-12-23,qm_bank,39006b9,signoff,0.000,0.000,0.011,0,0,3746.3,25687
 qm_bank_eco-01,2026-12-23,qm_bank_eco,39006b9,signoff,0.000,0.000,0.011,0,0,3746.7,25691,late change: SIGNOFF PASS; 4 cells added and 0 moved; setup +0.047 ns
 qm_slice-23,2026-12-23,qm_slice,39006b9,signoff,0.000,0.000,0.011,0,0,15305,119433,frozen RTL; 27 checks passed; ir failed 4.43% VDD 3.53% VSS at the bank centres; size open 63136
 qm_slice-24,2026-12-23,qm_slice,e79aa20,signoff,0.000,0.000,0.011,0,0,15980,,M7 pairs across each bank's pin middle and M8 and M9 filled with 2 um straps; drop 1.43% VDD 1.17% VSS (was 4.43% and 3.53%); drc passed; flat timing -14.3 ps at bank 7 to scan_out[1]; whole run stopped
+qm_slice-25,2026-12-23,qm_slice,a4dea83,signoff,0.000,0.000,0.011,0,0,15734,125737,repairs see 75 ps more output delay on scan_out[0:7]; flat +6.3 ps; 27 checks passed incl. ir 1.43% and drc; electrical failed 41 SE pins at 0.3457 ns slew; size open 63136
+qm_slice-26,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,15291,,SLEW_MARGIN 20 in repair; electrical still failed (34 SE pins at 0.3457 ns behind another repair buffer); flat -8.8 ps at bank 7 to scan_out[7]; not kept
