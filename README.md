@@ -42,7 +42,7 @@ Open:
 - Slew: sign-off's electrical check finds 41 pins at up to 0.3457 ns against 0.32 ns at SS (run qm_slice-25). They all hang on one net of the `scan_en` tree, which a BUFx2 inserted by timing repair drives into 40 loads. A flow run with a 20% slew margin in repair (qm_slice-26, not committed) moved the fault to another such net (34 pins) and missed flat timing by 8.8 ps. The fix still to be made is to give such drivers a stronger cell on the routed top, as a scripted ECO.
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- The top over the changed banks (`qm_slice_eco`) has not had a whole sign-off run recorded on the present top layout. Its flat timing (`make flat-timing-eco`) equals that of the top.
+- The top over the changed banks (`qm_slice_eco`) has not had a whole sign-off run recorded on the present top layout. A run begun beside the top's own stopped without a verdict after 8 checks had passed (memory was short with both running). Its flat timing (`make flat-timing-eco`) equals that of the top, and it would fail electrical as the top does, since the late change leaves the top's netlist as it is.
 - The bench's scripted free path (`free_script`) is miscompiled by the simulator so that scripted frees are lost. No run uses it, and the late change's case goes through the reader's own path.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
@@ -60,7 +60,7 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 | `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS, and its whole sign-off |
 | `make layout-qm_slice`, `make flat-timing` | the top to GDS, and flat timing across both levels in both modes |
 | `make eco-qm_bank`, `make eco-qm_slice`, `make flat-timing-eco` | the late change on the routed bank, the top's GDS over it, and flat timing with it |
-| `make checks-qm_bank`, `make checks-qm_slice`, `make check-cases` | the project's own checks of a finished level (scan shift, unknowns after reset, SLVT share, utilization and channels, clock trees), and their failing cases |
+| `make checks-qm_bank`, `make checks-qm_slice`, `make check-cases` | the project's own checks of a finished level whose views are written (scan shift with the shift bus rule, unknowns after reset, SLVT share, utilization and channels, clock trees), and their failing cases |
 | `make signoff`, `make handoff` | every level rebuilt and judged, the late change included, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels |
 
 Build results go to `build/`, which may be a link to a cache folder.
