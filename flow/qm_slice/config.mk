@@ -100,5 +100,10 @@ export CTS_SKEW_LIMIT = 30
 # inputs that placement left without a buffer get this one after the tree
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# slew repair once more after the last timing repair of global routing
+export POST_GLOBAL_ROUTE_TCL = $(QM_SCRIPTS)/top_grt_post.tcl
+export FINAL_SLEW_MARGIN = 10
+export CASE_PORTS = scan_en test_mode
+
 # final report: drop analysis needs a resistance on the top straps
 export PRE_FINAL_REPORT_TCL = $(QM_SCRIPTS)/top_final_rc.tcl
