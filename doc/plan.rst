@@ -464,6 +464,8 @@ Every register except the reset synchronizers is on a scan chain, and no chain m
 
 Scan flops replace plain flops after the floorplan, and the chains are stitched by location after a first global placement.
 
+The functional constraints hold ``scan_en`` and ``test_mode`` low, and the router computes no slew on a net that case analysis holds, so its repairs do not see the trees of these inputs. At the top, timing repair after global routing sized a buffer of the ``scan_en`` tree down to BUFx2 with 40 loads, which sign-off read at 353 ps against the 320 ps limit (run qm_slice-25). After that repair the two inputs are now released for a moment, and every buffer whose slew comes within 10% of the limit gets the next stronger size until it is clear (run qm_slice-27).
+
 Floorplan
 ---------
 

@@ -37,3 +37,6 @@ qm_slice-23,2026-12-23,qm_slice,39006b9,signoff,0.000,0.000,0.011,0,0,15305,1194
 qm_slice-24,2026-12-23,qm_slice,e79aa20,signoff,0.000,0.000,0.011,0,0,15980,,M7 pairs across each bank's pin middle and M8 and M9 filled with 2 um straps; drop 1.43% VDD 1.17% VSS (was 4.43% and 3.53%); drc passed; flat timing -14.3 ps at bank 7 to scan_out[1]; whole run stopped
 qm_slice-25,2026-12-23,qm_slice,a4dea83,signoff,0.000,0.000,0.011,0,0,15734,125737,repairs see 75 ps more output delay on scan_out[0:7]; flat +6.3 ps; 27 checks passed incl. ir 1.43% and drc; electrical failed 41 SE pins at 0.3457 ns slew; size open 63136
 qm_slice-26,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,15291,,SLEW_MARGIN 20 in repair; electrical still failed (34 SE pins at 0.3457 ns behind another repair buffer); flat -8.8 ps at bank 7 to scan_out[7]; not kept
+qm_slice-27,2026-12-24,qm_slice,63f2133,signoff,0.000,0.000,0.011,0,0,15734,125737,buffers near the slew limit resized after global-route repair with scan_en and test_mode free; electrical passed (worst 0.2735 ns); flat +8.4 ps; 28 checks passed; SIGNOFF OPEN on size 63136
+qm_bank-12,2026-12-24,qm_bank,63f2133,signoff,0.000,0.000,0.011,0,0,3746.3,25687,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank-11; setup +0.047 ns
+qm_bank_eco-02,2026-12-24,qm_bank_eco,63f2133,signoff,0.000,0.000,0.011,0,0,3746.7,25691,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-01; setup +0.047 ns

@@ -55,11 +55,11 @@ qm_slice,core_area_um2,62921.4
 qm_slice,die_area_um2,151607
 qm_slice,excepted_endpoints,382
 qm_slice,exceptions,17
-qm_slice,hold_slack_ns,0.0107
+qm_slice,hold_slack_ns,0.010884
 qm_slice,max_delays_ns,1.25
 qm_slice,period_ns,1.25
-qm_slice,power_mw,261.385
-qm_slice,setup_slack_ns,0.019723
+qm_slice,power_mw,261.387
+qm_slice,setup_slack_ns,0.022577
 qm_slice,synth_cells,63136
 qm_slice,timed_endpoints,61426
-qm_slice,wire_length_um,1.52867e+06
+qm_slice,wire_length_um,1.52848e+06

@@ -6,15 +6,15 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS. Those of `qm_slice` come from the whole sign-off run of the layout built at commit a4dea83 (run qm_slice-25 in [runs/](runs/)), which ends SIGNOFF FAIL with 27 checks passed, electrical failed and size open. Later commits change only checks, documents and records. Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, and repeated with the same figures from an empty build folder at commit 63f2133 (qm_bank-12 and qm_bank_eco-02). Those of `qm_slice` come from the whole sign-off run of the layout built at commit 63f2133 (run qm_slice-27 in [runs/](runs/)), which ends SIGNOFF OPEN with 28 checks passed and only the size check open. Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.020 ns, flat +0.006 ns |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.011 ns, flat +0.013 ns |
-| shift mode at 100 MHz, flat | slack >= 0 | | setup +0.648 ns, hold +0.013 ns |
-| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out, proved by flat timing (worst path across a bank edge +9 ps, worst functional one +26 ps) | met; port registers within 22 ps of the mean at SS (at most 62.5) |
-| slew at SS | at most 0.32 ns | met | 41 pins at up to 0.3457 ns on one `scan_en` branch (failed) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.023 ns, flat +0.008 ns |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.011 ns, flat +0.012 ns |
+| shift mode at 100 MHz, flat | slack >= 0 | | setup +0.642 ns, hold +0.012 ns |
+| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out, proved by flat timing (worst path across a bank edge +9 ps, worst functional one +26 ps) | met; port registers within 23 ps of the mean at SS (at most 62.5) |
+| slew at SS | at most 0.32 ns | met | met, worst 0.2735 ns |
 | sustained enqueues and dequeues a cycle | >= 6.0 | tested in place | 6.500 and 6.502; 6.49 to 6.50 at `REQ_DEPTH` 4, 8 and 16 |
 | dequeue loop | <= 10 cycles | | 8 cycles (`deq_refetch_cycles`) |
 | partition utilization | 56% | 55.8% (outline 138.294 x 70.740 um) | |
@@ -35,11 +35,10 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top, every check but those below: timing in both modes at SS and FF, flat timing, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top, every check but those below: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
-- Slew: sign-off's electrical check finds 41 pins at up to 0.3457 ns against 0.32 ns at SS (run qm_slice-25). They all hang on one net of the `scan_en` tree, which a BUFx2 inserted by timing repair drives into 40 loads. A flow run with a 20% slew margin in repair (qm_slice-26, not committed) moved the fault to another such net (34 pins) and missed flat timing by 8.8 ps. The fix still to be made is to give such drivers a stronger cell on the routed top, as a scripted ECO.
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - The top over the changed banks (`qm_slice_eco`) has not had a whole sign-off run recorded on the present top layout. A run begun beside the top's own stopped without a verdict after 8 checks had passed (memory was short with both running). Its flat timing (`make flat-timing-eco`) equals that of the top, and it would fail electrical as the top does, since the late change leaves the top's netlist as it is.
