@@ -1633,6 +1633,31 @@ module qm_slice_tb;
       end
     end
     wait_scripts();
+
+    // idle lanes carry stray fields on every queue
+    collect(64);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int q = 0; q < 32; q++) begin
+        enq_bundle_t bundle = '0;
+        enq_bundle_t stray = '0;
+        for (int i = 1; i < LANES; i++) begin
+          stray.cell_id[i] = CELL_W'($urandom);
+          stray.queue[i] = QUEUE_W'(q);
+          stray.last[i] = chance(0.5);
+          stray.copies[i] = 4'(pick(1, 15));
+        end
+        bundle = stray;
+        // in the second pass the valid lane shares the stray queue
+        bundle.valid[0] = 1'b1;
+        bundle.cell_id[0] = CELL_W'(held.pop_front());
+        bundle.queue[0] = QUEUE_W'((pass == 0) ? (q + 1) % 32 : q);
+        bundle.last[0] = 1'b1;
+        bundle.copies[0] = 4'd1;
+        enq_script.push_back(bundle);
+        enq_script.push_back(stray);
+      end
+    end
+    wait_scripts();
   endtask
 
   task automatic test_apb();
@@ -1724,6 +1749,20 @@ module qm_slice_tb;
       fail("CONTROL write ended with pslverr");
     end
     check_events();
+
+    // core registers with clk four times slower than pclk, since the clocks are asynchronous
+    // and the handshake must not depend on their ratio
+    begin
+      real func_period = clk_period;
+      clk_period = 4.0 * pclk_period;
+      tick(4);
+      for (int q = 0; q < 32; q += 8) begin
+        expect_read(slice_model::qlen_address(q), 32'(model.length(q)), $sformatf("QLEN[%0d] on a slow clk", q));
+        check_status();
+      end
+      clk_period = func_period;
+      tick(4);
+    end
     random_traffic(400);
   endtask
 
@@ -2127,9 +2166,9 @@ module qm_slice_tb;
   task automatic test_link_credit();
     int group_count [64];
     int best;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int cells [$];
-      int queues = (round == 0) ? 8 : 4;
+      int queues = (round == 1) ? 4 : 8;
       int waited = 0;
       collect(2200);
       for (int g = 0; g < 64; g++) begin
@@ -2143,6 +2182,11 @@ module qm_slice_tb;
         if (group_count[g] > group_count[best]) begin
           best = g;
         end
+      end
+      // the last round takes a fixed sub-bank, bank 5 sub-bank 2, and requests nothing until
+      // the burst is in, so that every cell after the first two of a list writes a link
+      if (round == 2) begin
+        best = 5 * 4 + 2;
       end
       for (int i = 0; i < held.size(); ) begin
         if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == best && cells.size() < 64) begin
@@ -2176,7 +2220,7 @@ module qm_slice_tb;
             bundle.last[i] = bundle.valid[i];
           end
         end
-        for (int q = 0; q < queues; q++) begin
+        for (int q = 0; q < queues && round < 2; q++) begin
           request.valid[q] = 1'b1;
           request.queue[q] = QUEUE_W'(q);
         end
