@@ -2166,9 +2166,9 @@ module qm_slice_tb;
   task automatic test_link_credit();
     int group_count [64];
     int best;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       int cells [$];
-      int queues = (round == 1) ? 4 : 8;
+      int queues = (round == 0) ? 8 : 4;
       int waited = 0;
       collect(2200);
       for (int g = 0; g < 64; g++) begin
@@ -2182,11 +2182,6 @@ module qm_slice_tb;
         if (group_count[g] > group_count[best]) begin
           best = g;
         end
-      end
-      // the last round takes a fixed sub-bank, bank 5 sub-bank 2, and requests nothing until
-      // the burst is in, so that every cell after the first two of a list writes a link
-      if (round == 2) begin
-        best = 5 * 4 + 2;
       end
       for (int i = 0; i < held.size(); ) begin
         if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == best && cells.size() < 64) begin
@@ -2220,7 +2215,7 @@ module qm_slice_tb;
             bundle.last[i] = bundle.valid[i];
           end
         end
-        for (int q = 0; q < queues && round < 2; q++) begin
+        for (int q = 0; q < queues; q++) begin
           request.valid[q] = 1'b1;
           request.queue[q] = QUEUE_W'(q);
         end
@@ -2244,9 +2239,64 @@ module qm_slice_tb;
       if (queued_cells() > 0) begin
         fail($sformatf("%0d cells stuck in the queues after a burst on one sub-bank", queued_cells()));
       end
+      if (round == 1) begin
+        link_backlog(5 * 4 + 2);
+      end
       drain();
     end
     test_relink();
+  endtask
+
+  // a burst on one sub-bank with no requests until it is in, so that every cell after the
+  // first two of a list writes a link and the sub-bank's write queue backs up
+  task automatic link_backlog(int group);
+    int cells [$];
+    int waited = 0;
+    for (int i = 0; i < held.size(); ) begin
+      if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == group && cells.size() < 64) begin
+        cells.push_back(held[i]);
+        held.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    while (cells.size() % LANES != 0) begin
+      held.push_back(cells.pop_back());
+    end
+    $display("link backlog run: %0d cells of bank %0d sub-bank %0d", cells.size(), group >> 2, group & 3);
+    if (cells.size() < 40) begin
+      fail("too few cells in one sub-bank");
+    end
+
+    while (cells.size() > 0) begin
+      enq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(cells.pop_front());
+        bundle.queue[i] = QUEUE_W'(i);
+        bundle.last[i] = cells.size() < LANES || chance(0.3);
+        bundle.copies[i] = 4'd1;
+      end
+      enq_script.push_back(bundle);
+    end
+    wait_scripts();
+
+    while (queued_cells() > 0 && waited < 2000) begin
+      if (deq_script.size() < 2) begin
+        deq_bundle_t request = '0;
+        for (int q = 0; q < LANES; q++) begin
+          request.valid[q] = 1'b1;
+          request.queue[q] = QUEUE_W'(q);
+        end
+        deq_script.push_back(request);
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (queued_cells() > 0) begin
+      fail($sformatf("%0d cells stuck in the queues after a link backlog on one sub-bank", queued_cells()));
+    end
   endtask
 
   // The counterexample of the link protocol model. Queue q_test is drained while the link
