@@ -24,7 +24,7 @@ Clocks and modes
      - 10 ns
      - APB slave
 
-``clk`` and ``pclk`` are asynchronous to each other. In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift``, ``test_mode`` and ``scan_en`` are high and the registers form nine scan chains (see Test ports).
+``clk`` and ``pclk`` are asynchronous to each other, and register accesses give the same results at any ratio of their frequencies. In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift``, ``test_mode`` and ``scan_en`` are high and the registers form nine scan chains (see Test ports).
 
 Ports
 -----

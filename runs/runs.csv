@@ -40,3 +40,4 @@ qm_slice-26,2026-12-23,qm_slice,uncommitted,final,0.000,0.000,0.010,0,0,15291,,S
 qm_slice-27,2026-12-24,qm_slice,63f2133,signoff,0.000,0.000,0.011,0,0,15734,125737,buffers near the slew limit resized after global-route repair with scan_en and test_mode free; electrical passed (worst 0.2735 ns); flat +8.4 ps; 28 checks passed; SIGNOFF OPEN on size 63136
 qm_bank-12,2026-12-24,qm_bank,63f2133,signoff,0.000,0.000,0.011,0,0,3746.3,25687,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank-11; setup +0.047 ns
 qm_bank_eco-02,2026-12-24,qm_bank_eco,63f2133,signoff,0.000,0.000,0.011,0,0,3746.7,25691,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-01; setup +0.047 ns
+qm_slice-28,2026-12-24,qm_slice,1d9bbaf,bench,,,,,,,,bench checks on idle enqueue lanes, a link write backlog on one sub-bank and core reads with a slow clk; mutants 96.7% and 95% (survivors 14 and 107 left); runs 42 s under load
