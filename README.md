@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, and repeated with the same figures from an empty build folder at commit 63f2133 (qm_bank-12 and qm_bank_eco-02). Those of `qm_slice` come from the whole sign-off run of the layout built at commit 63f2133 (run qm_slice-27 in [runs/](runs/)), which ends SIGNOFF OPEN with 28 checks passed and only the size check open. Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, and repeated with the same figures from an empty build folder at commit 63f2133 (qm_bank-12 and qm_bank_eco-02). Those of `qm_slice` come from the whole sign-off run of the layout built at commit 63f2133 (run qm_slice-27 in [runs/](runs/)), which ends SIGNOFF OPEN with 28 checks passed and only the size check open. The bench gained three checks after it (commit 1d9bbaf), and the mutant figures of the top come from sign-off's function checks on that bench (run qm_slice-28). Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
