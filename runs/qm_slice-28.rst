@@ -30,3 +30,16 @@ Sign-off's function checks on the changed bench (``--only design,bench,coverage,
 Mutant 14 holds the APB block's copy of the core reset high. It changes only an access that the core has already performed and acknowledged when the acknowledge crosses into ``pclk`` together with the synchronized reset: the design ends it with ``apb_pslverr``, the mutant ends it normally. The Resets section of the interface specification allows both for an acknowledged access, so no check from the specification separates them. Mutant 107 is seen only on bank 3's word 37, when a stale modify stage holds a copy update of that word while it has free cells and the pool is full. No check for it has been written, and it stays open.
 
 The 12 runs took 42 s together, against 40 s, on a machine that was running a whole sign-off of the top beside them. The bench before the change read 46 s in the bank's sign-off run of this session, also beside other runs, and under 40 s (no note) in the top's whole run qm_slice-27. Simulated time grew from 213 us to 217 us, so the change adds about 2% (*estimate*). The 40 s bound has not been measured on an idle machine with the new checks.
+
+The bank is tested in place by the same bench. Its function checks on the changed bench (``signoff run signoff/qm_bank.toml --only design,bench,coverage,mutants``) passed with the figures of before, 86.667% of all mutants (26 of 30) and 85% of control mutants (17 of 20), and seven survivors that have no check yet:
+
+::
+
+    survivor 11 (all): rtl/qm_summary.sv:24: bit 2 of 'index = 3'(i)' stuck at 0, in u_summary.group_first
+    survivor 13 (all): rtl/qm_summary.sv:35: '!seen' inverted in 'bits[i] && !seen', in u_summary.pick_any
+    survivor 17 (all): rtl/qm_bank_ingress.sv:187: '!occupied[j]' stuck at 1, in u_ingress.g_queue[0].g_entry[6]
+    survivor 24 (all): rtl/qm_summary.sv:54: 'has_free[w] <= set_value' inverted
+    survivor 92 (control): rtl/qm_state.sv:99: '!update_valid' stuck at 1, in u_state.issue_refill
+    survivor 105, 106 (control): rtl/qm_summary.sv:53: 'set_valid && set_word == w' stuck at 1, in u_summary.has_free
+
+The late change's bench, patched from the changed bench, passed its bench and coverage checks (``signoff run signoff/qm_bank_eco.toml --only design,bench,coverage``).
