@@ -41,7 +41,7 @@ Open:
 
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- The top over the changed banks (`qm_slice_eco`) has no whole sign-off verdict on the present layout. Its whole run (`signoff run signoff/qm_slice_eco.toml -j 4`, on the layout of qm_slice-27 merged with the changed bank) had passed 19 checks, with size open as for the top, when these records were written: lock, design, structure, placement, frozen, crossings, grid, equivalence, macros, coverage, LVS, bench, rtl, electrical, parasitics, slack, corners, power and ir. DRC, mutants and the rest had not finished. Its flat timing (`make flat-timing-eco`) equals that of the top in both modes and corners, since the late change leaves the top's netlist as it is.
+- The top over the changed banks (`qm_slice_eco`) has no whole sign-off verdict on the present layout. Its whole run (`signoff run signoff/qm_slice_eco.toml -j 4`, on the layout of qm_slice-27 merged with the changed bank) had passed 25 checks, with size open as for the top, when these records were written: lock, design, structure, placement, frozen, crossings, grid, equivalence, macros, coverage, LVS, bench, rtl, electrical, parasitics, slack, corners, power, ir, exceptions, clocks, constrained, sdc, gate simulation and routing. DRC and mutants had not finished. Its flat timing (`make flat-timing-eco`) equals that of the top in both modes and corners, since the late change leaves the top's netlist as it is.
 - Seven mutants survive the bank's bench in place (run qm_slice-28), five of them in the summary tree, one in the refill issue and one in a request-queue entry, with no check of their own yet, although both levels pass the bars. Two survive the top's bench (run qm_slice-28). One holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. The other sits in bank 3's summary tree and is seen only in a narrow order of operations on one word, for which no check has been written yet.
 - The bench's 12 runs took 42 s together, against 40 s, on a machine loaded with another sign-off run (qm_slice-28). The bound has not been measured on an idle machine since the last checks were added.
 - The bench's scripted free path (`free_script`) is miscompiled by the simulator so that scripted frees are lost. No run uses it, and the late change's case goes through the reader's own path.
