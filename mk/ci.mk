@@ -7,12 +7,21 @@ CI_STEP = BUILD=$(BUILD) scripts/ci_step.sh
 ci-reset:
 	rm -f $(BUILD)/ci/results
 
+# two streams side by side: the function checks, which use the threads, and the flow
+# steps, which mostly run on one or two
 ci: ci-reset
 	$(CI_STEP) lock signoff lock
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	BUILD=$(BUILD) scripts/ci_summary.sh
+
+.PHONY: ci-function ci-flow
+ci-function:
 	$(CI_STEP) function_qm_bank signoff run signoff/qm_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank
 	$(CI_STEP) function_qm_slice signoff run signoff/qm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_slice
 	$(CI_STEP) late_change_sources $(MAKE) eco-src
 	$(CI_STEP) function_qm_bank_eco signoff run signoff/qm_bank_eco.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function_qm_bank_eco
+
+ci-flow:
 	$(CI_STEP) place_qm_bank $(MAKE) place-qm_bank report-place-qm_bank
 	$(CI_STEP) placement_qm_bank $(MAKE) check-place-qm_bank
 	$(CI_STEP) floorplan_qm_bank $(MAKE) check-floorplan-qm_bank
@@ -22,4 +31,3 @@ ci: ci-reset
 	$(CI_STEP) views_qm_bank $(MAKE) views-qm_bank qm_bank_VIEW_ODB=3_6_place_repair_timing.odb VIEW_ESTIMATE=1
 	$(CI_STEP) synth_qm_slice $(MAKE) synth-qm_slice
 	$(CI_STEP) early_qm_slice signoff run signoff/qm_slice.toml --early $(BUILD)/qm_slice/synth/qm_slice.v -j $(THREADS) --out $(BUILD)/signoff/qm_slice.early
-	BUILD=$(BUILD) scripts/ci_summary.sh
