@@ -41,3 +41,4 @@ qm_slice-27,2026-12-24,qm_slice,63f2133,signoff,0.000,0.000,0.011,0,0,15734,1257
 qm_bank-12,2026-12-24,qm_bank,63f2133,signoff,0.000,0.000,0.011,0,0,3746.3,25687,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank-11; setup +0.047 ns
 qm_bank_eco-02,2026-12-24,qm_bank_eco,63f2133,signoff,0.000,0.000,0.011,0,0,3746.7,25691,rebuilt from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-01; setup +0.047 ns
 qm_slice-28,2026-12-24,qm_slice,1d9bbaf,bench,,,,,,,,bench checks on idle enqueue lanes, a link write backlog on one sub-bank and core reads with a slow clk; mutants 96.7% and 95% (survivors 14 and 107 left); runs 42 s under load
+qm_slice_eco-01,2026-12-24,qm_slice_eco,5ec0f0e,signoff,0.000,0.000,0.011,0,0,15734,125737,top of qm_slice-27 over the changed banks; 29 checks passed; SIGNOFF OPEN on size 63136 only; survivors 14 and 107; bench 55 s under load
