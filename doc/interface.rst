@@ -165,9 +165,9 @@ A transfer takes place on a lane in a cycle in which its ``valid`` and ``ready``
 Allocate
 ~~~~~~~~
 
-Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks, and two consecutive cells on one lane always come from different banks. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks. The slice offers the claimed cells of one bank in turn over the bank's 16 slots, so no claimed cell waits behind cells that the bank sent later.
+Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks, and two consecutive cells on one lane always come from different banks. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks. A bank sends its claimed cells to the slice in the order in which it claimed them, each into the lowest of its 16 slots that is free, and the slice offers the filled slots of each bank in turn, starting after the slot that it offered last. The cells of one bank are therefore offered in claim order, except that cells which are in its slots at the same time can be offered in another order.
 
-A bank claims cells by refills and by recycling frees, and its cells are offered in the order in which it claimed them. A refill takes the next state word after the one last refilled that holds a free cell, wrapping from word 127 to word 0, and claims the eight lowest free cells of that word, or all of them where fewer are free. After a core reset the first refill of each bank is of word 0. While no free of a bank's cells is in flight, refills alone claim its cells, so the cells of a word are followed by those of the next word with a free cell, and every word between the two holds no free cell.
+A bank claims cells by refills and by recycling frees. A refill takes the next state word after the one last refilled that holds a free cell, wrapping from word 127 to word 0, and claims the eight lowest free cells of that word, or all of them where fewer are free. After a core reset the first refill of each bank is of word 0. While no free of a bank's cells is in flight, refills alone claim its cells, so in claim order the cells of a word are followed by those of the next word with a free cell, and every word between the two holds no free cell.
 
 Enqueue
 ~~~~~~~
@@ -413,6 +413,6 @@ A link read returns the value of every link write to its word that reached the b
 
 The update queue feeds one read-modify-write of the state memory a cycle. A free of a cell at state 1 takes it to 0, and the cell is recycled straight into the pool when the pool holds fewer than 16 cells and has two free entries (state written as 1). A free of a cell at a higher state decrements it. A free of a claimed cell (in the pool or in a slot) is dropped. A free of a cell at state 0 that is not claimed leaves the state unchanged, and reports event 6 with the late change and no event without it. An add of ``n`` raises the state by ``n``. The pool is refilled from the next word with a free cell after the one last refilled, which claims the eight lowest free cells of that word, or all of them where fewer are free (state 1), in one masked write. The pool sends its cells in the order in which they were claimed, lowest first within a refill.
 
-``pool_valid`` sends a claimed cell with a free slot number. The slot stays occupied until the slice raises ``pool_taken`` for it, two cycles after the writer has taken the cell. The bank sends at most one cell a cycle and only into a free slot, so at most 16 of its cells are outside it at once.
+``pool_valid`` sends a claimed cell with the number of the lowest free slot. The slot stays occupied until the slice raises ``pool_taken`` for it, two cycles after the writer has taken the cell. The bank sends at most one cell a cycle and only into a free slot, so at most 16 of its cells are outside it at once.
 
 ``bank_ready`` is low in reset and during the 128-cycle clear that follows, and the slice sends no request before it rises.
