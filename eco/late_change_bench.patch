@@ -1,6 +1,6 @@
 --- a/model/qm_ref_model.sv
 +++ b/model/qm_ref_model.sv
-@@ -231,6 +231,15 @@
+@@ -248,6 +248,15 @@
        return "";
      endfunction
  
@@ -31,7 +31,7 @@
    // dequeue requests in flight, by cycle modulo 8
    typedef struct packed {
      logic [LANES-1:0]              valid;
-@@ -324,6 +330,11 @@
+@@ -341,6 +347,11 @@
      end
      lane_offered = '0;
      lane_taken = '0;
@@ -40,10 +40,10 @@
 +      first_word[b] = -1;
 +      front_word[b] = -1;
 +    end
-     relink_active = 1'b0;
-     divert_taken = 1'b0;
-     fresh.delete();
-@@ -398,6 +409,10 @@
+     for (int b = 0; b < 8; b++) begin
+       order_buffer[b].delete();
+       offer_count[b] = 0;
+@@ -562,6 +573,10 @@
          end
          lane_bank[i] = bank;
          lane_since[i] = cycle;
@@ -54,7 +54,7 @@
          message = model.offer(cell_id);
          if (message != "") begin
            fail($sformatf("allocate lane %0d: %s", i, message));
-@@ -580,7 +595,17 @@
+@@ -745,7 +760,17 @@
      end
      for (int i = 0; i < LANES; i++) begin
        if (free_drive.valid[i]) begin
@@ -73,7 +73,7 @@
          if (message != "") begin
            fail($sformatf("free lane %0d: %s", i, message));
          end
-@@ -1199,7 +1224,8 @@
+@@ -1381,7 +1406,8 @@
      end
    endtask
  
@@ -83,7 +83,7 @@
      for (int b = 0; b < 8; b++) begin
        logic [31:0] count [8];
        for (int c = 1; c < 8; c++) begin
-@@ -1207,16 +1233,16 @@
+@@ -1389,16 +1415,16 @@
          int waits;
          apb_read(slice_model::event_address(b, c), count[c], error, waits);
          if (error) begin
@@ -104,7 +104,7 @@
          end
        end
      end
-@@ -1379,6 +1405,138 @@
+@@ -1561,6 +1587,138 @@
      end
    endtask
  
@@ -243,7 +243,7 @@
    task automatic test_deq_loop();
      int q = pick(0, 31);
      int count = 120;
-@@ -1386,6 +1544,7 @@
+@@ -1568,6 +1726,7 @@
      real mean = 0.0;
      real rate;
      int waited = 0;

@@ -46,6 +46,10 @@ package qm_ref_model;
     int          cells_in_use;
     bit [31:0]   scratch;
 
+    // cells in state CELL_FREE, by bank and state word
+    int          free_in_word [BANKS][128];
+    int          free_in_bank [BANKS];
+
     // history for failure reports; the lists of a queue take alternate cells
     int          recent [QUEUES][2];
     int          list_before [CELLS];
@@ -74,6 +78,12 @@ package qm_ref_model;
         list_before[c] = -1;
         enq_queue_of[c] = -1;
         claim_queue_of[c] = -1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < 128; w++) begin
+          free_in_word[b][w] = 16;
+        end
+        free_in_bank[b] = 2048;
       end
       clear_events();
       cells_in_use = 0;
@@ -111,6 +121,8 @@ package qm_ref_model;
       end
       state[cell_id] = CELL_OFFERED;
       cells_in_use++;
+      free_in_word[bank_of(cell_id)][state_word_of(cell_id)]--;
+      free_in_bank[bank_of(cell_id)]--;
       return "";
     endfunction
 
@@ -203,22 +215,27 @@ package qm_ref_model;
 
     // free lanes
 
+    function void make_free(int cell_id);
+      state[cell_id] = CELL_FREE;
+      cells_in_use--;
+      free_in_word[bank_of(cell_id)][state_word_of(cell_id)]++;
+      free_in_bank[bank_of(cell_id)]++;
+    endfunction
+
     function string release_copy(int cell_id);
       int bank = bank_of(cell_id);
       case (state[cell_id])
         CELL_OUT: begin
           copies_left[cell_id]--;
           if (copies_left[cell_id] == 0) begin
-            state[cell_id] = CELL_FREE;
-            cells_in_use--;
+            make_free(cell_id);
             events[bank][1]++;
           end else begin
             events[bank][3]++;
           end
         end
         CELL_HELD: begin
-          state[cell_id] = CELL_FREE;
-          cells_in_use--;
+          make_free(cell_id);
           events[bank][1]++;
         end
         CELL_OFFERED: begin

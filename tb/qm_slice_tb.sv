@@ -196,6 +196,23 @@ module qm_slice_tb;
   int             lane_bank [LANES];
   longint         lane_since [LANES];
 
+  // refill order of each bank: offers held back in sweep order, then runs of one state word
+  typedef struct {
+    int     cell_id;
+    longint number;
+  } held_offer_t;
+
+  held_offer_t order_buffer [8][$];
+  longint      offer_count [8];
+  int          sweep_key [8];
+  int          run_word [8];
+  int          run_length [8];
+  int          run_highest [8];
+  bit          run_checked [8];
+  bit          order_hold [8];
+  longint      hold_cycle [8];
+  int          hold_offers [8];
+
   // counts
   longint enq_total = 0;
   longint deq_total = 0;
@@ -324,6 +341,17 @@ module qm_slice_tb;
     end
     lane_offered = '0;
     lane_taken = '0;
+    for (int b = 0; b < 8; b++) begin
+      order_buffer[b].delete();
+      offer_count[b] = 0;
+      sweep_key[b] = -1;
+      run_word[b] = -1;
+      run_length[b] = 0;
+      run_highest[b] = 0;
+      run_checked[b] = 1'b1;
+      order_hold[b] = 1'b0;
+      hold_offers[b] = 0;
+    end
     relink_active = 1'b0;
     divert_taken = 1'b0;
     fresh.delete();
@@ -372,6 +400,142 @@ module qm_slice_tb;
     end
   endfunction
 
+  // each bank's offers must follow its refills, which take the lowest free cells of the next word
+  // that holds any. A free of the bank holds the check, because a recycled cell or a late update
+  // changes that order, until 400 cycles have passed and 128 more of the bank's cells were offered.
+  function automatic void hold_order(int bank);
+    order_buffer[bank].delete();
+    order_hold[bank] = 1'b1;
+    run_checked[bank] = 1'b0;
+    hold_cycle[bank] = cycle;
+    hold_offers[bank] = 0;
+  endfunction
+
+  function automatic void check_refill_step(int bank, int word);
+    int last = run_word[bank];
+    int skipped = 0;
+    int lower = 0;
+
+    // words passed over
+    for (int w = (last + 1) % 128; w != word; w = (w + 1) % 128) begin
+      skipped += model.free_in_word[bank][w];
+    end
+    if (skipped > 0) begin
+      fail($sformatf("bank %0d offered word %0d after word %0d in cycle %0d, passing over %0d free cells in the words between",
+                     bank, word, last, cycle, skipped));
+    end
+    if (run_length[bank] == 0) begin
+      return;
+    end
+
+    // the word that was left
+    if (run_length[bank] % 8 != 0) begin
+      if (model.free_in_word[bank][last] > 0) begin
+        fail($sformatf("bank %0d offered %0d cells of word %0d and then word %0d in cycle %0d, leaving %0d free cells in word %0d",
+                       bank, run_length[bank], last, word, cycle, model.free_in_word[bank][last], last));
+      end
+    end else begin
+      for (int n = 0; n < run_highest[bank]; n++) begin
+        if (model.state[bank * 2048 + last * 16 + n] == CELL_FREE) begin
+          lower++;
+        end
+      end
+      if (lower > 0) begin
+        fail($sformatf("bank %0d offered %0d cells of word %0d up to cell %0d and then word %0d in cycle %0d, passing over %0d lower free cells in word %0d",
+                       bank, run_length[bank], last, run_highest[bank], word, cycle, lower, last));
+      end
+    end
+  endfunction
+
+  function automatic void check_order(int cell_id);
+    int bank = slice_model::bank_of(cell_id);
+    int word = slice_model::state_word_of(cell_id);
+    int nibble = cell_id & 15;
+
+    if (word != run_word[bank]) begin
+      if (run_checked[bank]) begin
+        check_refill_step(bank, word);
+      end
+      run_word[bank] = word;
+      run_length[bank] = 0;
+      run_highest[bank] = 0;
+      run_checked[bank] = !order_hold[bank];
+    end
+    run_length[bank]++;
+    if (nibble > run_highest[bank]) begin
+      run_highest[bank] = nibble;
+    end
+
+    // a word is refilled twice in a row only when no other word holds a free cell
+    if (run_checked[bank] && run_length[bank] > 8 && run_length[bank] % 8 == 1) begin
+      int elsewhere = model.free_in_bank[bank] - model.free_in_word[bank][word];
+      if (elsewhere > 0) begin
+        fail($sformatf("bank %0d offered %0d cells of word %0d in a row by cycle %0d, passing over %0d free cells in other words",
+                       bank, run_length[bank], word, cycle, elsewhere));
+      end
+    end
+  endfunction
+
+  // the sweep resumes after the largest gap between the keys held back
+  function automatic void resume_order(int bank);
+    int keys [$];
+    int widest;
+    order_hold[bank] = 1'b0;
+    foreach (order_buffer[bank][k]) begin
+      keys.push_back(order_buffer[bank][k].cell_id & 2047);
+    end
+    if (keys.size() == 0) begin
+      return;
+    end
+    keys.sort();
+    widest = keys[0] + 2048 - keys[keys.size() - 1];
+    sweep_key[bank] = keys[0] - 1;
+    for (int k = 1; k < keys.size(); k++) begin
+      if (keys[k] - keys[k - 1] > widest) begin
+        widest = keys[k] - keys[k - 1];
+        sweep_key[bank] = keys[k] - 1;
+      end
+    end
+  endfunction
+
+  // the slice offers a bank's cells in turn over the bank's 16 slots, and the bank sends a cell into
+  // any free slot, so a cell can come up to 17 offers early or late. The bench holds 32 offers of each
+  // bank back and passes on the one next in the refill sweep, or one that it has held for 64 offers.
+  function automatic void hold_back(int cell_id);
+    int bank = slice_model::bank_of(cell_id);
+    held_offer_t entry;
+    int next = 0;
+    int nearest = 2048;
+
+    entry.cell_id = cell_id;
+    entry.number = offer_count[bank];
+    offer_count[bank]++;
+    order_buffer[bank].push_back(entry);
+    if (order_hold[bank] && cycle - hold_cycle[bank] >= 400) begin
+      hold_offers[bank]++;
+      if (hold_offers[bank] == 128) begin
+        resume_order(bank);
+      end
+    end
+    if (order_buffer[bank].size() <= 32) begin
+      return;
+    end
+
+    if (offer_count[bank] - order_buffer[bank][0].number <= 64) begin
+      foreach (order_buffer[bank][k]) begin
+        int ahead = ((order_buffer[bank][k].cell_id & 2047) - sweep_key[bank] - 1) & 2047;
+        if (ahead < nearest) begin
+          nearest = ahead;
+          next = k;
+        end
+      end
+      sweep_key[bank] = order_buffer[bank][next].cell_id & 2047;
+    end
+    entry = order_buffer[bank][next];
+    order_buffer[bank].delete(next);
+    check_order(entry.cell_id);
+  endfunction
+
   function automatic void monitor_alloc();
     bit [7:0] new_banks = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -402,6 +566,7 @@ module qm_slice_tb;
         if (message != "") begin
           fail($sformatf("allocate lane %0d: %s", i, message));
         end
+        hold_back(cell_id);
         offer_total++;
       end
       if (taken) begin
@@ -584,6 +749,7 @@ module qm_slice_tb;
         if (message != "") begin
           fail($sformatf("free lane %0d: %s", i, message));
         end
+        hold_order(slice_model::bank_of(int'(free_drive.cell_id[i])));
         free_total++;
       end
     end
@@ -876,6 +1042,11 @@ module qm_slice_tb;
     return total;
   endfunction
 
+  // cells that the writer holds, drives on the enqueue lanes or has queued
+  function automatic int taken_cells();
+    return held.size() + $countones(enq_drive.valid) + queued_cells();
+  endfunction
+
   function automatic bit lanes_idle();
     return enq_script.size() == 0 && deq_script.size() == 0 && free_script.size() == 0 &&
            enq_drive.valid == '0 && deq_drive.valid == '0 && free_drive.valid == '0 &&
@@ -997,15 +1168,15 @@ module qm_slice_tb;
     longint start = cycle;
     held_limit = 16384 + 64;
     take_mask = '1;
-    while (held.size() < 16384) begin
+    while (taken_cells() < 16384) begin
       // lanes that take at random shift the refills of each bank against one another
       if (uneven) begin
         take_mask = LANES'($urandom) | LANES'($urandom);
       end
       tick();
       waited++;
-      stalled = (held.size() == last_count) ? stalled + 1 : 0;
-      last_count = held.size();
+      stalled = (taken_cells() == last_count) ? stalled + 1 : 0;
+      last_count = taken_cells();
       // a lane never takes two cells of one bank in a row, so when the last free cells lie
       // in one bank, a cell of another bank goes back for the lanes to pass on first
       if (stalled == 48) begin
@@ -1026,7 +1197,7 @@ module qm_slice_tb;
           end
         end
         stalled = 0;
-        last_count = held.size();
+        last_count = taken_cells();
       end
       if (waited == limit) begin
         int missing [8];
@@ -1042,8 +1213,8 @@ module qm_slice_tb;
             end
           end
         end
-        fail($sformatf("writer holds %0d of 16384 cells after %0d cycles; never offered by bank: %0d %0d %0d %0d %0d %0d %0d %0d, such as%s",
-                       held.size(), limit, missing[0], missing[1], missing[2], missing[3],
+        fail($sformatf("writer took %0d of 16384 cells after %0d cycles; never offered by bank: %0d %0d %0d %0d %0d %0d %0d %0d, such as%s",
+                       taken_cells(), limit, missing[0], missing[1], missing[2], missing[3],
                        missing[4], missing[5], missing[6], missing[7], listed));
         break;
       end
@@ -1076,7 +1247,7 @@ module qm_slice_tb;
   endtask
 
   // end of every run: queues drained and copies freed, then every cell is offered once more
-  task automatic final_check(int queue_count = 8);
+  task automatic final_check(int queue_count = 8, bit copy_updates = 1'b0);
     int offered = 0;
     enq_auto = 1'b0;
     deq_auto = 1'b0;
@@ -1091,7 +1262,18 @@ module qm_slice_tb;
     if (model.cells_in_use != offered) begin
       fail($sformatf("after the drain the model has %0d cells in use, and %0d are offered", model.cells_in_use, offered));
     end
+
+    // the multicast run enqueues held cells with two copies while the writer takes the cells.
+    // Once the refills sweep the banks a second time, each copy update rewrites a full state word
+    // beside them, which must not lead a refill past a word with free cells.
+    if (copy_updates) begin
+      enq_rate = 1.0;
+      multicast_share = 1.0;
+      copies_max = 2;
+      enq_auto = 1'b1;
+    end
     collect_all();
+    enq_auto = 1'b0;
     release_held();
     check_registers(queue_count);
   endtask
@@ -2058,10 +2240,11 @@ module qm_slice_tb;
   endtask
 
   // every fourth word of each bank freed whole, so that the refills skip three words at
-  // each step and wrap from the last group of words to the first
+  // each step and wrap from the last group of words to the first. Word 127 stays taken, so
+  // that the wrap needs the search across groups.
   task automatic sparse_sweep();
     int kept [$];
-    int phase = pick(0, 3);
+    int phase = pick(0, 2);
     int freed = 0;
     int waited = 0;
     collect_all();
@@ -2083,7 +2266,8 @@ module qm_slice_tb;
       tick();
       waited++;
     end
-    tick(64);
+    // the order check resumes 400 cycles after the last free, before the first wrap
+    tick(400);
     $display("sparse sweep: %0d cells of words %0d mod 4 freed", freed, phase);
     collect_all(4096, 1'b1);
   endtask
@@ -2241,10 +2425,84 @@ module qm_slice_tb;
       end
       if (round == 1) begin
         link_backlog(5 * 4 + 2);
+        link_read_wait(0);
       end
       drain();
     end
     test_relink();
+  endtask
+
+  // one cell on each of the first queues, each cell a packet
+  function automatic enq_bundle_t spread_cells(ref int cells [$], input int queues);
+    enq_bundle_t bundle = '0;
+    for (int q = 0; q < queues; q++) begin
+      bundle.valid[q] = 1'b1;
+      bundle.cell_id[q] = CELL_W'(cells.pop_front());
+      bundle.queue[q] = QUEUE_W'(q);
+      bundle.last[q] = 1'b1;
+      bundle.copies[q] = 4'd1;
+    end
+    return bundle;
+  endfunction
+
+  // link reads of one sub-bank that wait in the bank behind the link writes of their own words.
+  // Three queues keep two cells on each list, and in each round every queue gets one more cell,
+  // which writes the link of a list's tail. A request in the next cycle makes that list read the
+  // link while the write still waits. A round reads three links, so the first read of each round
+  // moves on by three entries of the read queue, and twelve rounds start one at every entry.
+  task automatic link_read_wait(int group);
+    int cells [$];
+    int queues = 3;
+    int rounds = 12;
+    int waited = 0;
+    deq_bundle_t request = '0;
+
+    // about one in 32 of the cells taken lies in the group
+    collect(held.size() + 40 * queues * (rounds + 4));
+    for (int i = 0; i < held.size() && cells.size() < queues * (rounds + 4); ) begin
+      if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == group) begin
+        cells.push_back(held[i]);
+        held.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    $display("link read wait run: %0d cells of bank %0d sub-bank %0d", cells.size(), group >> 2, group & 3);
+    if (cells.size() < queues * (rounds + 4)) begin
+      fail("too few cells in one sub-bank");
+      return;
+    end
+    for (int q = 0; q < queues; q++) begin
+      request.valid[q] = 1'b1;
+      request.queue[q] = QUEUE_W'(q);
+    end
+
+    // two cells on each list
+    for (int k = 0; k < 4; k++) begin
+      enq_script.push_back(spread_cells(cells, queues));
+    end
+    wait_scripts();
+
+    // a round of 18 cycles lets its reads end before the next cells arrive
+    for (int round = 0; round < rounds; round++) begin
+      enq_script.push_back(spread_cells(cells, queues));
+      deq_script.push_back('0);
+      deq_script.push_back(request);
+      wait_scripts();
+      tick(10);
+    end
+
+    while (queued_cells() > 0 && waited < 400) begin
+      if (deq_script.size() < 2) begin
+        deq_script.push_back(request);
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (queued_cells() > 0) begin
+      fail($sformatf("%0d cells stuck in the queues after link reads behind link writes", queued_cells()));
+    end
   endtask
 
   // a burst on one sub-bank with no requests until it is in, so that every cell after the
@@ -2553,7 +2811,7 @@ module qm_slice_tb;
       "link_credit": test_link_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    final_check((test_name == "apb") ? 32 : 8);
+    final_check((test_name == "apb") ? 32 : 8, test_name == "multicast");
     finish_bench();
   end
 
