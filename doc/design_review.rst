@@ -25,8 +25,8 @@ The plan of the slice was reviewed against the requirements before design work b
    * - R3
      - Lowest-first refills find the holes left by recent frees and yield 1.1 to 1.4 cells. The state port then needs 1.3 to 1.4 operations a cycle, and the slice allocates about 4.5 cells a cycle.
      - high
-     - Refills are next fit, up to eight cells each. A free that empties a cell while the pool is under half full recycles it straight into the pool.
-     - ``+test=workload``, ``+test=full`` (its last part runs the workload with 90% of the cells held)
+     - Refills are next fit, each of the eight lowest free cells of the next word that holds one. A free that empties a cell while the pool is under half full recycles it straight into the pool.
+     - ``+test=workload``, ``+test=full`` (its last part runs the workload with 90% of the cells held), and in every run the bench's check of the next-fit order of each bank's offers while no free is in flight
    * - R4
      - On a 5-cycle credit loop, 4 credits carry 0.8 entries a cycle against 0.75 frees plus copy updates. Lanes blocked for a credit saturate near 4.2 frees a cycle at ``REQ_DEPTH`` 4.
      - high
