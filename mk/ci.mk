@@ -1,7 +1,8 @@
 # CI: sign-off's function checks with coverage (the RTL is frozen) on both levels and on
 # the late change, the bank flow to placement with its checks, equivalence, early
 # sign-off of both levels (the top on its synthesized netlist) and the floorplan targets
-CI_STEP = BUILD=$(BUILD) scripts/ci_step.sh
+# each step runs alone, so the make flags of the two streams are not passed on
+CI_STEP = env -u MAKEFLAGS -u MFLAGS BUILD=$(BUILD) scripts/ci_step.sh
 
 .PHONY: ci ci-reset
 ci-reset:
