@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, and repeated with the same figures from an empty build folder at commit 63f2133 (qm_bank-12 and qm_bank_eco-02). Those of `qm_slice` come from the whole sign-off run of the layout built at commit 63f2133 (run qm_slice-27 in [runs/](runs/)), which ends SIGNOFF OPEN with 28 checks passed and only the size check open. The bench gained three checks after it (commit 1d9bbaf), and the mutant figures of the top come from sign-off's function checks on that bench (run qm_slice-28). Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, and repeated with the same figures from an empty build folder at commit 63f2133 (qm_bank-12 and qm_bank_eco-02). Those of `qm_slice` come from the whole sign-off run of the layout built at commit 63f2133 (run qm_slice-27 in [runs/](runs/)), which ends SIGNOFF OPEN with 28 checks passed and only the size check open. The top over the changed banks (`qm_slice_eco`, run qm_slice_eco-01 on the sources of commit 5ec0f0e) ends the same way, with 29 checks passed and only size open. The bench gained checks after those runs (commit 43a3371), and the mutant and coverage figures of both levels come from sign-off's function checks on that bench (run qm_slice-29). Flat timing comes from `make flat-timing` on that layout, the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sig
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
 | DRC and LVS | clean | clean | clean |
-| mutants caught, all and control | 85%, 70% | 86.7%, 85% | 96.7%, 95% (qm_slice-28) |
+| mutants caught, all and control | 85%, 70% | 96.7%, 95% (qm_slice-29) | 96.7%, 95% (qm_slice-29) |
 | lines and branches covered | 90% | 100%, 99.0% | 99.7%, 99.0% |
 | power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -35,15 +35,15 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top, every check but those below: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- The top over the changed banks (`qm_slice_eco`) has no whole sign-off verdict on the present layout. Its whole run (`signoff run signoff/qm_slice_eco.toml -j 4`, on the layout of qm_slice-27 merged with the changed bank) had passed 25 checks, with size open as for the top, when these records were written: lock, design, structure, placement, frozen, crossings, grid, equivalence, macros, coverage, LVS, bench, rtl, electrical, parasitics, slack, corners, power, ir, exceptions, clocks, constrained, sdc, gate simulation and routing. DRC and mutants had not finished. Its flat timing (`make flat-timing-eco`) equals that of the top in both modes and corners, since the late change leaves the top's netlist as it is.
-- Seven mutants survive the bank's bench in place (run qm_slice-28), five of them in the summary tree, one in the refill issue and one in a request-queue entry, with no check of their own yet, although both levels pass the bars. Two survive the top's bench (run qm_slice-28). One holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. The other sits in bank 3's summary tree and is seen only in a narrow order of operations on one word, for which no check has been written yet.
-- The bench's 12 runs took 42 s together, against 40 s, on a machine loaded with another sign-off run (qm_slice-28). The bound has not been measured on an idle machine since the last checks were added.
+- The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-01, 29 checks passed).
+- Two mutants survive the bank's bench in place and two the top's (run qm_slice-29). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. The other loads bank 3's summary bit of word 37 also while the state pipeline is idle, which shows only when a refill of that word directly follows another operation on it while it holds at least nine free cells. No check aimed at it has been written.
+- The bench's 12 runs took 35.9 s together, run one at a time on a lightly loaded machine (qm_slice-29), and up to 55 s inside whole sign-off runs beside other work.
 - The bench's scripted free path (`free_script`) is miscompiled by the simulator so that scripted frees are lost. No run uses it, and the late change's case goes through the reader's own path.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
