@@ -18,7 +18,7 @@
      static function register_e decode(logic [11:0] addr, output int bank, output int code, output int q);
 --- a/tb/qm_slice_tb.sv
 +++ b/tb/qm_slice_tb.sv
-@@ -177,6 +177,12 @@
+@@ -176,6 +176,12 @@
    int     stale_sent = 0;
    longint stale_cycle = 0;
  
@@ -31,7 +31,7 @@
    // dequeue requests in flight, by cycle modulo 8
    typedef struct packed {
      logic [LANES-1:0]              valid;
-@@ -341,6 +347,11 @@
+@@ -339,6 +345,11 @@
      end
      lane_offered = '0;
      lane_taken = '0;
@@ -43,7 +43,7 @@
      for (int b = 0; b < 8; b++) begin
        order_buffer[b].delete();
        offer_count[b] = 0;
-@@ -562,6 +573,10 @@
+@@ -560,6 +571,10 @@
          end
          lane_bank[i] = bank;
          lane_since[i] = cycle;
@@ -54,7 +54,7 @@
          message = model.offer(cell_id);
          if (message != "") begin
            fail($sformatf("allocate lane %0d: %s", i, message));
-@@ -745,7 +760,17 @@
+@@ -743,7 +758,17 @@
      end
      for (int i = 0; i < LANES; i++) begin
        if (free_drive.valid[i]) begin
@@ -73,7 +73,7 @@
          if (message != "") begin
            fail($sformatf("free lane %0d: %s", i, message));
          end
-@@ -1381,7 +1406,8 @@
+@@ -1377,7 +1402,8 @@
      end
    endtask
  
@@ -83,7 +83,7 @@
      for (int b = 0; b < 8; b++) begin
        logic [31:0] count [8];
        for (int c = 1; c < 8; c++) begin
-@@ -1389,16 +1415,16 @@
+@@ -1385,16 +1411,16 @@
          int waits;
          apb_read(slice_model::event_address(b, c), count[c], error, waits);
          if (error) begin
@@ -104,7 +104,7 @@
          end
        end
      end
-@@ -1561,6 +1587,138 @@
+@@ -1557,6 +1583,138 @@
      end
    endtask
  
@@ -243,7 +243,7 @@
    task automatic test_deq_loop();
      int q = pick(0, 31);
      int count = 120;
-@@ -1568,6 +1726,7 @@
+@@ -1564,6 +1722,7 @@
      real mean = 0.0;
      real rate;
      int waited = 0;

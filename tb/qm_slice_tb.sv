@@ -167,7 +167,6 @@ module qm_slice_tb;
   int     free_lanes = 8;
   pending_free_t pending_free [$];
   int     out_cells [$];
-  free_bundle_t free_script [$];
 
   // stale free of a cell that stays on its allocate lane
   bit     stale_probe = 1'b0;
@@ -322,7 +321,6 @@ module qm_slice_tb;
     out_cells.delete();
     enq_script.delete();
     deq_script.delete();
-    free_script.delete();
     claim_log.delete();
     for (int i = 0; i < 8; i++) begin
       request_ring[i] = '0;
@@ -908,8 +906,6 @@ module qm_slice_tb;
         stale_cycle = cycle + 1;
         $display("cycle %0d: stale free of cell 0x%04h on free lane %0d, offered on allocate lane %0d since cycle %0d",
                  cycle + 1, lane_field(alloc_cell, stale_lane), lane, stale_lane, lane_since[stale_lane]);
-      end else if (free_script.size() > 0) begin
-        bundle = free_script.pop_front();
       end else begin
         bundle = reader_bundle();
       end
@@ -1048,7 +1044,7 @@ module qm_slice_tb;
   endfunction
 
   function automatic bit lanes_idle();
-    return enq_script.size() == 0 && deq_script.size() == 0 && free_script.size() == 0 &&
+    return enq_script.size() == 0 && deq_script.size() == 0 &&
            enq_drive.valid == '0 && deq_drive.valid == '0 && free_drive.valid == '0 &&
            pending_free.size() == 0;
   endfunction
@@ -1521,7 +1517,7 @@ module qm_slice_tb;
 
   task automatic wait_scripts(int limit = 5000);
     int waited = 0;
-    while (enq_script.size() > 0 || deq_script.size() > 0 || free_script.size() > 0) begin
+    while (enq_script.size() > 0 || deq_script.size() > 0) begin
       tick();
       waited++;
       if (waited == limit) begin
