@@ -44,7 +44,6 @@ Open:
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-01, 29 checks passed).
 - Two mutants survive the bank's bench in place and two the top's (run qm_slice-29). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. The other loads bank 3's summary bit of word 37 also while the state pipeline is idle, which shows only when a refill of that word directly follows another operation on it while it holds at least nine free cells. No check aimed at it has been written.
 - The bench's 12 runs took 35.9 s together, run one at a time on a lightly loaded machine (qm_slice-29), and up to 55 s inside whole sign-off runs beside other work.
-- The bench's scripted free path (`free_script`) is miscompiled by the simulator so that scripted frees are lost. No run uses it, and the late change's case goes through the reader's own path.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
