@@ -11,11 +11,12 @@ function:
 	signoff run signoff/qm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_qm_slice
 
 # every level from its sources to GDS, sign-off and the project's own checks;
-# the layouts are built one after another, then the frozen levels and the late
-# change are judged side by side on half the threads each; every step runs on
-# whatever the others gave, and the target fails if any failed
-JUDGE_THREADS ?= 7
-.PHONY: signoff judge-frozen judge-late-change
+# the two banks are judged side by side on half the threads each, and the
+# two top-level runs one after the other, since two of them at once need more
+# memory than 48 GB; every step runs on whatever the others gave, and the
+# target fails if any failed
+BANK_JUDGE_THREADS ?= 7
+.PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -23,27 +24,17 @@ signoff:
 	$(MAKE) layout-qm_slice views-qm_slice || status=1; \
 	$(MAKE) synth-qm_bank_eco eco-qm_bank views-qm_bank_eco || status=1; \
 	$(MAKE) eco-qm_slice || status=1; \
-	$(MAKE) judge-frozen THREADS=$(JUDGE_THREADS) > $(BUILD)/signoff/judge_frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) judge-late-change THREADS=$(JUDGE_THREADS) > $(BUILD)/signoff/judge_late_change.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	cat $(BUILD)/signoff/judge_frozen.log $(BUILD)/signoff/judge_late_change.log; \
-	exit $$status
-
-judge-frozen:
-	status=0; \
-	$(MAKE) signoff-qm_bank || status=1; \
+	$(MAKE) signoff-qm_bank THREADS=$(BANK_JUDGE_THREADS) > $(BUILD)/signoff/judge_qm_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) signoff-qm_bank_eco THREADS=$(BANK_JUDGE_THREADS) || status=1; \
+	wait $$bank || status=1; \
+	cat $(BUILD)/signoff/judge_qm_bank.log; \
 	$(MAKE) checks-qm_bank || status=1; \
 	signoff run signoff/qm_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qm_slice || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) checks-qm_slice || status=1; \
-	$(MAKE) check-cases || status=1; \
-	exit $$status
-
-judge-late-change:
-	status=0; \
-	$(MAKE) signoff-qm_bank_eco || status=1; \
 	$(MAKE) flat-timing-eco || status=1; \
 	$(MAKE) signoff-qm_slice_eco || status=1; \
+	$(MAKE) check-cases || status=1; \
 	exit $$status
 
 # hand-off views of both levels, collected in one folder

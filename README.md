@@ -61,7 +61,7 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 | `make layout-qm_slice`, `make flat-timing` | the top to GDS, and flat timing across both levels in both modes |
 | `make eco-qm_bank`, `make eco-qm_slice`, `make flat-timing-eco` | the late change on the routed bank, the top's GDS over it, and flat timing with it |
 | `make checks-qm_bank`, `make checks-qm_slice`, `make check-cases` | the project's own checks of a finished level whose views are written (scan shift with the shift bus rule, unknowns after reset, SLVT share, utilization and channels, clock trees), and their failing cases |
-| `make signoff`, `make handoff` | every level rebuilt and judged, the late change included (the frozen levels and the late change are judged side by side, `JUDGE_THREADS` threads each), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels |
+| `make signoff`, `make handoff` | every level rebuilt and judged, the late change included (the two banks are judged side by side, the two top-level runs one after the other), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
