@@ -2233,6 +2233,7 @@ module qm_slice_tb;
     end
     drain();
     sparse_sweep();
+    stale_head_sweep();
   endtask
 
   // every fourth word of each bank freed whole, so that the refills skip three words at
@@ -2265,6 +2266,138 @@ module qm_slice_tb;
     // the order check resumes 400 cycles after the last free, before the first wrap
     tick(400);
     $display("sparse sweep: %0d cells of words %0d mod 4 freed", freed, phase);
+    collect_all(4096, 1'b1);
+  endtask
+
+  // An update queue that fills up keeps its oldest entry after it drains, and the idle state
+  // pipeline still looks at that entry. For every state word of every bank that holds free cells,
+  // two copy updates of cells of the word lead a full update queue, and eight stale frees of the
+  // cell that the bank offers, which lies in a word that a refill filled, take the rest. The frees
+  // are sent three cycles after the copy updates, so that they wait behind them in the slice and
+  // reach the bank one cycle later. The refills must still reach every free cell afterwards. A
+  // second pass covers the words that were full or sat in the pools during the first. A bank
+  // claims at most 48 cells ahead of its offers, six words, so the words from two before the
+  // offered cell's word to seven after it are taken again.
+  task automatic stale_head_sweep();
+    int lower [1024][$];
+    int kept [$];
+    bit again [1024];
+    int lane_cell_of [8];
+    longint last_round [8];
+    int rounds = 0;
+    take_mask = '0;
+    foreach (held[i]) begin
+      if ((held[i] & 15) < 8) begin
+        lower[held[i] >> 4].push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+    for (int pass = 0; pass < 2; pass++) begin
+      int waited = 0;
+
+      // the upper half of every word is freed, after the cells that the pools hold are taken
+      if (pass > 0) begin
+        take_mask = '1;
+        tick(64);
+        take_mask = '0;
+        tick(100);
+      end
+      kept.delete();
+      held.shuffle();
+      foreach (held[i]) begin
+        if ((held[i] & 15) >= 8) begin
+          pending_free_t item;
+          item.cell_id = held[i];
+          item.due = cycle;
+          pending_free.push_back(item);
+        end else begin
+          kept.push_back(held[i]);
+        end
+      end
+      held = kept;
+      while (!lanes_idle() && waited < 4000) begin
+        tick();
+        waited++;
+      end
+      tick(100);
+
+      // cells that the frees recycled are taken, so that each bank offers a cell of a full word
+      take_mask = '1;
+      tick(64);
+      take_mask = '0;
+      tick(100);
+      for (int b = 0; b < 8; b++) begin
+        lane_cell_of[b] = -1;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (alloc_valid[i]) begin
+          lane_cell_of[slice_model::bank_of(lane_field(alloc_cell, i))] = lane_field(alloc_cell, i);
+        end
+      end
+
+      if (pass == 0) begin
+        for (int b = 0; b < 8; b++) begin
+          for (int k = -2; k <= 7 && lane_cell_of[b] >= 0; k++) begin
+            again[b * 128 + (slice_model::state_word_of(lane_cell_of[b]) + k + 128) % 128] = 1'b1;
+          end
+        end
+      end
+
+      // one word of each bank in turn, each bank's queue drained and its credits back before the next
+      for (int b = 0; b < 8; b++) begin
+        last_round[b] = cycle - 20;
+      end
+      for (int w = 0; w < 128; w++) begin
+        for (int b = 0; b < 8; b++) begin
+          int key = b * 128 + w;
+          if (pass == 0 && model.free_in_word[b][w] == 0) begin
+            again[key] = 1'b1;
+          end
+          if (lane_cell_of[b] < 0 || lower[key].size() < 2 || model.free_in_word[b][w] == 0 ||
+              (pass > 0 && !again[key])) begin
+            continue;
+          end
+          while (cycle - last_round[b] < 20) begin
+            tick();
+          end
+          last_round[b] = cycle;
+          enq_script.push_back(enq_bundle_t'(one_enqueue(0, lower[key][0], (b * 4 + w) % 32, 1'b1, 2)
+                                             | one_enqueue(1, lower[key][1], (b * 4 + w) % 32, 1'b1, 2)));
+          enq_script.push_back('0);
+          lower[key].delete(0);
+          lower[key].delete(0);
+          for (int k = 0; k < 8; k++) begin
+            pending_free_t item;
+            item.cell_id = lane_cell_of[b];
+            item.due = cycle + 3;
+            pending_free.push_back(item);
+          end
+          rounds++;
+          tick(2);
+        end
+      end
+
+      // a stale free still on its way when the writer takes the cell would count as a valid free
+      waited = 0;
+      while (!lanes_idle() && waited < 1000) begin
+        tick();
+        waited++;
+      end
+      tick(50);
+    end
+    foreach (lower[key]) begin
+      foreach (lower[key][k]) begin
+        held.push_back(lower[key][k]);
+      end
+    end
+    $display("stale head sweep: %0d words led a full update queue", rounds);
+    if (rounds < 1024) begin
+      fail($sformatf("the stale head sweep led %0d update queues, fewer than one a word", rounds));
+    end
+    wait_scripts();
+    tick(400);
     collect_all(4096, 1'b1);
   endtask
 
