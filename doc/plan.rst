@@ -50,7 +50,7 @@ A free takes one copy off the state of its cell. The state is the number of copi
 
 The pool holds up to eight entries, each a state word number with a mask of its claimed cells, and up to 32 cells in all. A refill or a recycle pushes one entry, and the pool streams the lowest cell of its oldest entry into the lowest free slot. One entry is kept spare for a refill, which is why a recycle needs two free entries.
 
-A refill reads the next word with a free cell after the one last refilled (next fit), claims the lowest eight free cells of it, or all when it has fewer, in one masked write and pushes them into the pool. Only one refill is in the state pipeline at a time, and it starts only while the pool holds at most 24 cells and has an entry free. Next fit leaves a freed cell free for a full sweep of the bank before it is claimed again. A flop summary holds one bit per word that has a free cell. A two-stage encoder, over groups of eight words, finds the next such word after the last one refilled and wraps to the lowest. The summary bit of a word is cleared when a refill of the word is issued, and set again from the word that the refill writes.
+A refill reads the next word with a free cell after the one last refilled (next fit), claims the lowest eight free cells of it, or all when it has fewer, in one masked write and pushes them into the pool. Only one refill is in the state pipeline at a time, and it starts only while the pool holds at most 24 cells and has an entry free. Next fit leaves a freed cell free for a full sweep of the bank before it is claimed again. A flop summary holds one bit per word that has a free cell. A two-stage encoder, over groups of eight words, finds the next such word after the last one refilled and wraps to the lowest. The summary bit of a word is cleared when a refill of the word is issued, and set again from the word that the refill writes. Only an operation in the modify stage writes a summary bit. An idle stage still holds the entry that the update queue shows at its head, and once the queue has been full and drained that is an old entry of any word, so the stage must write nothing then.
 
 Every write of the state memory is masked to the nibbles that it changes. The update queue has priority over refills. A refill goes first only when the pool holds fewer than 16 cells, and otherwise takes a cycle in which no update is waiting.
 
