@@ -43,3 +43,6 @@ qm_bank_eco-02,2026-12-24,qm_bank_eco,63f2133,signoff,0.000,0.000,0.011,0,0,3746
 qm_slice-28,2026-12-24,qm_slice,1d9bbaf,bench,,,,,,,,bench checks on idle enqueue lanes, a link write backlog on one sub-bank and core reads with a slow clk; mutants 96.7% and 95% (survivors 14 and 107 left); runs 42 s under load
 qm_slice_eco-01,2026-12-24,qm_slice_eco,5ec0f0e,signoff,0.000,0.000,0.011,0,0,15734,125737,top of qm_slice-27 over the changed banks; 29 checks passed; SIGNOFF OPEN on size 63136 only; survivors 14 and 107; bench 55 s under load
 qm_slice-29,2026-12-24,qm_slice,43a3371,bench,,,,,,,,next-fit order check of each bank's offers; bank mutants 96.7% and 95% (survivors 11 and 92, timing only); top 96.7% and 95% (survivors 14 and 107); runs 35.9 s on an idle machine
+qm_bank-13,2026-12-24,qm_bank,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.3,25687,whole sign-off from an empty build folder; SIGNOFF PASS with the figures of qm_bank-12
+qm_bank_eco-03,2026-12-24,qm_bank_eco,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole sign-off from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-02
+qm_slice-30,2026-12-24,qm_slice,c1b02c6,route,0.000,0.000,0.011,0,,15734,125737,layout rebuilt from an empty build folder with the figures of qm_slice-27 (flat +8.4 ps); both top sign-off runs side by side ran out of memory and were killed
