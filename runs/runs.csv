@@ -46,3 +46,4 @@ qm_slice-29,2026-12-24,qm_slice,43a3371,bench,,,,,,,,next-fit order check of eac
 qm_bank-13,2026-12-24,qm_bank,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.3,25687,whole sign-off from an empty build folder; SIGNOFF PASS with the figures of qm_bank-12
 qm_bank_eco-03,2026-12-24,qm_bank_eco,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole sign-off from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-02
 qm_slice-30,2026-12-24,qm_slice,c1b02c6,route,0.000,0.000,0.011,0,,15734,125737,layout rebuilt from an empty build folder with the figures of qm_slice-27 (flat +8.4 ps); both top sign-off runs side by side ran out of memory and were killed
+qm_slice-31,2026-12-24,qm_slice,4b7d811,signoff,0.000,0.000,0.011,0,0,15734,125737,full update queue led by copy updates of every word in the state-word run; mutants 96.7% and 100% (survivor 14 only; 107 caught); 29 checks passed; SIGNOFF OPEN on size only; runs 48 s beside other work
