@@ -18,7 +18,7 @@
      static function register_e decode(logic [11:0] addr, output int bank, output int code, output int q);
 --- a/tb/qm_slice_tb.sv
 +++ b/tb/qm_slice_tb.sv
-@@ -176,6 +176,12 @@
+@@ -177,6 +177,12 @@
    int     stale_sent = 0;
    longint stale_cycle = 0;
  
@@ -31,7 +31,7 @@
    // dequeue requests in flight, by cycle modulo 8
    typedef struct packed {
      logic [LANES-1:0]              valid;
-@@ -339,6 +345,11 @@
+@@ -340,6 +346,11 @@
      end
      lane_offered = '0;
      lane_taken = '0;
@@ -43,7 +43,7 @@
      for (int b = 0; b < 8; b++) begin
        order_buffer[b].delete();
        offer_count[b] = 0;
-@@ -560,6 +571,10 @@
+@@ -561,6 +572,10 @@
          end
          lane_bank[i] = bank;
          lane_since[i] = cycle;
@@ -54,7 +54,7 @@
          message = model.offer(cell_id);
          if (message != "") begin
            fail($sformatf("allocate lane %0d: %s", i, message));
-@@ -743,7 +758,17 @@
+@@ -744,7 +759,17 @@
      end
      for (int i = 0; i < LANES; i++) begin
        if (free_drive.valid[i]) begin
@@ -73,23 +73,27 @@
          if (message != "") begin
            fail($sformatf("free lane %0d: %s", i, message));
          end
-@@ -1377,7 +1402,8 @@
-     end
+@@ -1390,7 +1415,8 @@
    endtask
  
--  task automatic check_events();
-+  task automatic check_events(string when = "");
+   // all banks, or a run of banks that starts with the seed
+-  task automatic check_events(int banks = 8);
++  task automatic check_events(int banks = 8, string when = "");
 +    string prefix = (when == "") ? "" : {when, ", "};
-     for (int b = 0; b < 8; b++) begin
+     for (int k = 0; k < banks; k++) begin
+       int b = (banks == 8) ? k : (seed * 2 + k) % 8;
        logic [31:0] count [8];
-       for (int c = 1; c < 8; c++) begin
-@@ -1385,16 +1411,16 @@
+@@ -1400,7 +1426,7 @@
          int waits;
          apb_read(slice_model::event_address(b, c), count[c], error, waits);
          if (error) begin
 -          fail($sformatf("read of EVENT[%0d][%0d] ended with pslverr", b, c));
 +          fail($sformatf("%sread of EVENT[%0d][%0d] ended with pslverr", prefix, b, c));
          end
+       end
+       // a cell that the writer gave back while the counters were read moves them: read again
+@@ -1410,12 +1436,12 @@
+         continue;
        end
        if (count[1] + count[2] !== 32'(model.events[b][1])) begin
 -        fail($sformatf("bank %0d: EVENT codes 1 and 2 sum to %0d, expected %0d last frees",
@@ -104,7 +108,7 @@
          end
        end
      end
-@@ -1557,6 +1583,138 @@
+@@ -1578,6 +1604,138 @@
      end
    endtask
  
@@ -237,13 +241,13 @@
 +    if (again == 0) begin
 +      fail("both returned cells were recycled, so no cell was freed a second time");
 +    end
-+    check_events("after frees of free cells");
++    check_events(8, "after frees of free cells");
 +  endtask
 +
    task automatic test_deq_loop();
      int q = pick(0, 31);
      int count = 120;
-@@ -1564,6 +1722,7 @@
+@@ -1585,6 +1743,7 @@
      real mean = 0.0;
      real rate;
      int waited = 0;
