@@ -1,5 +1,7 @@
 include = "signoff/qm_slice.limits.toml"
 design = "design.json"
+# the top's timing audit has taken up to an hour, the time-out at the default patience
+patience = 5
 
 # the routed layout; an early run takes the placed DEF,
 # build/qm_slice/placed/qm_slice.def (make early-qm_slice)

@@ -1,5 +1,7 @@
 include = "signoff/qm_slice.limits.toml"
 design = "designs/qm_slice_eco.json"
+# the top's timing audit has taken up to an hour, the time-out at the default patience
+patience = 5
 
 # the routed top as signed off, with its GDS merged again over the changed banks
 [files]
