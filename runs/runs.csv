@@ -47,3 +47,7 @@ qm_bank-13,2026-12-24,qm_bank,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.3,25687
 qm_bank_eco-03,2026-12-24,qm_bank_eco,c1b02c6,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole sign-off from an empty build folder; SIGNOFF PASS with the figures of qm_bank_eco-02
 qm_slice-30,2026-12-24,qm_slice,c1b02c6,route,0.000,0.000,0.011,0,,15734,125737,layout rebuilt from an empty build folder with the figures of qm_slice-27 (flat +8.4 ps); both top sign-off runs side by side ran out of memory and were killed
 qm_slice-31,2026-12-24,qm_slice,4b7d811,signoff,0.000,0.000,0.011,0,0,15734,125737,full update queue led by copy updates of every word in the state-word run; mutants 96.7% and 100% (survivor 14 only; 107 caught); 29 checks passed; SIGNOFF OPEN on size only; runs 48 s beside other work
+qm_bank-14,2026-12-24,qm_bank,988433a,signoff,0.000,0.000,0.011,0,0,3746.3,25687,bench with the final check shortened; SIGNOFF PASS with the figures of qm_bank-13; mutants 96.7% and 95% (survivors 11 and 92); runs 35.9 s beside other runs
+qm_bank_eco-04,2026-12-24,qm_bank_eco,988433a,signoff,0.000,0.000,0.011,0,0,3746.7,25691,bench with the final check shortened; SIGNOFF PASS with the figures of qm_bank_eco-03; runs 37.8 s beside other runs
+qm_slice-32,2026-12-24,qm_slice,988433a,signoff,,,,0,0,15734,125737,bench with the final check shortened (12 runs 31.8 s alone on an idle machine); SIGNOFF FAIL: the timing audit ran into its 60-minute time-out with 27 threads on 15 cores and the bank runs rewrote their reports during the run; bench checks passed (mutants 96.7% and 100%; gatesim 1688 s)
+qm_slice_eco-02,2026-12-24,qm_slice_eco,988433a,bench,,,,,,,,function checks and power with the new bench; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); gatesim 1125 s; 261.39 mW as before
