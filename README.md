@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03). Those of `qm_slice` come from the whole sign-off run qm_slice-31 on commit 4b7d811, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. The top over the changed banks (`qm_slice_eco`, run qm_slice_eco-01 on the sources of commit 5ec0f0e) ends the same way, with 29 checks passed and only size open. It has not been judged with the bench of commit 4b7d811. The bank's mutant and coverage figures come from the CI run on commit 4b7d811. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. The top over the changed banks (`qm_slice_eco`) ended the same way in its whole run qm_slice_eco-01 on the sources of commit 5ec0f0e, with 29 checks passed and only size open, and its function checks (lock, design, bench, coverage, mutants, gate simulation and power) passed again with the bench of commit 988433a in run qm_slice_eco-02. The bank's mutant and coverage figures come from qm_bank-14. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -24,7 +24,8 @@ The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sig
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
 | DRC and LVS | clean | clean | clean |
-| mutants caught, all and control | 85%, 70% | 96.7%, 95% (CI on 4b7d811) | 96.7%, 100% (qm_slice-31) |
+| mutants caught, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 100% |
+| bench, 12 runs together | under 40 s | | 31.8 s alone on an idle machine (commit 988433a), 27.0 s in qm_slice-33 |
 | lines and branches covered | 90% | 100%, 99.0% | 99.7%, 98.95% |
 | power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -35,16 +36,15 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-01, 29 checks passed).
-- Two mutants survive the bank's bench in place and one the top's (run qm_slice-31). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- The bench's 12 runs took 35.9 s together on a lightly loaded machine before the full-queue case was added (qm_slice-29), and 48 s in the whole run qm_slice-31 beside other work. They have not been measured on an idle machine since, so the 40 s bound is open.
-- The top over the changed banks has not been judged with the bench of commit 4b7d811.
+- The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-01, 29 checks passed). Its layout checks have not been repeated since the bench of commit 988433a, which changes none of their inputs, nor with the higher patience of commit 2344df5.
+- CI passed its 14 steps in 2,173 s on commit 988433a, beside three sign-off runs, against the aim of 20 minutes. It has not been timed on an idle machine since.
+- Two mutants survive the bank's bench in place and one the top's (runs qm_bank-14 and qm_slice-33). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
