@@ -43,3 +43,5 @@ The whole sign-off of the top (``signoff run signoff/qm_slice.toml -j 12``) was 
      - 85 min
 
 The timing audit that feeds the clocks, sdc, constrained and exceptions checks ended about 57 minutes after the slack check, just inside the old 60-minute time-out, so the higher patience is what lets it finish on a loaded machine. The levels check passed, which confirms that qm_slice-32 failed it only because the bank runs were rewriting their reports at the time.
+
+CI on a fresh clone of commit 89caebf, with nothing else running, passed its 14 steps in 1,675 s, against the aim of 20 minutes. The top's function check took 876 s of it, 869 s in its mutant check, and the bank's 274 s. The 12 runs took 31.0 s there at the top and 30.4 s for the bank's check.

@@ -43,7 +43,7 @@ Open:
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-01, 29 checks passed). Its layout checks have not been repeated since the bench of commit 988433a, which changes none of their inputs, nor with the higher patience of commit 2344df5.
-- CI passed its 14 steps in 2,173 s on commit 988433a, beside three sign-off runs, against the aim of 20 minutes. It has not been timed on an idle machine since.
+- CI passed its 14 steps in 1,675 s (28 minutes) on commit 89caebf with nothing else running, against the aim of 20 minutes. The top's mutant check takes 869 s of it. Inside CI the 12 runs took 31.0 s at the top and 30.4 s for the bank's check.
 - Two mutants survive the bank's bench in place and one the top's (runs qm_bank-14 and qm_slice-33). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
