@@ -52,3 +52,4 @@ qm_bank_eco-04,2026-12-24,qm_bank_eco,988433a,signoff,0.000,0.000,0.011,0,0,3746
 qm_slice-32,2026-12-24,qm_slice,988433a,signoff,,,,0,0,15734,125737,bench with the final check shortened (12 runs 31.8 s alone on an idle machine); SIGNOFF FAIL: the timing audit ran into its 60-minute time-out with 27 threads on 15 cores and the bank runs rewrote their reports during the run; bench checks passed (mutants 96.7% and 100%; gatesim 1688 s)
 qm_slice_eco-02,2026-12-24,qm_slice_eco,988433a,bench,,,,,,,,function checks and power with the new bench; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); gatesim 1125 s; 261.39 mW as before
 qm_slice-33,2026-12-24,qm_slice,2344df5,signoff,0.000,0.000,0.011,0,0,15734,125737,the top alone with the new bench and patience 5; 29 checks passed; SIGNOFF OPEN on size only; mutants 96.7% and 100% (survivor 14); runs 27.0 s; whole run 85 min
+qm_slice_eco-03,2026-12-24,qm_slice_eco,279e69b,signoff,0.000,0.000,0.011,0,0,15734,125737,the top over the changed banks judged whole with the new bench and patience 5; 30 checks passed; SIGNOFF OPEN on size only; survivor 14; audit ended 67 min after slack; whole run 99 min
