@@ -76,7 +76,7 @@ The plan of the slice was reviewed against the requirements before design work b
      - Credits returned only by queue type could not protect the individual sub-bank queues, and one sub-bank queue could overflow.
      - high
      - Fixed. A credit counter for each link write queue and each update queue, five a bank, and at most two link reads outstanding per sub-bank in place of read credits.
-     - ``+test=link_credit``
+     - ``+test=link_credit`` (bursts on the link read and link write queues of every sub-bank)
    * - E
      - Asynchronous reset assertion fed the synchronous reset logic directly, untimed.
      - medium

@@ -2576,8 +2576,13 @@ module qm_slice_tb;
         fail($sformatf("%0d cells stuck in the queues after a burst on one sub-bank", queued_cells()));
       end
       if (round == 1) begin
-        link_backlog(5 * 4 + 2);
-        link_read_wait(0);
+        // the read and write queues of every sub-bank, each in another bank
+        for (int sub = 0; sub < 4; sub++) begin
+          link_read_wait((sub * 3 % 8) * 4 + sub);
+        end
+        for (int sub = 0; sub < 4; sub++) begin
+          link_backlog(((sub * 5 + 3) % 8) * 4 + sub);
+        end
       end
       drain();
     end
