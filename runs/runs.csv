@@ -53,3 +53,7 @@ qm_slice-32,2026-12-24,qm_slice,988433a,signoff,,,,0,0,15734,125737,bench with t
 qm_slice_eco-02,2026-12-24,qm_slice_eco,988433a,bench,,,,,,,,function checks and power with the new bench; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); gatesim 1125 s; 261.39 mW as before
 qm_slice-33,2026-12-24,qm_slice,2344df5,signoff,0.000,0.000,0.011,0,0,15734,125737,the top alone with the new bench and patience 5; 29 checks passed; SIGNOFF OPEN on size only; mutants 96.7% and 100% (survivor 14); runs 27.0 s; whole run 85 min
 qm_slice_eco-03,2026-12-24,qm_slice_eco,279e69b,signoff,0.000,0.000,0.011,0,0,15734,125737,the top over the changed banks judged whole with the new bench and patience 5; 30 checks passed; SIGNOFF OPEN on size only; survivor 14; audit ended 67 min after slack; whole run 99 min
+qm_bank-15,2026-12-25,qm_bank,bc15135,bench,,,,,0,,,second draws: DRC seeds 2 and 3 clean (36 of 112 windows each); mutant seed 2 left survivors 17 (unreachable count bit) and 27 (sub-bank 2 read queue); link credit run on every sub-bank catches 27; function checks with gatesim and power 7 of 7 passed; mutants 96.7% and 95%; 31.12 mW
+qm_bank_eco-05,2026-12-25,qm_bank_eco,bc15135,bench,,,,,,,,function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 95% (survivors 11 and 92); 31.12 mW
+qm_slice-34,2026-12-25,qm_slice,bc15135,bench,,,,,0,,,second draw of DRC windows (seed 2) clean on 307 of 1534 windows; function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW
+qm_slice_eco-04,2026-12-25,qm_slice_eco,bc15135,bench,,,,,,,,function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW

@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open. The bank's mutant and coverage figures come from qm_bank-14. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the bench of commit bc15135 (qm_slice-34). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the bench of commit bc15135 (qm_slice_eco-04). The bank's mutant and coverage figures come from qm_bank-14. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -23,9 +23,9 @@ The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sig
 | static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 1.43% VDD, 1.17% VSS |
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
-| DRC and LVS | clean | clean | clean |
+| DRC and LVS | clean | clean, and on two more draws of windows (qm_bank-15) | clean, and on a second draw of windows (qm_slice-34) |
 | mutants caught, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 100% |
-| bench, 12 runs together | under 40 s | | 31.8 s alone on an idle machine (commit 988433a), 27.0 s in qm_slice-33 |
+| bench, 12 runs together | under 40 s | | 31.3 s and 38.8 s in two measurements alone on an idle machine (commit bc15135), 35.9 s in qm_slice-34 beside the bank's runs |
 | lines and branches covered | 90% | 100%, 99.0% | 99.7%, 98.95% |
 | power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -43,7 +43,7 @@ Open:
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
-- Two mutants survive the bank's bench in place and one the top's (runs qm_bank-14 and qm_slice-33). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
+- Two mutants survive the bank's bench in place and one the top's (runs qm_bank-15 and qm_slice-34). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. A second draw of the bank's mutants (qm_bank-15) leaves one more, which clears a bit of the pool's cell count that the count never reaches. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
