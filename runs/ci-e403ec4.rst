@@ -32,3 +32,5 @@ On commit 89caebf the longer of CI's two streams ran the bank's, the top's and t
      - 41 s, beside the flow steps
 
 Each function check takes a little longer beside the other stream, and the bench's note that over 40 s slows the gate simulation and mutants is printed, but CI now ends within the aim of 20 minutes.
+
+On a fresh clone of commit 64737fc, whose link credit run covers every sub-bank, CI passed its 14 steps in 1,083 s, again with nothing else running.

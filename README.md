@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the bench of commit bc15135 (qm_slice-34). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the bench of commit bc15135 (qm_slice_eco-04). The bank's mutant and coverage figures come from qm_bank-14. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the bench of commit bc15135 (qm_slice-34). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the bench of commit bc15135 (qm_slice_eco-04). The bank's mutant and coverage figures come from qm_bank-15. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -36,14 +36,14 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 with nothing else running), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
 - The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
-- Two mutants survive the bank's bench in place and one the top's (runs qm_bank-15 and qm_slice-34). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. A second draw of the bank's mutants (qm_bank-15) leaves one more, which clears a bit of the pool's cell count that the count never reaches. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
+- Two mutants survive the bank's bench in place and one the top's (runs qm_bank-15 and qm_slice-34). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. A second draw of the bank's mutants (qm_bank-15) left two more. The link credit run has caught one of them, which empties a sub-bank's read queue, since it was extended to every sub-bank in commit bc15135. The other clears a bit of the pool's cell count that the count never reaches. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
