@@ -318,7 +318,7 @@ Resets
      - 4 ``pclk`` cycles
      - APB slave idle, ``SCRATCH`` 0
 
-The core reset takes hold at most four ``clk`` cycles after ``rst_n`` falls. Transfers in those cycles are lost, and so are responses still due. From then until the end of the clear, ``alloc_valid``, every ``ready`` and ``deq_rsp_valid`` are low and ``deq_avail`` is 0. After ``rst_n`` rises, each bank clears its cell states (128 cycles), and the lanes open at most 160 ``clk`` cycles after the rise, with ``STATUS`` bit 0 set. ``enq_ready``, ``deq_ready`` and ``free_ready`` rise in the same cycle, and ``alloc_valid`` rises on a lane once it has a cell. A transfer in the first cycle in which ``ready`` is high is accepted normally. For APB, the core leaves reset when its synchronizer releases it, before the clear ends, and ``STATUS`` reads 0 during the clear.
+The core reset takes hold at most four ``clk`` cycles after ``rst_n`` falls. Transfers in those cycles are lost, and so are responses still due. From then until the end of the clear, ``alloc_valid``, every ``ready`` and ``deq_rsp_valid`` are low and ``deq_avail`` is 0. After ``rst_n`` rises, each bank clears its cell states (128 cycles), and the lanes open with ``STATUS`` bit 0 set. Counting the rising edges of ``clk`` from the first one at which ``rst_n`` is high as edge 1, every ``ready`` is first high when sampled at edge 138. A rise of ``rst_n`` close to an edge can move this by one edge either way, because it passes a synchronizer, so the lanes open at edge 137 to 139. ``enq_ready``, ``deq_ready`` and ``free_ready`` rise in the same cycle, and ``alloc_valid`` rises on a lane once it has a cell. A transfer in the first cycle in which ``ready`` is high is accepted normally. For APB, the core leaves reset when its synchronizer releases it, before the clear ends, and ``STATUS`` reads 0 during the clear.
 
 A core reset alone leaves ``SCRATCH`` and the APB block as they are. An APB access to a core register that is in progress ends with ``apb_pslverr`` once the core leaves reset. A request raised before or during the core reset is answered with an error and no effect. The exception is an access that the core had already performed and acknowledged before its reset took hold, which ends normally, at most four ``pclk`` cycles after ``rst_n`` falls, because the reset reaches the APB block only through a synchronizer.
 

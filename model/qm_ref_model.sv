@@ -50,6 +50,9 @@ package qm_ref_model;
     int          free_in_word [BANKS][128];
     int          free_in_bank [BANKS];
 
+    // cells in state CELL_FREE that the bench knows a bank has claimed
+    bit          claimed [CELLS];
+
     // history for failure reports; the lists of a queue take alternate cells
     int          recent [QUEUES][2];
     int          list_before [CELLS];
@@ -68,6 +71,7 @@ package qm_ref_model;
         state[c] = CELL_FREE;
         copies_left[c] = 0;
         copies_total[c] = 0;
+        claimed[c] = 1'b0;
       end
       for (int q = 0; q < QUEUES; q++) begin
         queue[q].delete();
@@ -120,6 +124,7 @@ package qm_ref_model;
         return $sformatf("cell 0x%04h offered while %s", cell_id, state[cell_id].name());
       end
       state[cell_id] = CELL_OFFERED;
+      claimed[cell_id] = 1'b0;
       cells_in_use++;
       free_in_word[bank_of(cell_id)][state_word_of(cell_id)]--;
       free_in_bank[bank_of(cell_id)]--;
@@ -224,6 +229,10 @@ package qm_ref_model;
 
     function string release_copy(int cell_id);
       int bank = bank_of(cell_id);
+      if (claimed[cell_id]) begin
+        events[bank][5]++;
+        return "";
+      end
       case (state[cell_id])
         CELL_OUT: begin
           copies_left[cell_id]--;
@@ -245,6 +254,14 @@ package qm_ref_model;
           return $sformatf("bench freed cell 0x%04h while %s", cell_id, state[cell_id].name());
         end
       endcase
+      return "";
+    endfunction
+
+    // a free of a cell that the bench knows to be free and not claimed, dropped without an event
+    function string release_unclaimed(int cell_id);
+      if (state[cell_id] != CELL_FREE) begin
+        return $sformatf("bench freed cell 0x%04h as free and unclaimed while %s", cell_id, state[cell_id].name());
+      end
       return "";
     endfunction
 

@@ -6,7 +6,8 @@ module qm_slice_tb;
   localparam int CELL_W = 14;
   localparam int QUEUE_W = 5;
   localparam int RSP_LATENCY = 4;
-  localparam int OPEN_LIMIT = 160;
+  localparam int OPEN_EARLIEST = 137;
+  localparam int OPEN_LATEST = 139;
 
   // clocks and resets
 
@@ -126,7 +127,8 @@ module qm_slice_tb;
   int     rise_edges = 0;
   int     opens = 0;
   longint open_cycle = 0;
-  int     worst_open_latency = 0;
+  int     fastest_open = 0;
+  int     slowest_open = 0;
 
   // writer
   int     held [$];
@@ -176,6 +178,12 @@ module qm_slice_tb;
   int     stale_cell = 0;
   int     stale_sent = 0;
   longint stale_cycle = 0;
+
+  // frees of cells that are free and not claimed, and the words of the first and latest offer of each bank
+  int     unclaimed_pending [int];
+  int     unclaimed_frees = 0;
+  int     first_word [8];
+  int     front_word [8];
 
   // dequeue requests in flight, by cycle modulo 8
   typedef struct packed {
@@ -266,8 +274,8 @@ module qm_slice_tb;
       return;
     end
     finished = 1'b1;
-    $display("cycles %0d, enqueued %0d, dequeued %0d, empty responses %0d, guaranteed requests %0d, frees %0d, offers %0d, lane openings %0d, slowest opening %0d cycles",
-             cycle, enq_total, deq_total, empty_total, required_total, free_total, offer_total, opens, worst_open_latency);
+    $display("cycles %0d, enqueued %0d, dequeued %0d, empty responses %0d, guaranteed requests %0d, frees %0d, offers %0d, lane openings %0d, fastest opening at edge %0d, slowest opening at edge %0d",
+             cycle, enq_total, deq_total, empty_total, required_total, free_total, offer_total, opens, fastest_open, slowest_open);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -340,6 +348,11 @@ module qm_slice_tb;
     end
     lane_offered = '0;
     lane_taken = '0;
+    unclaimed_pending.delete();
+    for (int b = 0; b < 8; b++) begin
+      first_word[b] = -1;
+      front_word[b] = -1;
+    end
     for (int b = 0; b < 8; b++) begin
       order_buffer[b].delete();
       offer_count[b] = 0;
@@ -561,6 +574,10 @@ module qm_slice_tb;
         end
         lane_bank[i] = bank;
         lane_since[i] = cycle;
+        if (first_word[bank] < 0) begin
+          first_word[bank] = slice_model::state_word_of(cell_id);
+        end
+        front_word[bank] = slice_model::state_word_of(cell_id);
         message = model.offer(cell_id);
         if (message != "") begin
           fail($sformatf("allocate lane %0d: %s", i, message));
@@ -744,11 +761,24 @@ module qm_slice_tb;
     end
     for (int i = 0; i < LANES; i++) begin
       if (free_drive.valid[i]) begin
-        string message = model.release_copy(int'(free_drive.cell_id[i]));
+        int cell_id = int'(free_drive.cell_id[i]);
+        string message;
+        if (unclaimed_pending.exists(cell_id)) begin
+          message = model.release_unclaimed(cell_id);
+          unclaimed_pending[cell_id] = unclaimed_pending[cell_id] - 1;
+          if (unclaimed_pending[cell_id] == 0) begin
+            unclaimed_pending.delete(cell_id);
+          end
+        end else begin
+          message = model.release_copy(cell_id);
+        end
         if (message != "") begin
           fail($sformatf("free lane %0d: %s", i, message));
         end
-        hold_order(slice_model::bank_of(int'(free_drive.cell_id[i])));
+        // a free of a claimed cell changes no order
+        if (!model.claimed[int'(free_drive.cell_id[i])]) begin
+          hold_order(slice_model::bank_of(int'(free_drive.cell_id[i])));
+        end
         free_total++;
       end
     end
@@ -939,25 +969,31 @@ module qm_slice_tb;
         rise_edges = 0;
       end
       if (phase == PH_CLEAR) begin
+        // edge 1 is the first edge at which rst_n is high
         rise_edges++;
         if (enq_ready !== '0 || deq_ready !== '0 || free_ready !== '0) begin
           if (enq_ready !== '1 || deq_ready !== '1 || free_ready !== '1) begin
             fail($sformatf("lanes did not open together: enq_ready %b deq_ready %b free_ready %b",
                            enq_ready, deq_ready, free_ready));
           end
-          if (rise_edges > OPEN_LIMIT + 1) begin
-            fail($sformatf("lanes opened %0d cycles after rst_n rose", rise_edges));
+          if (rise_edges < OPEN_EARLIEST || rise_edges > OPEN_LATEST) begin
+            fail($sformatf("lanes opened at edge %0d after rst_n rose, expected edge %0d to %0d",
+                           rise_edges, OPEN_EARLIEST, OPEN_LATEST));
           end
-          if (rise_edges > worst_open_latency) begin
-            worst_open_latency = rise_edges;
+          if (opens == 0 || rise_edges < fastest_open) begin
+            fastest_open = rise_edges;
+          end
+          if (rise_edges > slowest_open) begin
+            slowest_open = rise_edges;
           end
           phase = PH_OPEN;
           open_cycle = cycle;
           opens++;
         end else begin
           check_closed("clear after core reset");
-          if (rise_edges == OPEN_LIMIT + 2) begin
-            fail("lanes still closed 160 cycles after rst_n rose");
+          if (rise_edges == OPEN_LATEST + 1) begin
+            fail($sformatf("lanes still closed at edge %0d after rst_n rose, expected open by edge %0d",
+                           rise_edges, OPEN_LATEST));
           end
         end
       end
@@ -1390,7 +1426,8 @@ module qm_slice_tb;
   endtask
 
   // all banks, or a run of banks that starts with the seed
-  task automatic check_events(int banks = 8);
+  task automatic check_events(int banks = 8, string when = "");
+    string prefix = (when == "") ? "" : {when, ", "};
     for (int k = 0; k < banks; k++) begin
       int b = (banks == 8) ? k : (seed * 2 + k) % 8;
       logic [31:0] count [8];
@@ -1400,7 +1437,7 @@ module qm_slice_tb;
         int waits;
         apb_read(slice_model::event_address(b, c), count[c], error, waits);
         if (error) begin
-          fail($sformatf("read of EVENT[%0d][%0d] ended with pslverr", b, c));
+          fail($sformatf("%sread of EVENT[%0d][%0d] ended with pslverr", prefix, b, c));
         end
       end
       // a cell that the writer gave back while the counters were read moves them: read again
@@ -1410,12 +1447,12 @@ module qm_slice_tb;
         continue;
       end
       if (count[1] + count[2] !== 32'(model.events[b][1])) begin
-        fail($sformatf("bank %0d: EVENT codes 1 and 2 sum to %0d, expected %0d last frees",
-                       b, count[1] + count[2], model.events[b][1]));
+        fail($sformatf("%sbank %0d: EVENT codes 1 and 2 sum to %0d, expected %0d last frees",
+                       prefix, b, count[1] + count[2], model.events[b][1]));
       end
       for (int c = 3; c < 8; c++) begin
         if (count[c] !== 32'(model.events[b][c])) begin
-          fail($sformatf("bank %0d: EVENT code %0d is %0d, expected %0d", b, c, count[c], model.events[b][c]));
+          fail($sformatf("%sbank %0d: EVENT code %0d is %0d, expected %0d", prefix, b, c, count[c], model.events[b][c]));
         end
       end
     end
@@ -1578,6 +1615,138 @@ module qm_slice_tb;
     end
   endtask
 
+  // a cell of the bank half a sweep ahead of every word that its refills can have reached since
+  // the reset, which holds only while no cell has been freed. Up to 48 claimed cells are not yet
+  // offered, so with at most 8 words between the first and the latest offer the cell is out of
+  // reach even if every refill claimed a single cell.
+  function automatic int unclaimed_cell(int bank);
+    int span = (front_word[bank] - first_word[bank] + 128) % 128;
+    int word = (front_word[bank] + 64) % 128;
+    int cell_id = bank * 2048 + word * 16 + pick(0, 15);
+    if (first_word[bank] < 0 || span > 8 || model.state[cell_id] != CELL_FREE) begin
+      fail($sformatf("bank %0d offered cells of words %0d to %0d since the reset, so no free cell is known to be unclaimed",
+                     bank, first_word[bank], front_word[bank]));
+      return -1;
+    end
+    return cell_id;
+  endfunction
+
+  // frees for the readers to send in the next cycle
+  function automatic void free_now(int cell_id, bit unclaimed = 1'b0);
+    pending_free_t item;
+    item.cell_id = cell_id;
+    item.due = cycle;
+    pending_free.push_back(item);
+    if (unclaimed) begin
+      unclaimed_pending[cell_id] = unclaimed_pending.exists(cell_id) ? unclaimed_pending[cell_id] + 1 : 1;
+      unclaimed_frees++;
+    end
+  endfunction
+
+  function automatic int take_held(int bank);
+    foreach (held[i]) begin
+      if (slice_model::bank_of(held[i]) == bank) begin
+        int cell_id = held[i];
+        held.delete(i);
+        return cell_id;
+      end
+    end
+    return held.pop_front();
+  endfunction
+
+  // frees of cells that are free and not claimed, which every bank drops: cells far ahead of
+  // the refills, alone and beside other traffic, and cells just returned
+  task automatic test_unclaimed_frees();
+    int banks [$];
+    int cells [8];
+    int returned [$];
+    logic [31:0] recycled_before [$];
+    int q_side = pick(0, 31);
+    int waited = 0;
+    int again = 0;
+    collect(48);
+    tick(64);
+    for (int b = 0; b < 8; b++) begin
+      banks.push_back(b);
+      cells[b] = unclaimed_cell(b);
+      if (cells[b] < 0) begin
+        return;
+      end
+    end
+    banks.shuffle();
+
+    // four banks at once
+    for (int k = 0; k < 4; k++) begin
+      free_now(cells[banks[k]], 1'b1);
+    end
+    quiesce(8);
+
+    // three beside returns, an enqueue and a dequeue
+    script_packets(q_side, 4, 4, 4);
+    wait_scripts();
+    free_now(cells[banks[4]], 1'b1);
+    free_now(cells[banks[4]] ^ 1, 1'b1);
+    free_now(cells[banks[5]], 1'b1);
+    free_now(take_held(banks[4]));
+    for (int k = 0; k < 4; k++) begin
+      free_now(held.pop_front());
+    end
+    script_packets(q_side, 4, 4, 4);
+    deq_script.push_back(one_request(pick(0, 7), q_side));
+    wait_scripts();
+    while (model.length(q_side) > 0 && waited < 400) begin
+      if (deq_script.size() < 2) begin
+        deq_script.push_back(one_request(pick(0, 7), q_side));
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (model.length(q_side) > 0) begin
+      fail($sformatf("queue %0d still holds %0d cells beside the frees of free cells", q_side, model.length(q_side)));
+    end
+    quiesce(8);
+
+    // one cell twice in a cycle
+    free_now(cells[banks[6]], 1'b1);
+    free_now(cells[banks[6]], 1'b1);
+    quiesce();
+
+    // a second free of a cell that the writer returned. It is sent only where the bank's code 2
+    // did not move, because a recycled cell is claimed.
+    returned.push_back(take_held(banks[7]));
+    returned.push_back(take_held(banks[0]));
+    foreach (returned[k]) begin
+      logic [31:0] count;
+      bit error;
+      int waits;
+      apb_read(slice_model::event_address(slice_model::bank_of(returned[k]), 2), count, error, waits);
+      recycled_before.push_back(count);
+    end
+    foreach (returned[k]) begin
+      free_now(returned[k]);
+    end
+    quiesce();
+    foreach (returned[k]) begin
+      logic [31:0] count;
+      bit error;
+      int waits;
+      apb_read(slice_model::event_address(slice_model::bank_of(returned[k]), 2), count, error, waits);
+      if (!error && count === recycled_before[k]) begin
+        free_now(returned[k], 1'b1);
+        again++;
+      end
+    end
+    quiesce();
+
+    $display("unclaimed frees: %0d frees of free cells, %0d of them after a return, queue %0d beside them",
+             unclaimed_frees, again, q_side);
+    if (again == 0) begin
+      fail("both returned cells were recycled, so no cell was freed a second time");
+    end
+    check_events(8, "after frees of free cells");
+  endtask
+
   task automatic test_deq_loop();
     int q = pick(0, 31);
     int count = 120;
@@ -1585,6 +1754,7 @@ module qm_slice_tb;
     real mean = 0.0;
     real rate;
     int waited = 0;
+    test_unclaimed_frees();
     collect(count);
     script_packets(q, count, 8, 5);
     wait_scripts();
@@ -2014,6 +2184,162 @@ module qm_slice_tb;
     random_traffic(pick(50, 200));
   endtask
 
+  function automatic void held_by_bank(ref int counts [8]);
+    for (int b = 0; b < 8; b++) begin
+      counts[b] = 0;
+    end
+    foreach (held[i]) begin
+      counts[slice_model::bank_of(held[i])]++;
+    end
+  endfunction
+
+  // Stale frees of cells that the banks still hold, from a core reset with the writer not taking.
+  // Without frees a bank then claims the lowest eight cells of words 0, 1, 2 and onward. Once n of
+  // its cells are taken and the bank has settled, the slots hold the rest of the first n + 16
+  // claims, and the pool at least the next 25, because it refills while it holds 24 or fewer. Each
+  // round frees every such cell that is not on a lane, and then the writer takes 20 cells of each
+  // bank, more than two refills, until in every bank the freed cells of the pool came from eight
+  // refills in a row, one for each of the pool's eight entries.
+  task automatic stale_pool_frees();
+    int taken [8];
+    int target [8];
+    int sent [8];
+    bit [7:0] entries [8];
+    int freed [$];
+    int rounds = 0;
+    int waited = 0;
+    bit covered = 1'b0;
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    take_mask = '0;
+    held_limit = 16384 + 64;
+    probe_reset = 1'b1;
+    pulse_core_reset();
+    wait_open();
+    for (int b = 0; b < 8; b++) begin
+      entries[b] = '0;
+      sent[b] = 0;
+    end
+
+    while (!covered) begin
+      int by_bank [8][$];
+      tick(64);
+      held_by_bank(taken);
+      for (int b = 0; b < 8; b++) begin
+        for (int claim = 0; claim <= taken[b] + 40; claim++) begin
+          int cell_id = b * 2048 + (claim / 8) * 16 + claim % 8;
+          if (claim >= taken[b] + 16 && model.state[cell_id] != CELL_FREE) begin
+            fail($sformatf("bank %0d gave out cell 0x%04h, claim %0d after the reset, with %0d of its cells taken, expected it still in the pool behind the 16 slots",
+                           b, cell_id, claim, taken[b]));
+          end
+          if (model.state[cell_id] != CELL_FREE) begin
+            continue;
+          end
+          if (claim >= taken[b] + 16) begin
+            entries[b][(claim / 8) % 8] = 1'b1;
+          end
+          model.claimed[cell_id] = 1'b1;
+          by_bank[b].push_back(cell_id);
+          freed.push_back(cell_id);
+          sent[b]++;
+        end
+      end
+      for (int k = 0; k < 48; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (k < by_bank[b].size()) begin
+            pending_free_t item;
+            item.cell_id = by_bank[b][k];
+            item.due = cycle;
+            pending_free.push_back(item);
+          end
+        end
+      end
+      waited = 0;
+      while (!lanes_idle() && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      // the frees wait in the slice's lane queues and the banks' update queues
+      tick(48);
+      rounds++;
+      covered = 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        covered &= entries[b] == '1;
+      end
+      if (!covered && rounds == 8) begin
+        fail($sformatf("stale frees reached pool entries %b %b %b %b %b %b %b %b of banks 0 to 7 in %0d rounds, expected all eight",
+                       entries[0], entries[1], entries[2], entries[3], entries[4], entries[5], entries[6], entries[7], rounds));
+        break;
+      end
+      if (covered) begin
+        break;
+      end
+
+      // the pools move on
+      for (int b = 0; b < 8; b++) begin
+        target[b] = taken[b] + 20;
+      end
+      take_mask = '1;
+      waited = 0;
+      while (waited < 400) begin
+        bit behind = 1'b0;
+        tick();
+        waited++;
+        held_by_bank(taken);
+        for (int b = 0; b < 8; b++) begin
+          behind |= taken[b] < target[b];
+        end
+        if (!behind) begin
+          break;
+        end
+      end
+      take_mask = '0;
+    end
+
+    // every freed cell is offered once more while the counters are read, and the pools then run
+    // on past their 48 claims, which would bring out a cell that a free had pushed in again
+    fork
+      begin
+        take_mask = '1;
+        waited = 0;
+        while (waited < 400) begin
+          bit pending = 1'b0;
+          tick();
+          waited++;
+          foreach (freed[k]) begin
+            pending |= model.claimed[freed[k]];
+          end
+          if (!pending) begin
+            break;
+          end
+        end
+        tick(64);
+        take_mask = '0;
+      end
+      for (int b = 0; b < 8; b++) begin
+        logic [31:0] count;
+        bit error;
+        int waits;
+        apb_read(slice_model::event_address(b, 5), count, error, waits);
+        if (error) begin
+          fail($sformatf("read of EVENT[%0d][5] ended with pslverr", b));
+        end else if (count !== 32'(model.events[b][5])) begin
+          fail($sformatf("bank %0d: EVENT code 5 is %0d after %0d stale frees of claimed cells in its pool and slots, expected %0d",
+                         b, count, sent[b], model.events[b][5]));
+        end
+      end
+    join
+    foreach (freed[k]) begin
+      if (model.claimed[freed[k]]) begin
+        fail($sformatf("cell 0x%04h of bank %0d got a stale free in its pool or slot and was not offered again",
+                       freed[k], slice_model::bank_of(freed[k])));
+        model.claimed[freed[k]] = 1'b0;
+      end
+    end
+    $display("stale pool frees: %0d frees of claimed cells in %0d rounds, cells taken by bank %0d %0d %0d %0d %0d %0d %0d %0d",
+             freed.size(), rounds, taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
@@ -2033,6 +2359,9 @@ module qm_slice_tb;
       after_core_reset();
       expect_read(12'h004, 32'hC0DE_0001, "SCRATCH after a core reset");
     end
+    // stale frees of claimed cells after rst_n in mid-traffic
+    stale_pool_frees();
+    after_core_reset();
     // rst_n in each cycle of a core access
     apb_read(slice_model::qlen_address(3), data, error, waits);
     length = waits + 2;
@@ -2256,22 +2585,43 @@ module qm_slice_tb;
     end
     drain();
     sparse_sweep();
+    lone_free_sweep();
     stale_head_sweep();
   endtask
 
-  // every fourth word of each bank freed whole, so that the refills skip three words at
-  // each step and wrap from the last group of words to the first. Word 127 stays taken, so
-  // that the wrap needs the search across groups.
+  // words freed whole so that the refills skip words at each step and wrap from the last group
+  // of eight words to the first. In every bank the first freed word of a group lies at each
+  // position from 0 to 7 in two of its 16 groups, and a group whose first freed word lies in its
+  // lower half frees the word four places on as well. Word 127 stays taken, so that the wrap
+  // needs the search across groups.
   task automatic sparse_sweep();
     int kept [$];
-    int phase = pick(0, 2);
+    int first [8][$];
     int freed = 0;
     int waited = 0;
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        first[b].push_back(k % 8);
+      end
+      first[b].shuffle();
+      // the last group must not free word 127
+      if (first[b][15] % 4 == 3) begin
+        int swap = pick(0, 14);
+        int position = first[b][15];
+        while (first[b][swap] % 4 == 3) begin
+          swap = (swap + 1) % 15;
+        end
+        first[b][15] = first[b][swap];
+        first[b][swap] = position;
+      end
+    end
     collect_all();
     take_mask = '0;
     held.shuffle();
     foreach (held[i]) begin
-      if ((slice_model::state_word_of(held[i]) & 3) == phase) begin
+      int word = slice_model::state_word_of(held[i]);
+      int position = first[slice_model::bank_of(held[i])][word / 8];
+      if (word % 8 == position || (position < 4 && word % 8 == position + 4)) begin
         pending_free_t item;
         item.cell_id = held[i];
         item.due = cycle + freed / 8;
@@ -2288,7 +2638,99 @@ module qm_slice_tb;
     end
     // the order check resumes 400 cycles after the last free, before the first wrap
     tick(400);
-    $display("sparse sweep: %0d cells of words %0d mod 4 freed", freed, phase);
+    $display("sparse sweep: %0d cells of %0d words freed", freed, freed / 16);
+    collect_all(4096, 1'b1);
+  endtask
+
+  // Single cells of words that the writer holds whole are freed at a steady rate in every bank,
+  // while the writer takes unevenly and the refills take half words from a run of 40 words after
+  // the word that the bank refilled last. These frees meet refills of other words in the state
+  // pipeline, and the pools stay full enough that nearly all of them are written to the state
+  // memory rather than recycled. The writer then waits until the order check resumes, which it does within the run
+  // of half words, so that the refills are checked as they take the single cells in word order.
+  // The last four words of the sweep are half words as well, because the order check holds back
+  // the last 32 offers of each bank.
+  task automatic lone_free_sweep();
+    int kept [$];
+    int lone [8][$];
+    int first [8];
+    int offset [8];
+    bit leaving [16384];
+    int supply = 0;
+    int sent = 0;
+    int remaining = 0;
+    int waited = 0;
+    take_mask = '0;
+    for (int b = 0; b < 8; b++) begin
+      first[b] = (front_word[b] + 1) % 128;
+      offset[b] = pick(0, 2);
+      for (int k = 40; k < 124; k++) begin
+        int word = (first[b] + k) % 128;
+        int word_held = 0;
+        for (int n = 0; n < 16; n++) begin
+          word_held += model.state[b * 2048 + word * 16 + n] == CELL_HELD;
+        end
+        if (word_held == 16) begin
+          lone[b].push_back(b * 2048 + word * 16 + pick(0, 15));
+          leaving[lone[b][$]] = 1'b1;
+        end
+      end
+      lone[b].shuffle();
+      remaining += lone[b].size();
+    end
+
+    // the half words in word order, so that the refills keep to the run
+    for (int k = 0; k < 128; k++) begin
+      if (k >= 40 && k < 124) begin
+        continue;
+      end
+      for (int b = 0; b < 8; b++) begin
+        int base = b * 2048 + (first[b] + k) % 128 * 16 + pick(0, 1) * 8;
+        for (int n = 0; n < 8; n++) begin
+          if (model.state[base + n] == CELL_HELD) begin
+            free_now(base + n);
+            leaving[base + n] = 1'b1;
+            supply++;
+          end
+        end
+      end
+    end
+    foreach (held[i]) begin
+      if (!leaving[held[i]]) begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+    while (!lanes_idle() && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(64);
+
+    // one free a bank every three cycles
+    for (int t = 0; remaining > 0; t++) begin
+      take_mask = LANES'($urandom) & (LANES'($urandom) | LANES'($urandom));
+      for (int b = 0; b < 8; b++) begin
+        if ((t + offset[b]) % 3 == 0 && lone[b].size() > 0) begin
+          free_now(lone[b].pop_front());
+          remaining--;
+          sent++;
+        end
+      end
+      tick();
+    end
+    take_mask = '0;
+    waited = 0;
+    while (!lanes_idle() && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(400);
+    $display("lone free sweep: %0d cells of half words freed, then %0d single cells of full words beside the refills",
+             supply, sent);
+    if (sent < 8 * 84) begin
+      fail($sformatf("%0d words were held whole for single frees beside the refills, expected %0d", sent, 8 * 84));
+    end
     collect_all(4096, 1'b1);
   endtask
 
@@ -2576,12 +3018,17 @@ module qm_slice_tb;
         fail($sformatf("%0d cells stuck in the queues after a burst on one sub-bank", queued_cells()));
       end
       if (round == 1) begin
-        // the read and write queues of every sub-bank, each in another bank
-        for (int sub = 0; sub < 4; sub++) begin
-          link_read_wait((sub * 3 % 8) * 4 + sub);
-        end
-        for (int sub = 0; sub < 4; sub++) begin
-          link_backlog(((sub * 5 + 3) % 8) * 4 + sub);
+        // the read and write queues of every sub-bank of every bank, four at a time, each of the
+        // four in another bank and sub-bank. A credit that is counted against another queue of
+        // the same bank or sub-bank number then waits for traffic that does not come.
+        collect_groups(3 * 16 + 64);
+        for (int batch = 0; batch < 8; batch++) begin
+          int groups [$];
+          for (int sub = 0; sub < 4; sub++) begin
+            groups.push_back(((batch + sub * 3) % 8) * 4 + sub);
+          end
+          link_read_wait(groups);
+          link_backlog(groups);
         end
       end
       drain();
@@ -2589,17 +3036,83 @@ module qm_slice_tb;
     test_relink();
   endtask
 
-  // one cell on each of the first queues, each cell a packet
-  function automatic enq_bundle_t spread_cells(ref int cells [$], input int queues);
+  // one cell on each of a run of queues, each cell a packet
+  function automatic enq_bundle_t spread_cells(ref int cells [$], input int queues, input int first = 0);
     enq_bundle_t bundle = '0;
-    for (int q = 0; q < queues; q++) begin
-      bundle.valid[q] = 1'b1;
-      bundle.cell_id[q] = CELL_W'(cells.pop_front());
-      bundle.queue[q] = QUEUE_W'(q);
-      bundle.last[q] = 1'b1;
-      bundle.copies[q] = 4'd1;
+    for (int i = 0; i < queues; i++) begin
+      bundle.valid[i] = 1'b1;
+      bundle.cell_id[i] = CELL_W'(cells.pop_front());
+      bundle.queue[i] = QUEUE_W'(first + i);
+      bundle.last[i] = 1'b1;
+      bundle.copies[i] = 4'd1;
     end
     return bundle;
+  endfunction
+
+  function automatic int group_of(int cell_id);
+    return slice_model::bank_of(cell_id) * 4 + slice_model::subbank_of(cell_id);
+  endfunction
+
+  // takes cells until the writer holds count cells of every bank and sub-bank
+  task automatic collect_groups(int count);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int have [32];
+      int shortfall = 0;
+      for (int g = 0; g < 32; g++) begin
+        have[g] = 0;
+      end
+      foreach (held[i]) begin
+        have[group_of(held[i])]++;
+      end
+      for (int g = 0; g < 32; g++) begin
+        if (count - have[g] > shortfall) begin
+          shortfall = count - have[g];
+        end
+      end
+      if (shortfall == 0) begin
+        return;
+      end
+      collect(held.size() + 40 * shortfall);
+    end
+  endtask
+
+  // held cells of each group into cells, in the order of the groups and up to count each
+  function automatic void take_groups(int groups [$], int count, ref int cells [4][$]);
+    int kept [$];
+    foreach (held[i]) begin
+      int k = -1;
+      foreach (groups[j]) begin
+        if (groups[j] == group_of(held[i])) begin
+          k = j;
+        end
+      end
+      if (k >= 0 && cells[k].size() < count) begin
+        cells[k].push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+  endfunction
+
+  function automatic string groups_text(int groups [$]);
+    string text = "";
+    foreach (groups[k]) begin
+      text = {text, (k > 0) ? ", " : "", $sformatf("bank %0d sub-bank %0d", groups[k] >> 2, groups[k] & 3)};
+    end
+    return text;
+  endfunction
+
+  // requests on queues 0 to count - 1, eight lanes a cycle
+  function automatic void request_queues(int count);
+    for (int first = 0; first < count; first += LANES) begin
+      deq_bundle_t request = '0;
+      for (int q = first; q < count && q < first + LANES; q++) begin
+        request.valid[q - first] = 1'b1;
+        request.queue[q - first] = QUEUE_W'(q);
+      end
+      deq_script.push_back(request);
+    end
   endfunction
 
   // link reads of one sub-bank that wait in the bank behind the link writes of their own words.
@@ -2607,110 +3120,125 @@ module qm_slice_tb;
   // which writes the link of a list's tail. A request in the next cycle makes that list read the
   // link while the write still waits. A round reads three links, so the first read of each round
   // moves on by three entries of the read queue, and twelve rounds start one at every entry.
-  task automatic link_read_wait(int group);
-    int cells [$];
+  // Up to four groups of a bank and sub-bank take their turns one cycle apart, each on three
+  // queues of its own.
+  task automatic link_read_wait(int groups [$]);
+    int cells [4][$];
     int queues = 3;
     int rounds = 12;
     int waited = 0;
-    deq_bundle_t request = '0;
+    deq_bundle_t request [4];
 
-    // about one in 32 of the cells taken lies in the group
-    collect(held.size() + 40 * queues * (rounds + 4));
-    for (int i = 0; i < held.size() && cells.size() < queues * (rounds + 4); ) begin
-      if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == group) begin
-        cells.push_back(held[i]);
-        held.delete(i);
-      end else begin
-        i++;
+    take_groups(groups, queues * (rounds + 4), cells);
+    foreach (groups[k]) begin
+      $display("link read wait run: %0d cells of bank %0d sub-bank %0d", cells[k].size(), groups[k] >> 2, groups[k] & 3);
+      if (cells[k].size() < queues * (rounds + 4)) begin
+        fail($sformatf("link read wait run: %0d held cells of bank %0d sub-bank %0d, expected %0d",
+                       cells[k].size(), groups[k] >> 2, groups[k] & 3, queues * (rounds + 4)));
+        return;
       end
-    end
-    $display("link read wait run: %0d cells of bank %0d sub-bank %0d", cells.size(), group >> 2, group & 3);
-    if (cells.size() < queues * (rounds + 4)) begin
-      fail("too few cells in one sub-bank");
-      return;
-    end
-    for (int q = 0; q < queues; q++) begin
-      request.valid[q] = 1'b1;
-      request.queue[q] = QUEUE_W'(q);
+      request[k] = '0;
+      for (int i = 0; i < queues; i++) begin
+        request[k].valid[i] = 1'b1;
+        request[k].queue[i] = QUEUE_W'(queues * k + i);
+      end
     end
 
     // two cells on each list
-    for (int k = 0; k < 4; k++) begin
-      enq_script.push_back(spread_cells(cells, queues));
+    for (int n = 0; n < 4; n++) begin
+      foreach (groups[k]) begin
+        enq_script.push_back(spread_cells(cells[k], queues, queues * k));
+      end
     end
     wait_scripts();
 
-    // a round of 18 cycles lets its reads end before the next cells arrive
+    // a round of 18 cycles or more lets its reads end before the next cells arrive
     for (int round = 0; round < rounds; round++) begin
-      enq_script.push_back(spread_cells(cells, queues));
       deq_script.push_back('0);
-      deq_script.push_back(request);
-      wait_scripts();
+      foreach (groups[k]) begin
+        enq_script.push_back(spread_cells(cells[k], queues, queues * k));
+        deq_script.push_back(request[k]);
+      end
+      wait_scripts(400);
+      if (enq_script.size() > 0) begin
+        fail($sformatf("link read wait run on %s: %0d cycles of enqueues of round %0d still wait after 400 cycles, expected all accepted",
+                       groups_text(groups), enq_script.size(), round));
+        enq_script.delete();
+        deq_script.delete();
+        return;
+      end
       tick(10);
     end
 
     while (queued_cells() > 0 && waited < 400) begin
       if (deq_script.size() < 2) begin
-        deq_script.push_back(request);
+        request_queues(queues * groups.size());
       end
       tick();
       waited++;
     end
     deq_script.delete();
     if (queued_cells() > 0) begin
-      fail($sformatf("%0d cells stuck in the queues after link reads behind link writes", queued_cells()));
+      fail($sformatf("%0d cells stuck in the queues after link reads behind link writes on %s, expected none",
+                     queued_cells(), groups_text(groups)));
     end
   endtask
 
   // a burst on one sub-bank with no requests until it is in, so that every cell after the
-  // first two of a list writes a link and the sub-bank's write queue backs up
-  task automatic link_backlog(int group);
-    int cells [$];
+  // first two of a list writes a link and the sub-bank's write queue backs up. Up to four
+  // groups of a bank and sub-bank burst one after another, each on eight queues of its own.
+  task automatic link_backlog(int groups [$]);
+    int cells [4][$];
     int waited = 0;
-    for (int i = 0; i < held.size(); ) begin
-      if (slice_model::bank_of(held[i]) * 4 + slice_model::subbank_of(held[i]) == group && cells.size() < 64) begin
-        cells.push_back(held[i]);
-        held.delete(i);
-      end else begin
-        i++;
+    take_groups(groups, 64, cells);
+    foreach (groups[k]) begin
+      while (cells[k].size() % LANES != 0) begin
+        held.push_back(cells[k].pop_back());
       end
-    end
-    while (cells.size() % LANES != 0) begin
-      held.push_back(cells.pop_back());
-    end
-    $display("link backlog run: %0d cells of bank %0d sub-bank %0d", cells.size(), group >> 2, group & 3);
-    if (cells.size() < 40) begin
-      fail("too few cells in one sub-bank");
+      $display("link backlog run: %0d cells of bank %0d sub-bank %0d", cells[k].size(), groups[k] >> 2, groups[k] & 3);
+      if (cells[k].size() < 40) begin
+        fail($sformatf("link backlog run: %0d held cells of bank %0d sub-bank %0d, expected 40 or more",
+                       cells[k].size(), groups[k] >> 2, groups[k] & 3));
+      end
     end
 
-    while (cells.size() > 0) begin
-      enq_bundle_t bundle = '0;
-      for (int i = 0; i < LANES; i++) begin
-        bundle.valid[i] = 1'b1;
-        bundle.cell_id[i] = CELL_W'(cells.pop_front());
-        bundle.queue[i] = QUEUE_W'(i);
-        bundle.last[i] = cells.size() < LANES || chance(0.3);
-        bundle.copies[i] = 4'd1;
+    foreach (groups[k]) begin
+      // idle cycles let the link writes of the burst before leave the lanes' queues, which
+      // would otherwise hold the writes of the next burst back to the pace of the earlier queue
+      if (k > 0) begin
+        repeat (12) enq_script.push_back('0);
       end
-      enq_script.push_back(bundle);
+      while (cells[k].size() > 0) begin
+        enq_bundle_t bundle = '0;
+        for (int i = 0; i < LANES; i++) begin
+          bundle.valid[i] = 1'b1;
+          bundle.cell_id[i] = CELL_W'(cells[k].pop_front());
+          bundle.queue[i] = QUEUE_W'(LANES * k + i);
+          bundle.last[i] = cells[k].size() < LANES || chance(0.3);
+          bundle.copies[i] = 4'd1;
+        end
+        enq_script.push_back(bundle);
+      end
     end
     wait_scripts();
+    if (enq_script.size() > 0) begin
+      fail($sformatf("link backlog run on %s: %0d cycles of enqueues still wait, expected all accepted",
+                     groups_text(groups), enq_script.size()));
+      enq_script.delete();
+      return;
+    end
 
     while (queued_cells() > 0 && waited < 2000) begin
       if (deq_script.size() < 2) begin
-        deq_bundle_t request = '0;
-        for (int q = 0; q < LANES; q++) begin
-          request.valid[q] = 1'b1;
-          request.queue[q] = QUEUE_W'(q);
-        end
-        deq_script.push_back(request);
+        request_queues(LANES * groups.size());
       end
       tick();
       waited++;
     end
     deq_script.delete();
     if (queued_cells() > 0) begin
-      fail($sformatf("%0d cells stuck in the queues after a link backlog on one sub-bank", queued_cells()));
+      fail($sformatf("%0d cells stuck in the queues after link backlogs on %s, expected none",
+                     queued_cells(), groups_text(groups)));
     end
   endtask
 
