@@ -3037,11 +3037,13 @@ module qm_slice_tb;
   endtask
 
   // one cell on each of a run of queues, each cell a packet
-  function automatic enq_bundle_t spread_cells(ref int cells [$], input int queues, input int first = 0);
+  // the cells are taken by value and the caller drops them, because a reference to one
+  // queue of an array of queues stops the simulator's generated code from compiling
+  function automatic enq_bundle_t spread_cells(int cells [$], int queues, int first = 0);
     enq_bundle_t bundle = '0;
     for (int i = 0; i < queues; i++) begin
       bundle.valid[i] = 1'b1;
-      bundle.cell_id[i] = CELL_W'(cells.pop_front());
+      bundle.cell_id[i] = CELL_W'(cells[i]);
       bundle.queue[i] = QUEUE_W'(first + i);
       bundle.last[i] = 1'b1;
       bundle.copies[i] = 4'd1;
@@ -3148,6 +3150,7 @@ module qm_slice_tb;
     for (int n = 0; n < 4; n++) begin
       foreach (groups[k]) begin
         enq_script.push_back(spread_cells(cells[k], queues, queues * k));
+        cells[k] = cells[k][queues:$];
       end
     end
     wait_scripts();
@@ -3157,6 +3160,7 @@ module qm_slice_tb;
       deq_script.push_back('0);
       foreach (groups[k]) begin
         enq_script.push_back(spread_cells(cells[k], queues, queues * k));
+        cells[k] = cells[k][queues:$];
         deq_script.push_back(request[k]);
       end
       wait_scripts(400);
