@@ -57,3 +57,7 @@ qm_bank-15,2026-12-25,qm_bank,bc15135,bench,,,,,0,,,second draws: DRC seeds 2 an
 qm_bank_eco-05,2026-12-25,qm_bank_eco,bc15135,bench,,,,,,,,function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 95% (survivors 11 and 92); 31.12 mW
 qm_slice-34,2026-12-25,qm_slice,bc15135,bench,,,,,0,,,second draw of DRC windows (seed 2) clean on 307 of 1534 windows; function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW
 qm_slice_eco-04,2026-12-25,qm_slice_eco,bc15135,bench,,,,,,,,function checks with gatesim and power on the bench of bc15135; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW
+qm_slice-35,2026-12-25,qm_slice,60c75ff,bench,,,,,,,,further mutant draws on the bench of a1eae0f (top seed 2: 90% and 75%; top seed 3: 83.3% and 70%, below the 85% limit); bench of c1cad48 catches six survivors; first function runs failed at the bench's compilation in four groups; on 60c75ff 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW
+qm_bank-16,2026-12-25,qm_bank,60c75ff,bench,,,,,,,,bank seed-3 mutant draw 96.7% and 90% on the bench of a1eae0f (survivors 14; 95 and 103 equivalent); function checks with gatesim and power on 60c75ff; 7 of 7 passed; mutants 96.7% and 95% (survivors 11 and 92); 31.12 mW; see qm_slice-35
+qm_bank_eco-06,2026-12-25,qm_bank_eco,60c75ff,bench,,,,,,,,function checks with gatesim and power on the bench of 60c75ff; 7 of 7 passed; mutants 96.7% and 95% (survivors 11 and 92); 31.12 mW; see qm_slice-35
+qm_slice_eco-05,2026-12-25,qm_slice_eco,60c75ff,bench,,,,,,,,function checks with gatesim and power on the bench of 60c75ff; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; see qm_slice-35
