@@ -108,3 +108,12 @@ The extended link credit run passed one queue of an array of queues by reference
      - 261.39 mW
 
 Not run here: the further draws with the new bench as sign-off runs (only the named survivors were run by hand against it, on bench builds of one and four groups), and the layout checks, whose inputs the bench does not change. Their last whole runs are qm_bank-14, qm_bank_eco-04, qm_slice-33 and qm_slice_eco-03.
+
+CI (``.ci/run`` with an empty environment) passed its 14 steps in 810 s on a fresh clone of commit 60c75ff, with the function run of the top over the changed banks still going for its first 12 minutes:
+
+::
+
+    PASS function_qm_bank (312 s)
+    PASS function_qm_slice (785 s)
+    PASS function_qm_bank_eco (129 s)
+    14 passed, 0 failed

@@ -36,7 +36,7 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running, and 810 s on one of commit 60c75ff, whose first 12 minutes overlapped the end of a function run of the top over the changed banks), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
