@@ -107,7 +107,7 @@ The extended link credit run passed one queue of an array of queues by reference
      - 99.73%, 98.95%
      - 261.39 mW
 
-Not run here: the further draws with the new bench as sign-off runs (only the named survivors were run by hand against it, on bench builds of one and four groups), and the layout checks, whose inputs the bench does not change. Their last whole runs are qm_bank-14, qm_bank_eco-04, qm_slice-33 and qm_slice_eco-03.
+Not run here: the layout checks, whose inputs the bench does not change. Their last whole runs are qm_bank-14, qm_bank_eco-04, qm_slice-33 and qm_slice_eco-03.
 
 CI (``.ci/run`` with an empty environment) passed its 14 steps in 810 s on a fresh clone of commit 60c75ff, with the function run of the top over the changed banks still going for its first 12 minutes:
 
@@ -117,3 +117,20 @@ CI (``.ci/run`` with an empty environment) passed its 14 steps in 810 s on a fre
     PASS function_qm_slice (785 s)
     PASS function_qm_bank_eco (129 s)
     14 passed, 0 failed
+
+The top's further draws were then repeated as sign-off runs on commit bbe4cec, whose bench is that of commit 60c75ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of commit a1eae0f
+     - Bench of commit 60c75ff
+   * - top, seed 2
+     - 90%, 75%
+     - 93.3%, 85% (survivors 13, 27, 94, 102, 108)
+   * - top, seed 3
+     - 83.3%, 70% (mutants check failed)
+     - 90%, 70% (survivors 18, 23, 28, 92, 98, 100, 104, 106, 108)
+
+Both now pass. The seed-3 draw stands at the control limit of 70%, with four of its six control survivors equivalent. The bank's seed-3 draw was not repeated as a sign-off run.

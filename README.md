@@ -45,7 +45,7 @@ Open:
 - The dequeue loop takes 8 cycles, within the required 10 but two more than the plan's 6, because the bank issues a link read from its queue entry with no bypass of an empty queue and a list fetches one cycle after the claim (specification, section Dequeue loop). A queue then gives at most 0.25 cells a cycle where 6 cycles would give 0.33, and the sustained figures still reach 6.5.
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
 - Two mutants survive the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-16 and qm_slice-35). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and most of the others are equivalent or change only when a refill or an offer happens. Four are still not caught: three make one word's summary bit follow the writes of other words, which can hide that word's free cells from the refills for up to a sweep, and one makes the search across groups of words land two words off, which the sparse sweep catches on some seeds only. A bit of the pool's cell count that the count never reaches also survives. The further draws have not been repeated as sign-off runs with the new bench.
+- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and most of the others are equivalent or change only when a refill or an offer happens. Four are still not caught: three make one word's summary bit follow the writes of other words, which can hide that word's free cells from the refills for up to a sweep, and one makes the search across groups of words land two words off, which the sparse sweep catches on some seeds only. A bit of the pool's cell count that the count never reaches also survives. Repeated as sign-off runs on commit bbe4cec (qm_slice-36), the top's draws give 93.3% and 85% (seed 2) and 90% and 70% (seed 3, at the control limit, with four of its six control survivors equivalent).
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
