@@ -169,7 +169,7 @@ Every offered cell is free and claimed for the writer, and a cell is never offer
 
 A bank claims cells by refills and by recycling frees. A refill takes the next state word after the one last refilled that holds a free cell, wrapping from word 127 to word 0, and claims the eight lowest free cells of that word, or all of them where fewer are free. After a core reset the first refill of each bank is of word 0. While no free of a bank's cells is in flight, refills alone claim its cells, so in claim order the cells of a word are followed by those of the next word with a free cell, and every word between the two holds no free cell.
 
-A bank can start a refill every four cycles, and a refill reaches the next word with a free cell in that time however many words without one lie between. A bank whose state words each hold either no free cell or at least eight free cells therefore sends one cell a cycle to its slots, which is as fast as the lanes take cells from one bank, and a drain of such a bank on lanes that take in every cycle runs at one cell a cycle.
+A bank can start a refill every four cycles, and a refill reaches the next word with a free cell in that time however many words without one lie between. A bank whose state words each hold either no free cell or at least eight free cells therefore sends one cell a cycle to its slots, which is as fast as the lanes take cells from one bank, and a drain of such a bank on lanes that take in every cycle runs at one cell a cycle. While the writer takes on every lane in every cycle, a cell waits at most two cycles in its slot for a lane, so where each refill claims a single cell, two consecutive offers of one bank are at most six cycles apart.
 
 Enqueue
 ~~~~~~~
