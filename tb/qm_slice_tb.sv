@@ -8,6 +8,7 @@ module qm_slice_tb;
   localparam int RSP_LATENCY = 4;
   localparam int OPEN_EARLIEST = 137;
   localparam int OPEN_LATEST = 139;
+  localparam int REFILL_INTERVAL = 4;
 
   // clocks and resets
 
@@ -220,6 +221,16 @@ module qm_slice_tb;
   bit          order_hold [8];
   longint      hold_cycle [8];
   int          hold_offers [8];
+
+  // offers of each bank in the timed drains
+  typedef struct {
+    int     cell_id;
+    longint cycle;
+  } timed_offer_t;
+
+  bit           timing_offers = 1'b0;
+  timed_offer_t timed_offers [8][$];
+  bit           chosen [16384];
 
   // counts
   longint enq_total = 0;
@@ -584,6 +595,12 @@ module qm_slice_tb;
         end
         hold_back(cell_id);
         offer_total++;
+        if (timing_offers) begin
+          timed_offer_t entry;
+          entry.cell_id = cell_id;
+          entry.cycle = cycle;
+          timed_offers[bank].push_back(entry);
+        end
       end
       if (taken) begin
         string message = model.take(cell_id);
@@ -2585,6 +2602,8 @@ module qm_slice_tb;
     end
     drain();
     sparse_sweep();
+    refill_step_sweep();
+    pace_sweep();
     lone_free_sweep();
     stale_head_sweep();
   endtask
@@ -2640,6 +2659,240 @@ module qm_slice_tb;
     tick(400);
     $display("sparse sweep: %0d cells of %0d words freed", freed, freed / 16);
     collect_all(4096, 1'b1);
+  endtask
+
+  // frees of the chosen held cells, one of each bank in turn, each bank's in cell order
+  function automatic void free_chosen();
+    int by_bank [8][$];
+    int kept [$];
+    int longest = 0;
+    foreach (held[i]) begin
+      if (chosen[held[i]]) begin
+        by_bank[slice_model::bank_of(held[i])].push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+    for (int c = 0; c < 16384; c++) begin
+      chosen[c] = 1'b0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      by_bank[b].sort();
+      if (by_bank[b].size() > longest) begin
+        longest = by_bank[b].size();
+      end
+    end
+    for (int k = 0; k < longest; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (k < by_bank[b].size()) begin
+          pending_free_t item;
+          item.cell_id = by_bank[b][k];
+          item.due = cycle;
+          pending_free.push_back(item);
+        end
+      end
+    end
+  endfunction
+
+  task automatic settle(int extra);
+    int waited = 0;
+    while (!lanes_idle() && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(extra);
+  endtask
+
+  // every lane takes in every cycle until the writer holds every cell again
+  task automatic timed_drain(int limit = 2000);
+    int waited = 0;
+    for (int b = 0; b < 8; b++) begin
+      timed_offers[b].delete();
+    end
+    held_limit = 16384 + 64;
+    take_mask = '1;
+    timing_offers = 1'b1;
+    while (taken_cells() < 16384) begin
+      tick();
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("timed drain: the writer holds %0d of 16384 cells after %0d cycles", taken_cells(), limit));
+        break;
+      end
+    end
+    timing_offers = 1'b0;
+    take_mask = '0;
+    tick(8);
+  endtask
+
+  // Single free cells, one a word, are drained with every lane taking in every cycle, so that
+  // each refill claims one cell and, once the cells claimed ahead are gone, each offer waits for
+  // its own refill. Each round first frees two whole words of one group, so that the pools hold
+  // cells and the single frees are written to the state words rather than recycled, and that
+  // group moves on by one each round. The lower freed word of each other group moves on by one
+  // position each round from a start of its own, so that the search across groups lands on most
+  // positions of every group, and the wrap from the last group to the first on each of words 0 to 7.
+  // The positions are the same in every bank, so that the banks keep in step and no lane waits
+  // long for a cell of another bank. Word 127 stays taken, so that the wrap needs the search
+  // across groups.
+  task automatic refill_step_sweep();
+    int start [$];
+    int longest = 0;
+    int spaced = 0;
+    for (int g = 0; g < 16; g++) begin
+      start.push_back(g % 8);
+    end
+    start.shuffle();
+    for (int round = 0; round < 8; round++) begin
+      int reserve_group = round + 1;
+      int wrap_word = (start[0] + round) % 8;
+
+      // two whole words of the reserve group
+      for (int b = 0; b < 8; b++) begin
+        int positions [$];
+        for (int p = 0; p < 8; p++) begin
+          positions.push_back(p);
+        end
+        positions.shuffle();
+        for (int k = 0; k < 2; k++) begin
+          for (int n = 0; n < 16; n++) begin
+            chosen[b * 2048 + (reserve_group * 8 + positions[k]) * 16 + n] = 1'b1;
+          end
+        end
+      end
+      free_chosen();
+      settle(16);
+
+      // one cell in the lower word of every other group and in a second word up to position 6
+      for (int g = 0; g < 16; g++) begin
+        int low = (start[g] + round) % 8;
+        if (g == reserve_group) begin
+          continue;
+        end
+        if (g == 15 && low == 7) begin
+          low = 6;
+        end
+        for (int b = 0; b < 8; b++) begin
+          chosen[b * 2048 + (g * 8 + low) * 16 + pick(0, 15)] = 1'b1;
+          if (low < 6) begin
+            chosen[b * 2048 + (g * 8 + pick(low + 1, 6)) * 16 + pick(0, 15)] = 1'b1;
+          end
+        end
+      end
+      free_chosen();
+      settle(16);
+      timed_drain();
+
+      // A bank can start a refill every four cycles, and each refill reaches the next word with a
+      // free cell, so offers that wait for their refills are at most four cycles apart. A cell can
+      // also wait a cycle or two for a lane, because a lane never takes two cells of one bank in a
+      // row. A refill of a word without a free cell costs four cycles more.
+      for (int b = 0; b < 8; b++) begin
+        bit wrap_seen = 1'b0;
+        for (int k = 1; k < timed_offers[b].size(); k++) begin
+          int cell_id = timed_offers[b][k].cell_id;
+          int previous = timed_offers[b][k - 1].cell_id;
+          int gap = int'(timed_offers[b][k].cycle - timed_offers[b][k - 1].cycle);
+          if (gap > longest) begin
+            longest = gap;
+          end
+          if (gap > 1) begin
+            spaced++;
+          end
+          if (gap > REFILL_INTERVAL + 2) begin
+            fail($sformatf("bank %0d offered cell 0x%04h %0d cycles after cell 0x%04h with every lane taking, more than the %0d that its refills allow",
+                           b, cell_id, gap, previous, REFILL_INTERVAL + 2));
+          end
+          // the wrap is measured only where neither offer came from cells claimed ahead
+          if (slice_model::state_word_of(cell_id) == wrap_word) begin
+            wrap_seen = 1'b1;
+            if (k < 2 || gap < 2 || timed_offers[b][k - 1].cycle - timed_offers[b][k - 2].cycle < 2) begin
+              fail($sformatf("bank %0d offered cell 0x%04h of word %0d from cells claimed ahead, so the refill after the wrap was not timed",
+                             b, cell_id, wrap_word));
+            end
+          end
+        end
+        if (!wrap_seen) begin
+          fail($sformatf("bank %0d offered no cell of word %0d in round %0d of the refill step sweep", b, wrap_word, round));
+        end
+      end
+    end
+    $display("refill step sweep: 8 rounds, %0d offers spaced by their refills, longest gap between two offers of one bank %0d cycles",
+             spaced, longest);
+  endtask
+
+  // Whole words freed sparsely over every bank, so that each word holds no free cell or sixteen,
+  // are drained with every lane taking in every cycle, and each bank must send a cell a cycle.
+  // Two whole words of each bank are freed first, so that the pools hold cells and the pattern's
+  // frees are written to the state words rather than recycled. A bank is measured from its first
+  // offer of the drain to its last before the first bank runs out, because each bank gets a lane
+  // in every cycle until then. The cells of the two words that the bank had not claimed when the
+  // pattern was freed can leave each word with fewer than eight, and each refill of such a word
+  // can cost a refill interval.
+  task automatic pace_sweep();
+    int first [8][$];
+    bit pattern [16384];
+    longint finish;
+    string figures = "";
+    for (int b = 0; b < 8; b++) begin
+      int spare [$];
+      for (int k = 0; k < 16; k++) begin
+        first[b].push_back(k % 8);
+      end
+      first[b].shuffle();
+      for (int w = 0; w < 128; w++) begin
+        int position = first[b][w / 8];
+        if (w % 8 == position || (position < 4 && w % 8 == position + 4)) begin
+          for (int n = 0; n < 16; n++) begin
+            pattern[b * 2048 + w * 16 + n] = 1'b1;
+          end
+        end else begin
+          spare.push_back(w);
+        end
+      end
+      spare.shuffle();
+      for (int k = 0; k < 2; k++) begin
+        for (int n = 0; n < 16; n++) begin
+          chosen[b * 2048 + spare[k] * 16 + n] = 1'b1;
+        end
+      end
+    end
+    free_chosen();
+    settle(16);
+    for (int c = 0; c < 16384; c++) begin
+      chosen[c] = pattern[c];
+    end
+    free_chosen();
+    settle(16);
+    timed_drain();
+
+    finish = cycle;
+    for (int b = 0; b < 8; b++) begin
+      if (timed_offers[b].size() == 0) begin
+        fail($sformatf("bank %0d offered no cell in the pace drain", b));
+        return;
+      end
+      if (timed_offers[b][$].cycle < finish) begin
+        finish = timed_offers[b][$].cycle;
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      int count = 0;
+      longint span = 0;
+      foreach (timed_offers[b][k]) begin
+        if (timed_offers[b][k].cycle <= finish) begin
+          count++;
+          span = timed_offers[b][k].cycle - timed_offers[b][0].cycle + 1;
+        end
+      end
+      figures = {figures, $sformatf(" %0d/%0d", count, span)};
+      if (span > count + 2 * REFILL_INTERVAL) begin
+        fail($sformatf("bank %0d offered %0d cells in %0d cycles with every lane taking, slower than a cell a cycle",
+                       b, count, span));
+      end
+    end
+    $display("pace drain: cells over cycles of banks 0 to 7:%s", figures);
   endtask
 
   // Single cells of words that the writer holds whole are freed at a steady rate in every bank,
