@@ -2602,10 +2602,12 @@ module qm_slice_tb;
     end
     drain();
     sparse_sweep();
-    refill_step_sweep();
-    pace_sweep();
     lone_free_sweep();
     stale_head_sweep();
+    drain();
+    collect_all();
+    refill_step_sweep();
+    pace_sweep();
   endtask
 
   // words freed whole so that the refills skip words at each step and wrap from the last group
