@@ -62,3 +62,6 @@ qm_bank-16,2026-12-25,qm_bank,60c75ff,bench,,,,,,,,bank seed-3 mutant draw 96.7%
 qm_bank_eco-06,2026-12-25,qm_bank_eco,60c75ff,bench,,,,,,,,function checks with gatesim and power on the bench of 60c75ff; 7 of 7 passed; mutants 96.7% and 95% (survivors 11 and 92); 31.12 mW; see qm_slice-35
 qm_slice_eco-05,2026-12-25,qm_slice_eco,60c75ff,bench,,,,,,,,function checks with gatesim and power on the bench of 60c75ff; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; see qm_slice-35
 qm_slice-36,2026-12-25,qm_slice,bbe4cec,bench,,,,,,,,further mutant draws repeated with the bench of 60c75ff: seed 2 93.3% and 85% (survivors 13 27 94 102 108); seed 3 90% and 70% (survivors 18 23 28 92 98 100 104 106 108); both pass; see qm_slice-35
+qm_bank-17,2026-12-25,qm_bank,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5 (refill step and pace drains); 7 of 7 passed; mutants 100% and 95% (survivor 92); 31.12 mW; see qm_slice-37
+qm_bank_eco-07,2026-12-25,qm_bank_eco,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5; 7 of 7 passed; mutants 100% and 95% (survivor 92); 31.12 mW; see qm_slice-37
+qm_slice_eco-06,2026-12-25,qm_slice_eco,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; see qm_slice-37

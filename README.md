@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05) and on that of commit 60c75ff (qm_bank-16, qm_bank_eco-06). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the benches of commits bc15135 (qm_slice-34) and 60c75ff (qm_slice-35). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the benches of commits bc15135 (qm_slice_eco-04) and 60c75ff (qm_slice_eco-05). The mutant and coverage figures come from qm_bank-16 and qm_slice-35. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05) and on those of commits 60c75ff (qm_bank-16, qm_bank_eco-06) and 33b72f5 (qm_bank-17, qm_bank_eco-07). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the benches of commits bc15135 (qm_slice-34), 60c75ff (qm_slice-35) and 33b72f5 (qm_slice-37). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the benches of commits bc15135 (qm_slice_eco-04), 60c75ff (qm_slice_eco-05) and 33b72f5 (qm_slice_eco-06). The mutant and coverage figures come from qm_bank-17 and qm_slice-37. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -24,8 +24,8 @@ The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sig
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
 | DRC and LVS | clean | clean, and on two more draws of windows (qm_bank-15) | clean, and on a second draw of windows (qm_slice-34) |
-| mutants caught, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 100% |
-| bench, 12 runs together | under 40 s | | 32.1 s one after another on an otherwise idle machine (bench of commit c1cad48); 31.3 s and 38.8 s in two such measurements of the bench of commit bc15135 |
+| mutants caught, all and control | 85%, 70% | 100%, 95% | 96.7%, 100% |
+| bench, 12 runs together | under 40 s | | 33.5 s one after another on an otherwise idle machine (bench of commit 33b72f5); 32.1 s for the bench of commit c1cad48 |
 | lines and branches covered | 90% | 100%, 99.0% | 99.7%, 98.95% |
 | power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -44,8 +44,8 @@ Open:
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - The dequeue loop takes 8 cycles, within the required 10 but two more than the plan's 6, because the bank issues a link read from its queue entry with no bypass of an empty queue and a list fetches one cycle after the claim (specification, section Dequeue loop). A queue then gives at most 0.25 cells a cycle where 6 cycles would give 0.33, and the sustained figures still reach 6.5.
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
-- Two mutants survive the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-16 and qm_slice-35). In the bank, one makes the summary tree name a word without a free cell for one refill, and one lets refills go ahead of queued updates at the state port. Each changes only when a refill or a free is applied, which the specification leaves open. In the top, one holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and most of the others are equivalent or change only when a refill or an offer happens. Four are still not caught: three make one word's summary bit follow the writes of other words, which can hide that word's free cells from the refills for up to a sweep, and one makes the search across groups of words land two words off, which the sparse sweep catches on some seeds only. A bit of the pool's cell count that the count never reaches also survives. Repeated as sign-off runs on commit bbe4cec (qm_slice-36), the top's draws give 93.3% and 85% (seed 2) and 90% and 70% (seed 3, at the control limit, with four of its six control survivors equivalent).
+- One mutant survives the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-17 and qm_slice-37). In the bank, it lets refills go ahead of queued updates at the state port, which changes only when a refill or a free is applied, and the specification leaves that order open. In the top, it holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
+- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches also survives the bank's seed-3 draw, which was not repeated as a sign-off run.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
