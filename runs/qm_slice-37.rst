@@ -70,6 +70,32 @@ Function checks, gate simulation and power of all four configurations on commit 
      - 99.73%, 98.95%
      - 261.39 mW
 
+The top's further draws were repeated as sign-off runs on commit 33b72f5 (``--only bench,mutants --seed N``, on 5 threads each, beside CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of commit 60c75ff (qm_slice-36)
+     - Bench of commit 33b72f5
+   * - top, seed 2
+     - 93.3%, 85% (survivors 13, 27, 94, 102, 108)
+     - 96.7%, 90% (survivors 13, 94, 108)
+   * - top, seed 3
+     - 90%, 70% (survivors 18, 23, 28, 92, 98, 100, 104, 106, 108)
+     - 93.3%, 80% (survivors 18, 23, 100, 104, 106, 108)
+
+The remaining survivors were read in qm_slice-35: 13 and 106 are equivalent, 18 is the whole runs' survivor 14, 23 changes only the time of an offer, 100, 104 and 108 (seed 2) load registers whose outputs are not used then, and 108 (seed 3) is covered by the APB block's own record of the core reset. Seed 2, 94 is the one left that changes a time which the specification now binds. The bench note of these two runs read 42 s and 43 s for the 12 runs, on a machine loaded with both draws and CI.
+
+CI (``.ci/run`` with an empty environment) passed its 14 steps in 1,199 s on a fresh clone of commit 33b72f5, with the two draws running beside it for its whole length:
+
+::
+
+    PASS function_qm_bank (432 s)
+    PASS function_qm_slice (1095 s)
+    PASS function_qm_bank_eco (121 s)
+    14 passed, 0 failed
+
 The bank's survivor 11 of the earlier runs (the summary tree names a word without a free cell for one refill) is now caught. Its survivor 92 lets a refill go ahead of a waiting update while the pool holds 16 cells or more, which changes only when a refill or a free is applied. The top's survivor 14 holds the APB block's copy of the core reset high, and changes only an access that the specification lets end either way. The sustained, dequeue-loop and occupied-workload figures are those of the runs before.
 
 The 12 runs of the bench took 33.5 s one after another on an otherwise idle machine (32.1 s on the bench of commit c1cad48). The state word run ends at 40 us of its 100 us watchdog.

@@ -36,7 +36,7 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running, and 810 s on one of commit 60c75ff, whose first 12 minutes overlapped the end of a function run of the top over the changed banks), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running, 810 s on one of commit 60c75ff, whose first 12 minutes overlapped the end of a function run of the top over the changed banks, and 1,199 s on one of commit 33b72f5 beside two mutant draws of the top), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
 
 Open:
 
@@ -45,7 +45,7 @@ Open:
 - The dequeue loop takes 8 cycles, within the required 10 but two more than the plan's 6, because the bank issues a link read from its queue entry with no bypass of an empty queue and a list fetches one cycle after the claim (specification, section Dequeue loop). A queue then gives at most 0.25 cells a cycle where 6 cycles would give 0.33, and the sustained figures still reach 6.5.
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
 - One mutant survives the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-17 and qm_slice-37). In the bank, it lets refills go ahead of queued updates at the state port, which changes only when a refill or a free is applied, and the specification leaves that order open. In the top, it holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches also survives the bank's seed-3 draw, which was not repeated as a sign-off run.
+- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more. Repeated as sign-off runs on that commit, the top's draws give 96.7% and 90% (seed 2) and 93.3% and 80% (seed 3) (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches also survives the bank's seed-3 draw, which was not repeated as a sign-off run.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
