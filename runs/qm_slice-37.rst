@@ -85,6 +85,8 @@ The top's further draws were repeated as sign-off runs on commit 33b72f5 (``--on
      - 90%, 70% (survivors 18, 23, 28, 92, 98, 100, 104, 106, 108)
      - 93.3%, 80% (survivors 18, 23, 100, 104, 106, 108)
 
+The bank's seed-3 draw, repeated the same way on 14 threads after CI, gives 100% and 90%, against 96.7% and 90% on the bench of commit a1eae0f. Its survivors 95 (the state memory written with an empty mask) and 103 (the clock gate of an empty request queue entry opened in every cycle) are equivalent.
+
 The remaining survivors were read in qm_slice-35: 13 and 106 are equivalent, 18 is the whole runs' survivor 14, 23 changes only the time of an offer, 100, 104 and 108 (seed 2) load registers whose outputs are not used then, and 108 (seed 3) is covered by the APB block's own record of the core reset. Seed 2, 94 is the one left that changes a time which the specification now binds. The bench note of these two runs read 42 s and 43 s for the 12 runs, on a machine loaded with both draws and CI.
 
 CI (``.ci/run`` with an empty environment) passed its 14 steps in 1,199 s on a fresh clone of commit 33b72f5, with the two draws running beside it for its whole length:
@@ -102,4 +104,4 @@ The 12 runs of the bench took 33.5 s one after another on an otherwise idle mach
 
 Not run here: the layout checks, whose inputs the bench does not change. Their last whole runs are qm_bank-14, qm_bank_eco-04, qm_slice-33 and qm_slice_eco-03.
 
-Known limits of the new checks: the order check stays held through the two drains, whose frees come less than 400 cycles apart, so the drains are checked for time only. For groups 1 to 15 the search across groups is not timed at every position, because the first refills of each drain are served from cells claimed ahead and the reserve group is skipped in its round. A state update of a word whose refill has just been issued, which writes the word's summary bit a cycle early and can cost one refill of a word without a free cell (seed 2, 94), still survives, as does a bit of the pool's cell count that the count never reaches (bank seed 3, 17).
+Known limits of the new checks: the order check stays held through the two drains, whose frees come less than 400 cycles apart, so the drains are checked for time only. For groups 1 to 15 the search across groups is not timed at every position, because the first refills of each drain are served from cells claimed ahead and the reserve group is skipped in its round. A state update of a word whose refill has just been issued, which writes the word's summary bit a cycle early and can cost one refill of a word without a free cell (seed 2, 94), still survives, as does a bit of the pool's cell count that the count never reaches (bank seed 2, 17), which no test can catch.

@@ -66,3 +66,4 @@ qm_bank-17,2026-12-25,qm_bank,33b72f5,bench,,,,,,,,function checks with gatesim 
 qm_bank_eco-07,2026-12-25,qm_bank_eco,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5; 7 of 7 passed; mutants 100% and 95% (survivor 92); 31.12 mW; see qm_slice-37
 qm_slice_eco-06,2026-12-25,qm_slice_eco,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; see qm_slice-37
 qm_slice-37,2026-12-25,qm_slice,33b72f5,bench,,,,,,,,refill pace stated in the specification and timed by the state word run; function checks with gatesim and power on 33b72f5: 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; further draws seed 2 96.7% and 90%; seed 3 93.3% and 80%; CI 1199 s beside the draws
+qm_bank-18,2026-12-25,qm_bank,33b72f5,bench,,,,,,,,bank seed-3 mutant draw repeated as a sign-off run on the bench of 33b72f5: 100% and 90% (survivors 95 and 103; both equivalent); see qm_slice-37

@@ -45,7 +45,7 @@ Open:
 - The dequeue loop takes 8 cycles, within the required 10 but two more than the plan's 6, because the bank issues a link read from its queue entry with no bypass of an empty queue and a list fetches one cycle after the claim (specification, section Dequeue loop). A queue then gives at most 0.25 cells a cycle where 6 cycles would give 0.33, and the sustained figures still reach 6.5.
 - The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
 - One mutant survives the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-17 and qm_slice-37). In the bank, it lets refills go ahead of queued updates at the state port, which changes only when a refill or a free is applied, and the specification leaves that order open. In the top, it holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more. Repeated as sign-off runs on that commit, the top's draws give 96.7% and 90% (seed 2) and 93.3% and 80% (seed 3) (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches also survives the bank's seed-3 draw, which was not repeated as a sign-off run.
+- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more. Repeated as sign-off runs on that commit, the top's draws give 96.7% and 90% (seed 2) and 93.3% and 80% (seed 3) (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches survives the bank's seed-2 draw (qm_bank-15), and no test can catch it. The bank's seed-3 draw, repeated as a sign-off run on commit 33b72f5, gives 100% and 90%, and its two control survivors are equivalent (qm_slice-37).
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
 
 The design is not signed off: the top has no SIGNOFF PASS.
