@@ -24,7 +24,7 @@ Clocks and modes
      - 10 ns
      - APB slave
 
-``clk`` and ``pclk`` are asynchronous to each other, and register accesses give the same results at any ratio of their frequencies. In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift``, ``test_mode`` and ``scan_en`` are high and the registers form nine scan chains (see Test ports).
+``clk`` and ``pclk`` are asynchronous to each other, and register accesses give the same results at any ratio of their frequencies, within the limit on ``presetn`` given in section Resets. In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift``, ``test_mode`` and ``scan_en`` are high and the registers form nine scan chains (see Test ports).
 
 Ports
 -----
@@ -160,7 +160,7 @@ Every ``valid`` and ``ready`` output, ``deq_avail`` and every data output of the
 Transfers
 ---------
 
-A transfer takes place on a lane in a cycle in which its ``valid`` and ``ready`` are both high. An offered cell on an allocate lane stays on the lane, unchanged, until it is taken. On the enqueue, dequeue and free interfaces the slice drives one ``ready`` value on all eight lanes, so the cells of one cycle are accepted together or not at all. ``ready`` is low when the slice cannot take a full cycle of eight transfers.
+A transfer takes place on a lane in a cycle in which its ``valid`` and ``ready`` are both high. An offered cell on an allocate lane stays on the lane, unchanged, until it is taken. On the enqueue, dequeue and free interfaces the slice drives one ``ready`` value on all eight lanes, so the cells of one cycle are accepted together or not at all. ``ready`` is low when the slice cannot take a full cycle of eight transfers. On the enqueue, dequeue and free lanes, ``valid`` and the lane's fields may change in any cycle without a transfer, and only transfers take effect.
 
 Allocate
 ~~~~~~~~
@@ -185,7 +185,7 @@ Each request receives exactly one response on the same lane, exactly four cycles
 
 Requests of one cycle are taken in lane order. Several lanes that name one queue in the same cycle claim consecutive cells of that queue, at most two in a cycle. Once one of them is empty, the higher lanes on that queue are empty too.
 
-A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
+A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given. A list's next cell can wait, with no bound, for as long as link writes to the sub-bank of its fetch pointer keep waiting at the top. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
 
 A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time, and a list gives its next cell eight cycles after the last one without bank contention, so one queue gives at most two cells per eight cycles (0.25 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 24 busy queues. Traffic that keeps a queue above 0.25 cells a cycle is outside the sustained figure.
 
@@ -194,7 +194,7 @@ The bench measures ``deq_refetch_cycles`` as the interval between two cells of t
 Free
 ~~~~
 
-A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A free of a cell that is still in a queue is outside the protocol. A free of a cell whose copies are all freed is a stale free, described below.
+A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A cell counts as taken in its transfer cycle, so a free in that cycle returns it. A free of a cell that is still in a queue is outside the protocol. A free of a cell whose copies are all freed is a stale free, described below.
 
 A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that is already free (state 0 and not claimed) is dropped and counted as event 6 by the design with the late change, and dropped without an event by the frozen design. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free. After a core reset each bank refills from state word 0 upward, and at most 48 of its cells are claimed and not yet offered at any time (32 in its pool and 16 in the slice's buffers).
 
@@ -220,7 +220,7 @@ Collisions
      - each applies in turn; refill claims and frees of one word never undo each other
    * - link read and link write of one word
      - the read returns the value of every link write accepted before it or in the same cycle
-   * - APB access during core reset
+   * - APB access to a core register during core reset
      - waits until the core leaves reset, then ends with ``apb_pslverr`` and no effect
    * - APB access during APB reset
      - ``apb_pready`` stays low until the APB block leaves reset; the access then completes
@@ -254,7 +254,7 @@ Registers are 32 bits at word-aligned byte addresses. An access to an unmapped o
      - ``STATUS``
      - RO
      - core
-     - bit 0 ready (every bank cleared), bit 1 link parity error (sticky)
+     - bit 0 ready (every bank cleared), bit 1 link parity error (sticky), bits 31:2 read 0
    * - 0x00C
      - ``CONTROL``
      - WO, reads 0
@@ -322,9 +322,11 @@ Resets
 
 The core reset takes hold at most four ``clk`` cycles after ``rst_n`` falls. Transfers in those cycles are lost, and so are responses still due. From then until the end of the clear, ``alloc_valid``, every ``ready`` and ``deq_rsp_valid`` are low and ``deq_avail`` is 0. After ``rst_n`` rises, each bank clears its cell states (128 cycles), and the lanes open with ``STATUS`` bit 0 set. Counting the rising edges of ``clk`` from the first one at which ``rst_n`` is high as edge 1, every ``ready`` is first high when sampled at edge 138. A rise of ``rst_n`` close to an edge can move this by one edge either way, because it passes a synchronizer, so the lanes open at edge 137 to 139. ``enq_ready``, ``deq_ready`` and ``free_ready`` rise in the same cycle, and ``alloc_valid`` rises on a lane once it has a cell. A transfer in the first cycle in which ``ready`` is high is accepted normally. For APB, the core leaves reset when its synchronizer releases it, before the clear ends, and ``STATUS`` reads 0 during the clear.
 
-A core reset alone leaves ``SCRATCH`` and the APB block as they are. An APB access to a core register that is in progress ends with ``apb_pslverr`` once the core leaves reset. A request raised before or during the core reset is answered with an error and no effect. The exception is an access that the core had already performed and acknowledged before its reset took hold, which ends normally, at most four ``pclk`` cycles after ``rst_n`` falls, because the reset reaches the APB block only through a synchronizer.
+A core reset alone leaves ``SCRATCH`` and the APB block as they are. An APB access to a core register that is in progress ends with ``apb_pslverr`` once the core leaves reset. A request raised before or during the core reset is answered with an error and no effect. A request counts as raised at the rising edge of ``pclk`` that samples the first cycle of its access phase. The exception is an access that the core had already performed and acknowledged before its reset took hold, which ends normally, at most two ``clk`` cycles and three ``pclk`` cycles after ``rst_n`` falls, because the reset reaches the APB block only through a synchronizer.
 
-An APB reset alone leaves the core running and its counters counting. A core access in progress is abandoned and does not complete, also when the core is reset at the same time. After the APB reset the slave starts no new core access until the previous handshake has ended in the ``clk`` domain. An access may start in the first ``pclk`` cycle after ``presetn`` rises, and ``apb_pready`` stays low until the slave leaves reset.
+An APB reset alone leaves the core running and its counters counting. A core access in progress is abandoned and does not complete, also when the core is reset at the same time. ``presetn`` must not be asserted during an access to a core register unless ``clk`` runs at least as fast as ``pclk``. Within that limit, the slave starts no new core access after the APB reset until the previous handshake has ended in the ``clk`` domain.
+
+Counting the rising edges of ``pclk`` after a fall of ``presetn`` as edge 1 onward, the APB reset takes hold at edge 3, and from edge 4 on the slave completes no access. Counting them in the same way after its rise, the slave answers every register from edge 8 on, and a rise close to an edge can move this by one edge. An access may start in the first ``pclk`` cycle after ``presetn`` rises, and ``apb_pready`` stays low until the slave leaves reset. An access held across an APB reset starts when the slave leaves reset, and the core reset rules apply from then.
 
 Test ports
 ----------

@@ -172,7 +172,7 @@ The state memory takes one read-modify-write a cycle in four stages:
 
 An operation whose word matches one in the read, modify or write stage skips its macro read. In the modify stage it takes the newest of those words in place of the read data: the word of the write stage, the word written at the end of the previous cycle, or the word written the cycle before that. The last two are held in two history registers. Whole words are forwarded, refill claims included, and an operation that changes nothing still forwards its word. This also covers the read that would meet the write of its own word at one clock edge and return a corrupt word. The read data is registered as it leaves the macro, so the read stage holds only the macro's 0.24 ns and the register's setup (*estimate*), and the forwarding select and nibble logic have the whole modify stage.
 
-A free is checked in the modify stage against the claimed cells of the bank: the pool entries, the 16 slots and the claims being pushed from the write stage. A free of a claimed cell is dropped and reported as event 5. A free of a cell at state 0 that is not claimed changes nothing and reports no event. A slot is released in the bank the cycle after ``pool_taken`` is registered at its pins. A valid free never meets a claimed cell, because its cell must be taken, enqueued and dequeued before it can be freed, which takes longer than the release of its slot.
+A free is checked in the modify stage against the claimed cells of the bank: the pool entries, the 16 slots and the claims being pushed from the write stage. A free of a claimed cell is dropped and reported as event 5. A free of a cell at state 0 that is not claimed changes nothing and reports no event. A slot is released in the bank the cycle after ``pool_taken`` is registered at its pins. A valid free never meets a claimed cell, because its cell must have been taken before it is freed, also where it is returned in the cycle of its take, and the slot is released at the bank before the free reaches the claimed-cell check.
 
 After reset the state pipeline clears the macro one word a cycle for 128 cycles and then raises ``bank_ready``.
 
