@@ -138,7 +138,7 @@ $(eval $(call level_checks,qm_slice))
 
 # faulty cases: each check must fail on its case, for the reasons in expected.txt
 CHECK_CASES := scan_chain_broken scan_flops_swapped reset_missing vt_share_high utilization_high channels_wide \
-	apb_busy_in_shift
+	apb_busy_in_shift flat_timing_tight
 CASE_DIR := $(CHECK_DIR)/cases
 .PHONY: check-cases $(addprefix case-,$(CHECK_CASES))
 
@@ -177,6 +177,14 @@ case-apb_busy_in_shift: $(CELL_MODELS)
 		"case apb_busy_in_shift" \
 		$(MAKE) --no-print-directory scan-shift-qm_slice qm_slice_SCAN_HELD='$(qm_slice_SCAN_HELD) apb_psel' \
 		qm_slice_CHECKS=$(CASE_DIR)/apb_busy_in_shift qm_bank_CHECKS=$(CASE_DIR)/apb_busy_in_shift/qm_bank
+
+# flat timing of the routed top at the slow corner under constraints that no
+# layout meets
+case-flat_timing_tight:
+	$(CHECK_RUN) --expect tests/cases/flat_timing_tight/expected.txt $(CASE_DIR)/flat_timing_tight/case.log \
+		"case flat_timing_tight" \
+		$(MAKE) --no-print-directory flat-timing QM_FLAT=$(abspath $(CASE_DIR))/flat_timing_tight QM_FLAT_CORNERS=slow \
+		qm_slice_MODE_SDCS=tests/cases/flat_timing_tight/qm_slice_func.sdc
 
 check-cases:
 	status=0; \

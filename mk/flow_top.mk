@@ -61,20 +61,29 @@ $(QM_FLAT)/qm_bank.spef: $(QM_BANK_FINAL)/qm_bank.def
 		EXTRACT_DEF=$< EXTRACT_LEFS=lef/$(QM_REGISTER_FILE).lef EXTRACT_SPEF=$@.new > $(QM_FLAT)/extract.log 2>&1
 	mv $@.new $@
 
+# each mode and corner passes only with its own PASS line, so negative setup
+# or hold slack, or a total below zero, fails the target after all have run
 .PHONY: flat-timing
 flat-timing: $(QM_FLAT)/qm_bank.spef
 	rm -f $(QM_FLAT)/summary_*.txt
+	status=0; \
 	for sdc in $(qm_slice_MODE_SDCS); do \
 		mode=$$(basename $$sdc .sdc | sed 's/^qm_slice_//'); \
 		for corner in $(QM_FLAT_CORNERS); do \
+			log=$(QM_FLAT)/$${mode}_$$corner.log; \
 			$(qm_slice_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
 				FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(QM_FLAT) FLAT_BANKS='$(QM_FLAT_BANKS)' \
 				FLAT_REGISTER_FILE_LIB=lib/NLDM/$(QM_REGISTER_FILE).lib \
 				FLAT_TOP_NETLIST=$(abspath $(qm_slice_FINAL))/qm_slice.v FLAT_TOP_SPEF=$(abspath $(qm_slice_FINAL))/qm_slice.spef \
 				FLAT_BANK_NETLIST=$(QM_BANK_FINAL)/qm_bank.v FLAT_BANK_SPEF=$(QM_FLAT)/qm_bank.spef \
-				FLAT_SDC=$(CURDIR)/$$sdc > $(QM_FLAT)/$${mode}_$$corner.log 2>&1; \
-			grep -q "^flat timing of $$mode at $$corner written" $(QM_FLAT)/$${mode}_$$corner.log || \
-				{ tail -n 20 $(QM_FLAT)/$${mode}_$$corner.log; exit 1; }; \
+				FLAT_SDC=$(CURDIR)/$$sdc > $$log 2>&1; \
+			if grep -q "^PASS flat timing of $$mode at $$corner: " $$log && ! grep -q "^FAIL " $$log; then \
+				grep "^PASS flat timing of " $$log; \
+			else \
+				grep "^FAIL flat timing of " $$log || { tail -n 20 $$log; echo "FAIL flat timing of $$mode at $$corner: no verdict, see $$log"; }; \
+				status=1; \
+			fi; \
 		done; \
-	done
-	head -n 8 $(QM_FLAT)/summary_*.txt
+	done; \
+	head -n 8 $(QM_FLAT)/summary_*.txt; \
+	exit $$status

@@ -68,13 +68,18 @@ proc owner {pin banks} {
   return top
 }
 
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+
 set summary [open $out/summary_${mode}_$corner.txt w]
 puts $summary "mode $mode, corner $corner"
 puts $summary "registers: top [llength $top_registers], banks [llength [concat {*}[dict values $bank_registers]]]"
-puts $summary [format "worst setup slack %.1f ps" [worst_slack -max]]
-puts $summary [format "setup tns %.1f ps" [total_negative_slack -max]]
-puts $summary [format "worst hold slack %.1f ps" [worst_slack -min]]
-puts $summary [format "hold tns %.1f ps" [total_negative_slack -min]]
+puts $summary [format "worst setup slack %.1f ps" $setup_wns]
+puts $summary [format "setup tns %.1f ps" $setup_tns]
+puts $summary [format "worst hold slack %.1f ps" $hold_wns]
+puts $summary [format "hold tns %.1f ps" $hold_tns]
 foreach delay {max min} {
   set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   puts $summary [format "worst %s path: %s to %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
@@ -114,8 +119,21 @@ foreach delay {max min} {
     puts $summary [format "  %-9.1f %-8s %-9s %-50s %s" $slack $bank $direction $from $to]
   }
 }
+
+# verdict: no negative slack or total in this mode and corner, and registers
+# on both levels; a figure that is not a number fails
+set verdict PASS
+foreach figure [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if {![string is double -strict $figure] || $figure < 0.0 || $figure > 1.0e6} { set verdict FAIL }
+}
+if {[llength $top_registers] == 0 || [dict size $bank_registers] != [llength $banks]} { set verdict FAIL }
+set verdict_line [format "%s flat timing of %s at %s: worst setup slack %.1f ps, setup tns %.1f ps, worst hold slack %.1f ps, hold tns %.1f ps" \
+  $verdict $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $summary ""
+puts $summary $verdict_line
 close $summary
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap} > $out/hold_${mode}_$corner.txt
+puts $verdict_line
 puts "flat timing of $mode at $corner written"
