@@ -58,3 +58,13 @@ handoff:
 	cp $(BUILD)/qm_slice_eco/final/qm_slice.gds $(HANDOFF)/qm_slice_eco/
 	cp $(BUILD)/qm_slice/flat/summary_*.txt $(HANDOFF)/qm_slice/
 	ls $(HANDOFF)/qm_bank $(HANDOFF)/qm_slice $(HANDOFF)/qm_bank_eco $(HANDOFF)/qm_slice_eco
+
+# the top's design and bench checks at the smallest and largest request queue
+# depth, from a copy of the design description with the depth defined
+$(BUILD)/designs/qm_slice_depth%.json: design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["defines"] = {"QM_REQ_DEPTH": int(sys.argv[1])}; json.dump(design, open(sys.argv[2], "w"), indent=2)' $* $@
+
+.PHONY: function-depth4 function-depth16
+function-depth4 function-depth16: function-depth%: $(BUILD)/designs/qm_slice_depth%.json
+	signoff run signoff/qm_slice_depth.toml -D depth=$* --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/qm_slice_depth$*

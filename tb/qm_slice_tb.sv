@@ -9,6 +9,9 @@ module qm_slice_tb;
   localparam int OPEN_EARLIEST = 137;
   localparam int OPEN_LATEST = 139;
   localparam int REFILL_INTERVAL = 4;
+  localparam int MIXED_WARMUP = 300;
+  localparam int MIXED_WINDOW = 1200;
+  localparam int MIXED_GROWTH = 256;
 
   // clocks and resets
 
@@ -146,12 +149,17 @@ module qm_slice_tb;
   real    multicast_share = 0.02;
   int     copies_max = 3;
   bit [31:0] enq_allowed = '1;
+  int     enq_quota [32];
   int     port_next = 0;
   enq_bundle_t enq_script [$];
 
   // scheduler
   bit     deq_auto = 1'b0;
   int     deq_lanes = 8;
+  real    deq_rate = 8.0;
+  real    deq_credit = 0.0;
+  int     deq_step_max = 5;
+  bit     deq_refund = 1'b0;
   bit [31:0] deq_allowed = '1;
   int     deq_next = 0;
   longint last_request [32];
@@ -202,7 +210,6 @@ module qm_slice_tb;
   bit [LANES-1:0] lane_offered = '0;
   bit [LANES-1:0] lane_taken = '0;
   int             lane_cell [LANES];
-  int             lane_bank [LANES];
   longint         lane_since [LANES];
 
   // refill order of each bank: offers held back in sweep order, then runs of one state word
@@ -354,7 +361,6 @@ module qm_slice_tb;
     end
     for (int i = 0; i < LANES; i++) begin
       lane_cell[i] = 0;
-      lane_bank[i] = -1;
       lane_since[i] = 0;
     end
     lane_offered = '0;
@@ -379,6 +385,7 @@ module qm_slice_tb;
     divert_taken = 1'b0;
     fresh.delete();
     enq_credit = 0.0;
+    deq_credit = 0.0;
     probe_taken = 1'b0;
   endfunction
 
@@ -579,11 +586,6 @@ module qm_slice_tb;
                          i, cell_id, bank));
         end
         new_banks[bank] = 1'b1;
-        if (lane_bank[i] == bank) begin
-          fail($sformatf("allocate lane %0d: cell 0x%04h from bank %0d follows a cell of the same bank",
-                         i, cell_id, bank));
-        end
-        lane_bank[i] = bank;
         lane_since[i] = cycle;
         if (first_word[bank] < 0) begin
           first_word[bank] = slice_model::state_word_of(cell_id);
@@ -693,6 +695,9 @@ module qm_slice_tb;
       end
       if (deq_rsp_empty[i]) begin
         empty_total++;
+        if (deq_refund) begin
+          deq_credit += 1.0;
+        end
         if (cell_id != 0 || deq_rsp_last[i] != 1'b0) begin
           fail($sformatf("dequeue lane %0d: empty response carries cell 0x%04h last %b", i, cell_id, deq_rsp_last[i]));
         end
@@ -859,6 +864,11 @@ module qm_slice_tb;
       packet_left[q]--;
       token[q] -= 1.0;
       used[q]++;
+      // a queue with a quota closes once it is spent
+      if (enq_quota[q] > 0) begin
+        enq_quota[q]--;
+        enq_allowed[q] = enq_quota[q] > 0;
+      end
       enq_credit -= 1.0;
     end
     return bundle;
@@ -868,13 +878,21 @@ module qm_slice_tb;
     deq_bundle_t bundle = '0;
     int chosen [$];
     int lanes [$];
-    for (int k = 0; k < 32 && chosen.size() < deq_lanes; k++) begin
+    int limit = deq_lanes;
+    // below eight a cycle the scheduler spends a credit a request
+    if (deq_rate < real'(LANES) && int'($floor(deq_credit)) < limit) begin
+      limit = int'($floor(deq_credit));
+    end
+    for (int k = 0; k < 32 && chosen.size() < limit; k++) begin
       int q = (deq_next + k) % 32;
       if (deq_allowed[q] && deq_avail[q] && last_request[q] <= cycle - 2) begin
         chosen.push_back(q);
       end
     end
-    deq_next = (deq_next + pick(1, 5)) % 32;
+    deq_next = (deq_next + pick(1, deq_step_max)) % 32;
+    if (deq_rate < real'(LANES)) begin
+      deq_credit -= real'(chosen.size());
+    end
     shuffle_lanes(lanes, chosen.size());
     foreach (lanes[k]) begin
       bundle.valid[lanes[k]] = 1'b1;
@@ -915,6 +933,9 @@ module qm_slice_tb;
     end
     if (enq_auto) begin
       enq_credit = (enq_credit + enq_rate > 16.0) ? 16.0 : enq_credit + enq_rate;
+    end
+    if (deq_auto) begin
+      deq_credit = (deq_credit + deq_rate > 16.0) ? 16.0 : deq_credit + deq_rate;
     end
 
     if (held.size() + LANES > held_limit) begin
@@ -1227,8 +1248,8 @@ module qm_slice_tb;
       waited++;
       stalled = (taken_cells() == last_count) ? stalled + 1 : 0;
       last_count = taken_cells();
-      // a lane never takes two cells of one bank in a row, so when the last free cells lie
-      // in one bank, a cell of another bank goes back for the lanes to pass on first
+      // when nothing has been taken for 48 cycles, a held cell of a bank without free cells
+      // goes back, so that more than one bank has cells to offer
       if (stalled == 48) begin
         bit [7:0] missing_banks = '0;
         for (int c = 0; c < 16384; c++) begin
@@ -1442,14 +1463,14 @@ module qm_slice_tb;
     end
   endtask
 
-  // all banks, or a run of banks that starts with the seed
-  task automatic check_events(int banks = 8, string when = "");
+  // all banks, a run of banks that starts with the seed, or one bank, up to a given code
+  task automatic check_events(int banks = 8, string when = "", int only_bank = -1, int codes = 7);
     string prefix = (when == "") ? "" : {when, ", "};
     for (int k = 0; k < banks; k++) begin
-      int b = (banks == 8) ? k : (seed * 2 + k) % 8;
+      int b = (only_bank >= 0) ? only_bank : (banks == 8) ? k : (seed * 2 + k) % 8;
       logic [31:0] count [8];
       longint start = cycle;
-      for (int c = 1; c < 8; c++) begin
+      for (int c = 1; c <= codes; c++) begin
         bit error;
         int waits;
         apb_read(slice_model::event_address(b, c), count[c], error, waits);
@@ -1467,7 +1488,7 @@ module qm_slice_tb;
         fail($sformatf("%sbank %0d: EVENT codes 1 and 2 sum to %0d, expected %0d last frees",
                        prefix, b, count[1] + count[2], model.events[b][1]));
       end
-      for (int c = 3; c < 8; c++) begin
+      for (int c = 3; c <= codes; c++) begin
         if (count[c] !== 32'(model.events[b][c])) begin
           fail($sformatf("%sbank %0d: EVENT code %0d is %0d, expected %0d", prefix, b, c, count[c], model.events[b][c]));
         end
@@ -1519,6 +1540,9 @@ module qm_slice_tb;
     enq_allowed = '1;
     deq_allowed = '1;
     deq_lanes = 8;
+    deq_rate = 8.0;
+    deq_step_max = 5;
+    deq_refund = 1'b0;
     reader_auto = 1'b1;
     free_delay_min = 1;
     free_delay_max = 10;
@@ -1630,6 +1654,134 @@ module qm_slice_tb;
     if (deq_per_cycle < 6.0) begin
       fail($sformatf("sustained dequeue rate %0.3f a cycle is below 6.0", deq_per_cycle));
     end
+    backlog_drain();
+    mixed_workload();
+  endtask
+
+  // Every queue is filled to 120 cells at eight enqueues a cycle, and 200 cycles later the
+  // scheduler drains them in a queue order that rotates by one each cycle. Nearly every dequeue
+  // then needs a link read, which the short queues of the sustained workload seldom do.
+  task automatic backlog_drain();
+    int fill = 120;
+    int waited = 0;
+    longint deq_start;
+    longint cycle_start;
+    real deq_per_cycle;
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    drain();
+
+    // fill
+    held_limit = 16384 + 64;
+    take_mask = '1;
+    enq_rate = 8.0;
+    queue_rate = 1.0;
+    token_cap = 2.0;
+    multicast_share = 0.0;
+    packet_max = 8;
+    enq_allowed = '1;
+    for (int q = 0; q < 32; q++) begin
+      enq_quota[q] = fill;
+    end
+    enq_auto = 1'b1;
+    while (queued_cells() < 32 * fill && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    enq_auto = 1'b0;
+    take_mask = '0;
+    for (int q = 0; q < 32; q++) begin
+      enq_quota[q] = 0;
+    end
+    enq_allowed = '1;
+    $display("backlog drain: %0d cells queued by cycle %0d, %0d cycles of filling", queued_cells(), cycle, waited);
+    if (queued_cells() < 32 * fill) begin
+      fail($sformatf("backlog drain: the queues hold %0d cells after %0d cycles of eight enqueues a cycle, expected %0d",
+                     queued_cells(), waited, 32 * fill));
+    end
+    tick(200);
+
+    // drain
+    deq_allowed = '1;
+    deq_lanes = 8;
+    deq_rate = 8.0;
+    deq_step_max = 1;
+    reader_auto = 1'b1;
+    free_delay_min = 10;
+    free_delay_max = 60;
+    deq_auto = 1'b1;
+    tick(RSP_LATENCY);
+    deq_start = deq_total;
+    cycle_start = cycle;
+    tick(400);
+    deq_per_cycle = real'(deq_total - deq_start) / real'(cycle - cycle_start);
+    $display("FIGURE backlog_deq_per_cycle %0.3f", deq_per_cycle);
+    if (deq_per_cycle < 6.0) begin
+      fail($sformatf("backlog drain: %0.3f dequeues a cycle over %0d cycles from 32 queues of %0d cells, expected at least 6.0",
+                     deq_per_cycle, cycle - cycle_start, fill));
+    end
+    waited = 0;
+    while (queued_cells() > 0 && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    deq_auto = 1'b0;
+    deq_step_max = 5;
+    quiesce();
+  endtask
+
+  // The sustained mix with the writer's queues drawn at random and the scheduler held to 6.5
+  // cells a cycle, so that queues can grow. An empty response gives its request back, as it costs
+  // the egress port no cell time. Once queues hold a backlog, a slice that then dequeues more
+  // slowly than the writer enqueues keeps falling behind.
+  task automatic mixed_workload();
+    longint enq_start;
+    longint deq_start;
+    longint cycle_start;
+    int queued_start;
+    int queued_middle;
+    int queued_end;
+    real enq_per_cycle;
+    real deq_per_cycle;
+    traffic_profile(6.5, 0.02, 3);
+    queue_rate = 1.0;
+    token_cap = 8.0;
+    deq_rate = 6.5;
+    deq_step_max = 1;
+    deq_refund = 1'b1;
+    free_delay_min = 10;
+    free_delay_max = 60;
+    tick(MIXED_WARMUP);
+    enq_start = enq_total;
+    deq_start = deq_total;
+    cycle_start = cycle;
+    queued_start = queued_cells();
+    for (int k = 0; k < 8; k++) begin
+      tick(MIXED_WINDOW / 8);
+      $display("mixed workload: %0d cells queued at cycle %0d", queued_cells(), cycle);
+      if (k == 3) begin
+        queued_middle = queued_cells();
+      end
+    end
+    queued_end = queued_cells();
+    enq_per_cycle = real'(enq_total - enq_start) / real'(cycle - cycle_start);
+    deq_per_cycle = real'(deq_total - deq_start) / real'(cycle - cycle_start);
+    $display("FIGURE mixed_enq_per_cycle %0.3f", enq_per_cycle);
+    $display("FIGURE mixed_deq_per_cycle %0.3f", deq_per_cycle);
+    $display("FIGURE mixed_queued_cells %0d", queued_end);
+    if (deq_per_cycle < 6.0) begin
+      fail($sformatf("mixed workload: %0.3f dequeues a cycle over %0d cycles with 6.5 enqueues and 6.5 requests a cycle offered, expected at least 6.0",
+                     deq_per_cycle, cycle - cycle_start));
+    end
+    if (queued_end > queued_middle + MIXED_GROWTH) begin
+      fail($sformatf("mixed workload: the queues kept growing, from %0d cells to %0d and then %0d over %0d cycles",
+                     queued_start, queued_middle, queued_end, cycle - cycle_start));
+    end
+    enq_auto = 1'b0;
+    deq_auto = 1'b0;
+    deq_rate = 8.0;
+    deq_step_max = 5;
+    deq_refund = 1'b0;
   endtask
 
   // a cell of the bank half a sweep ahead of every word that its refills can have reached since
@@ -2391,7 +2543,85 @@ module qm_slice_tb;
       core_reset_in_transfer(edges, targets[edges % 4], edges % 4 == 3);
       after_core_reset();
     end
+    core_reset_sweep();
     expect_read(12'h004, 32'hC0DE_0001, "SCRATCH after core resets");
+  endtask
+
+  // A read of QLEN of a queue that holds three cells, set up just after a pclk edge, with rst_n
+  // falling at every half clk period from the first edge of the access phase to the end of an
+  // undisturbed read. A read that ends without pslverr must give the length, and one that ends
+  // with pslverr must end after the core has left reset.
+  task automatic core_reset_sweep();
+    int q = pick(0, 31);
+    int length;
+    real step = clk_period / 2.0;
+    realtime setup_time = 0;
+    realtime span;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int normal_ends = 0;
+    int error_ends = 0;
+    int falls = 0;
+    quiesce();
+
+    // the undisturbed read
+    collect(3);
+    script_packets(q, 3, 3, 3);
+    wait_scripts();
+    length = model.length(q);
+    fork
+      apb_access(1'b0, slice_model::qlen_address(q), 32'h0, data, error, waits, aborted);
+      begin
+        wait (apb_active);
+        setup_time = $realtime;
+      end
+    join
+    span = apb_done_time - setup_time;
+    if (error || data !== 32'(length)) begin
+      fail($sformatf("QLEN[%0d] read without a reset gave 0x%08h pslverr %b, expected %0d", q, data, error, length));
+    end
+
+    for (real offset = pclk_period; offset < span; offset += step) begin
+      realtime fall_time = 0;
+      realtime rise_time = 0;
+      if (model.length(q) == 0) begin
+        collect(3);
+        script_packets(q, 3, 3, 3);
+        while (model.length(q) == 0) begin
+          tick();
+        end
+      end
+      length = model.length(q);
+      fork
+        apb_access(1'b0, slice_model::qlen_address(q), 32'h0, data, error, waits, aborted);
+        begin
+          wait (apb_active);
+          #(offset);
+          fall_time = $realtime;
+          pulse_core_reset();
+          rise_time = $realtime;
+        end
+      join
+      falls++;
+      if (!error) begin
+        normal_ends++;
+        if (data !== 32'(length)) begin
+          fail($sformatf("QLEN[%0d] read with rst_n falling %0.3f ns after its setup edge ended %0.3f ns after the fall without pslverr and gave %0d, expected %0d",
+                         q, offset, apb_done_time - fall_time, data, length));
+        end
+      end else begin
+        error_ends++;
+        if (apb_done_time < rise_time) begin
+          fail($sformatf("QLEN[%0d] read with rst_n falling %0.3f ns after its setup edge ended with pslverr while rst_n was low",
+                         q, offset));
+        end
+      end
+      wait_open();
+    end
+    $display("core reset sweep: QLEN[%0d] read of %0.2f ns, %0d falls of rst_n %0.3f ns apart, %0d normal ends and %0d error ends",
+             q, span, falls, step, normal_ends, error_ends);
   endtask
 
   task automatic apb_reset_in_transfer(int edges, bit hold, int q, int length_expected);
@@ -2608,6 +2838,53 @@ module qm_slice_tb;
     collect_all();
     refill_step_sweep();
     pace_sweep();
+    one_bank_drain();
+  endtask
+
+  // With every cell taken, 100 cells of one bank are freed, eight a cycle, and then every lane
+  // takes. Consecutive cells on a lane may come from one bank, so all 100 must be offered although
+  // no other bank has a free cell.
+  task automatic one_bank_drain();
+    int bank = pick(0, 7);
+    int cells [$];
+    int kept [$];
+    int offered = 0;
+    int waited = 0;
+    if (taken_cells() < 16384) begin
+      fail($sformatf("one bank drain: the writer holds %0d of 16384 cells at the start, expected all", taken_cells()));
+      return;
+    end
+    take_mask = '0;
+    held.shuffle();
+    foreach (held[i]) begin
+      if (cells.size() < 100 && slice_model::bank_of(held[i]) == bank) begin
+        cells.push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+    foreach (cells[k]) begin
+      free_now(cells[k]);
+    end
+    settle(16);
+
+    held_limit = 16384 + 64;
+    take_mask = '1;
+    while (taken_cells() < 16384 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    take_mask = '0;
+    tick(8);
+    foreach (cells[k]) begin
+      offered += model.state[cells[k]] != CELL_FREE;
+    end
+    $display("one bank drain: bank %0d offered %0d of %0d freed cells in %0d cycles", bank, offered, cells.size(), waited);
+    if (offered < cells.size()) begin
+      fail($sformatf("one bank drain: with free cells in bank %0d alone, the lanes offered %0d of its %0d freed cells in %0d cycles with every lane taking, and alloc_valid is %b",
+                     bank, offered, cells.size(), waited, alloc_valid));
+    end
   endtask
 
   // words freed whole so that the refills skip words at each step and wrap from the last group
@@ -2788,8 +3065,8 @@ module qm_slice_tb;
 
       // A bank can start a refill every four cycles, and each refill reaches the next word with a
       // free cell, so offers that wait for their refills are at most four cycles apart. A cell can
-      // also wait a cycle or two for a lane, because a lane never takes two cells of one bank in a
-      // row. A refill of a word without a free cell costs four cycles more.
+      // also wait up to two cycles in its slot for a lane. A refill of a word without a free cell
+      // costs four cycles more.
       for (int b = 0; b < 8; b++) begin
         bit wrap_seen = 1'b0;
         for (int k = 1; k < timed_offers[b].size(); k++) begin
@@ -3195,6 +3472,165 @@ module qm_slice_tb;
     end
   endtask
 
+  function automatic int cells_in_queues(int queues [$]);
+    int total = 0;
+    foreach (queues[k]) begin
+      total += model.length(queues[k]);
+    end
+    return total;
+  endfunction
+
+  // held cells of one bank, or of one bank and sub-bank, into cells
+  function automatic void take_cells(int bank, int sub, int count, ref int cells [$]);
+    int kept [$];
+    cells.delete();
+    foreach (held[i]) begin
+      if (cells.size() < count && slice_model::bank_of(held[i]) == bank &&
+          (sub < 0 || slice_model::subbank_of(held[i]) == sub)) begin
+        cells.push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    held = kept;
+  endfunction
+
+  // Eight requests for one request queue of one bank in one cycle, for each kind of request:
+  // frees, copy updates of multicast enqueues, and link writes into one sub-bank. The slice must
+  // hold back what its credits do not cover, so that nothing is lost at any REQ_DEPTH.
+  task automatic request_queue_bursts();
+    int cells [$];
+    int empty [$];
+    int copies [8];
+    int bank;
+    int sub;
+    int waited = 0;
+    string when;
+    quiesce();
+    for (int q = 0; q < 32; q++) begin
+      if (model.length(q) == 0) begin
+        empty.push_back(q);
+      end
+    end
+    if (empty.size() < 2 * LANES) begin
+      drain();
+      empty.delete();
+      for (int q = 0; q < 32; q++) begin
+        empty.push_back(q);
+      end
+    end
+    collect(480);
+
+    // eight frees of cells that the writer took
+    bank = pick(0, 7);
+    take_cells(bank, -1, LANES, cells);
+    if (cells.size() < LANES) begin
+      fail($sformatf("request queue bursts: the writer holds %0d cells of bank %0d, expected 8", cells.size(), bank));
+      return;
+    end
+    foreach (cells[k]) begin
+      free_now(cells[k]);
+    end
+    quiesce();
+    check_events(1, $sformatf("eight frees of bank %0d in one cycle", bank), bank, 2);
+
+    // eight multicast enqueues, each on an empty queue of its own
+    bank = pick(0, 7);
+    take_cells(bank, -1, LANES, cells);
+    if (cells.size() < LANES) begin
+      fail($sformatf("request queue bursts: the writer holds %0d cells of bank %0d, expected 8", cells.size(), bank));
+      return;
+    end
+    begin
+      enq_bundle_t bundle = '0;
+      deq_bundle_t request = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(cells[i]);
+        bundle.queue[i] = QUEUE_W'(empty[i]);
+        bundle.last[i] = 1'b1;
+        bundle.copies[i] = 4'(pick(2, 15));
+        request.valid[i] = 1'b1;
+        request.queue[i] = QUEUE_W'(empty[i]);
+      end
+      enq_script.push_back(bundle);
+      wait_scripts();
+
+      // every copy but the last is freed, which must leave each cell out
+      reader_auto = 1'b0;
+      deq_script.push_back(request);
+      wait_scripts();
+    end
+    when = $sformatf("eight multicast enqueues of bank %0d in one cycle", bank);
+    if (out_cells.size() != LANES) begin
+      fail($sformatf("%s: the requests on their queues gave %0d cells, expected 8", when, out_cells.size()));
+    end
+    foreach (out_cells[k]) begin
+      for (int n = 1; n < model.copies_left[out_cells[k]]; n++) begin
+        free_now(out_cells[k]);
+      end
+    end
+    quiesce();
+    check_events(1, {when, ", all copies but the last freed"}, bank, 4);
+    foreach (out_cells[k]) begin
+      free_now(out_cells[k]);
+    end
+    out_cells.delete();
+    reader_auto = 1'b1;
+    quiesce();
+    check_events(1, {when, ", every copy freed"}, bank, 4);
+
+    // Eight empty queues get four cells each, where the third cell, the tail of list 0, lies in
+    // one sub-bank. A fifth cell on each queue in one cycle writes eight links into that sub-bank.
+    bank = pick(0, 7);
+    sub = pick(0, 3);
+    take_cells(bank, sub, LANES, cells);
+    if (cells.size() < LANES) begin
+      fail($sformatf("request queue bursts: the writer holds %0d cells of bank %0d sub-bank %0d, expected 8",
+                     cells.size(), bank, sub));
+      return;
+    end
+    for (int position = 0; position < 5; position++) begin
+      enq_bundle_t bundle = '0;
+      if (position == 4) begin
+        repeat (8) enq_script.push_back('0);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'((position == 2) ? cells[i] : held.pop_front());
+        bundle.queue[i] = QUEUE_W'(empty[LANES + i]);
+        bundle.last[i] = position == 4;
+        bundle.copies[i] = 4'd1;
+      end
+      enq_script.push_back(bundle);
+    end
+    wait_scripts();
+    quiesce(16);
+    when = $sformatf("eight link writes into bank %0d sub-bank %0d in one cycle", bank, sub);
+    for (int i = 0; i < LANES; i++) begin
+      int q = empty[LANES + i];
+      expect_read(slice_model::qlen_address(q), 32'(model.length(q)), $sformatf("QLEN[%0d] after %s", q, when));
+    end
+    while (waited < 400 && cells_in_queues(empty[LANES:2 * LANES - 1]) > 0) begin
+      if (deq_script.size() < 2) begin
+        deq_bundle_t request = '0;
+        for (int i = 0; i < LANES; i++) begin
+          request.valid[i] = 1'b1;
+          request.queue[i] = QUEUE_W'(empty[LANES + i]);
+        end
+        deq_script.push_back(request);
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (cells_in_queues(empty[LANES:2 * LANES - 1]) > 0) begin
+      fail($sformatf("%s: %0d cells still queued after 400 cycles of requests, expected none",
+                     when, cells_in_queues(empty[LANES:2 * LANES - 1])));
+    end
+    quiesce();
+  endtask
+
   // link writes whose cells all lie in one bank and sub-bank, with dequeues right behind them
   task automatic test_link_credit();
     int group_count [64];
@@ -3289,6 +3725,7 @@ module qm_slice_tb;
       drain();
     end
     test_relink();
+    request_queue_bursts();
   endtask
 
   // one cell on each of a run of queues, each cell a packet
@@ -3541,8 +3978,8 @@ module qm_slice_tb;
     end
     held = others;
     group.shuffle();
-    // a lane never takes two cells of one bank in a row, so the other banks get cells back
-    // to offer, and these keep going round while the lanes take them
+    // cells of the other banks go back as well, and these keep going round while the lanes
+    // take them
     held.shuffle();
     for (int k = 0; k < 512; k++) begin
       pending_free_t item;
