@@ -52,6 +52,7 @@ module qm_bank_router
   localparam int ENQ_PTR_W = $clog2(ENQ_FIFO_DEPTH);
   localparam int FREE_PTR_W = $clog2(FREE_FIFO_DEPTH);
   localparam int HOLD_W = $clog2(FETCH_LIMIT + 1);
+  localparam int COUNT_W = (CREDIT_W > 4) ? CREDIT_W : 4;
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic [QUEUE_ID_W-1:0] link_queue(input logic [CELL_W-1:0] pointer);
@@ -77,8 +78,8 @@ module qm_bank_router
   endfunction
 
   // credits of the bank request queues; link reads need none, because a
-  // sub-bank never has more than FETCH_LIMIT reads outstanding, below every
-  // REQ_DEPTH, and a read holds its place until its response is delivered
+  // sub-bank never has more than FETCH_LIMIT reads outstanding, no more than
+  // any REQ_DEPTH, and a read holds its place until its response is delivered
   logic [LINK_QUEUES-1:0][CREDIT_W-1:0] write_credit;
   logic [BANKS-1:0][CREDIT_W-1:0]       update_credit;
 
@@ -121,18 +122,13 @@ module qm_bank_router
     end
   end
 
-  // waiting link writes by sub-bank queue and waiting copy updates by bank
-  logic [LINK_QUEUES-1:0] link_pending;
-  logic [BANKS-1:0]       copy_pending;
+  // waiting copy updates by bank
+  logic [BANKS-1:0] copy_pending;
 
   always_comb begin
-    link_pending = '0;
     copy_pending = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int e = 0; e < ENQ_FIFO_DEPTH; e++) begin
-        if (link_wait[i][e]) begin
-          link_pending[link_queue(entry_cell[i][e])] = 1'b1;
-        end
         if (copy_wait[i][e]) begin
           copy_pending[bank_of(entry_link[i][e][CELL_W-1:0])] = 1'b1;
         end
@@ -156,7 +152,7 @@ module qm_bank_router
       for (int j = 0; j < i; j++) begin
         lower_hits[j] = head_link[j] && write_queue[j] == write_queue[i];
       end
-      link_grant[i] = head_link[i] && CREDIT_W'(count_ones(lower_hits)) < write_credit[write_queue[i]];
+      link_grant[i] = head_link[i] && COUNT_W'(count_ones(lower_hits)) < COUNT_W'(write_credit[write_queue[i]]);
     end
     for (int q = 0; q < LINK_QUEUES; q++) begin
       logic [LANES-1:0] hit;
@@ -189,7 +185,7 @@ module qm_bank_router
       for (int j = 0; j < i; j++) begin
         lower_hits[j] = update_request[j] && update_bank[j] == update_bank[i];
       end
-      update_grant[i] = update_request[i] && CREDIT_W'(count_ones(lower_hits)) < update_credit[update_bank[i]];
+      update_grant[i] = update_request[i] && COUNT_W'(count_ones(lower_hits)) < COUNT_W'(update_credit[update_bank[i]]);
       copy_grant[i]   = update_grant[i] && head_copy[i];
       free_grant[i]   = update_grant[i] && !head_copy[i];
     end
@@ -333,8 +329,8 @@ module qm_bank_router
   logic [FETCH_GROUPS-1:0][LOCAL_W-1:0] read_out_cell_n;
   logic [FETCH_GROUPS-1:0][TAG_W-1:0]   read_out_tag_n;
 
-  // link reads: one a sub-bank each cycle, only once no link write of that
-  // sub-bank waits here, so that a fetch never overtakes the write of its link
+  // link reads: one a sub-bank each cycle, and at most FETCH_LIMIT a
+  // sub-bank from the grant until the response is delivered
   logic [LINK_QUEUES-1:0][HOLD_W-1:0] outstanding;
   logic [LINK_QUEUES-1:0]             read_issued;
   logic [LINK_QUEUES-1:0]             read_full;
@@ -355,12 +351,34 @@ module qm_bank_router
     end
   end
 
+  // link writes that stay in a lane queue after this cycle: every one behind
+  // a lane head, and the heads of a queue whose credits do not cover them; a
+  // fetch may go with a write granted in the same cycle, because the bank
+  // orders a read behind a write of its word that arrives with it
+  logic [LINK_QUEUES-1:0] write_waiting;
+
+  always_comb begin
+    write_waiting = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int e = 0; e < ENQ_FIFO_DEPTH; e++) begin
+        if (link_wait[i][e] && enq_head[i] != ENQ_PTR_W'(e)) begin
+          write_waiting[link_queue(entry_cell[i][e])] = 1'b1;
+        end
+      end
+    end
+    for (int q = 0; q < LINK_QUEUES; q++) begin
+      if (COUNT_W'(write_requests[q]) > COUNT_W'(write_credit[q])) begin
+        write_waiting[q] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < FETCH_GROUPS; g++) begin
       logic [QUEUE_ID_W-1:0] queue;
       logic                  blocked;
       queue   = link_queue(fetch_cell[g]);
-      blocked = read_full[queue] || link_pending[queue];
+      blocked = read_full[queue] || write_waiting[queue];
       for (int g2 = 0; g2 < g; g2++) begin
         if (fetch_valid[g2] && link_queue(fetch_cell[g2]) == queue) begin
           blocked = 1'b1;
@@ -372,7 +390,8 @@ module qm_bank_router
 
   // credit counters; the grants of a queue in one cycle are the fewer of its
   // requests and its credits, and the returned credit is added first, since
-  // the requests come late
+  // the requests come late; counts are compared at full width, because eight
+  // requests do not fit the counter width of a small REQ_DEPTH
   logic [LINK_QUEUES-1:0][CREDIT_W-1:0] write_refill;
   logic [BANKS-1:0][CREDIT_W-1:0]       update_refill;
 
@@ -391,17 +410,17 @@ module qm_bank_router
       update_credit <= {BANKS{CREDIT_W'(REQ_DEPTH)}};
     end else begin
       for (int q = 0; q < LINK_QUEUES; q++) begin
-        if (CREDIT_W'(write_requests[q]) >= write_credit[q]) begin
+        if (COUNT_W'(write_requests[q]) >= COUNT_W'(write_credit[q])) begin
           write_credit[q] <= CREDIT_W'(write_returned[q]);
         end else begin
-          write_credit[q] <= write_refill[q] - CREDIT_W'(write_requests[q]);
+          write_credit[q] <= CREDIT_W'(COUNT_W'(write_refill[q]) - COUNT_W'(write_requests[q]));
         end
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (CREDIT_W'(update_requests[b]) >= update_credit[b]) begin
+        if (COUNT_W'(update_requests[b]) >= COUNT_W'(update_credit[b])) begin
           update_credit[b] <= CREDIT_W'(credit_upd[b]);
         end else begin
-          update_credit[b] <= update_refill[b] - CREDIT_W'(update_requests[b]);
+          update_credit[b] <= CREDIT_W'(COUNT_W'(update_refill[b]) - COUNT_W'(update_requests[b]));
         end
       end
     end
@@ -458,54 +477,70 @@ module qm_bank_router
     end
   end
 
-  // link responses: two held a sub-bank, one offered a bank, one delivered a
-  // fetch group each cycle; parity is checked as they arrive
+  // link responses: FETCH_LIMIT held a sub-bank in arrival order, the oldest
+  // of every sub-bank offered to its fetch group, one delivered a group each
+  // cycle; parity is checked as they arrive
+  localparam int HOLD_PTR_W = $clog2(FETCH_LIMIT);
+
   logic [BANKS-1:0][SUBBANKS-1:0][HOLD_W-1:0]                  hold_count;
-  logic [BANKS-1:0][SUBBANKS-1:0]                              hold_read;
-  logic [BANKS-1:0][SUBBANKS-1:0]                              hold_write;
+  logic [BANKS-1:0][SUBBANKS-1:0][HOLD_PTR_W-1:0]              hold_read;
+  logic [BANKS-1:0][SUBBANKS-1:0][HOLD_PTR_W-1:0]              hold_write;
   logic [BANKS-1:0][SUBBANKS-1:0][FETCH_LIMIT-1:0][LINK_W-1:0] hold_link;
   logic [BANKS-1:0][SUBBANKS-1:0][FETCH_LIMIT-1:0][TAG_W-1:0]  hold_tag;
   logic [BANKS-1:0][SUBBANKS-1:0]                              hold_pop;
-  logic [BANKS-1:0]                                            offer_valid;
-  logic [BANKS-1:0][1:0]                                       offer_sub;
-  logic [BANKS-1:0][TAG_W-1:0]                                 offer_tag;
-  logic [BANKS-1:0][LINK_W-1:0]                                offer_link;
-  logic [FETCH_GROUPS-1:0][BANKS-1:0]                          deliver;
+  logic [BANKS-1:0][SUBBANKS-1:0]                              offer_valid;
+  logic [BANKS-1:0][SUBBANKS-1:0][TAG_W-1:0]                   offer_tag;
+  logic [BANKS-1:0][SUBBANKS-1:0][LINK_W-1:0]                  offer_link;
 
-  // the lowest sub-bank with a held response is offered; a sub-bank holds at
-  // most FETCH_LIMIT responses and refills only after a new round trip, so
-  // none waits for long
+  function automatic logic [HOLD_PTR_W-1:0] hold_next(input logic [HOLD_PTR_W-1:0] pointer);
+    return (pointer == HOLD_PTR_W'(FETCH_LIMIT - 1)) ? '0 : pointer + HOLD_PTR_W'(1);
+  endfunction
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      offer_valid[b] = 1'b0;
-      offer_sub[b]   = '0;
-      for (int k = SUBBANKS - 1; k >= 0; k--) begin
-        if (hold_count[b][k] != '0) begin
-          offer_valid[b] = 1'b1;
-          offer_sub[b]   = 2'(k);
-        end
+      for (int k = 0; k < SUBBANKS; k++) begin
+        offer_valid[b][k] = hold_count[b][k] != '0;
+        offer_tag[b][k]   = hold_tag[b][k][hold_read[b][k]];
+        offer_link[b][k]  = hold_link[b][k][hold_read[b][k]];
       end
-      offer_tag[b]  = hold_tag[b][offer_sub[b]][hold_read[b][offer_sub[b]]];
-      offer_link[b] = hold_link[b][offer_sub[b]][hold_read[b][offer_sub[b]]];
     end
   end
 
+  // each group takes its first offer by bank and then by sub-bank; a group
+  // has one read out a member at most, so no offer waits for long
   always_comb begin
     hold_pop = '0;
     for (int g = 0; g < FETCH_GROUPS; g++) begin
-      logic taken;
-      taken = 1'b0;
-      resp_valid[g]  = 1'b0;
+      logic [BANKS-1:0][SUBBANKS-1:0] first_in_bank;
+      logic [BANKS-1:0]               bank_wants;
+      logic [BANKS-1:0]               first_bank;
+      logic                           seen;
+      for (int b = 0; b < BANKS; b++) begin
+        logic seen_in_bank;
+        seen_in_bank = 1'b0;
+        for (int k = 0; k < SUBBANKS; k++) begin
+          logic wants;
+          wants               = offer_valid[b][k] && offer_tag[b][k][2:0] == 3'(g);
+          first_in_bank[b][k] = wants && !seen_in_bank;
+          seen_in_bank        = seen_in_bank || wants;
+        end
+        bank_wants[b] = seen_in_bank;
+      end
+      seen = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        first_bank[b] = bank_wants[b] && !seen;
+        seen          = seen || bank_wants[b];
+      end
+      resp_valid[g]  = seen;
       resp_member[g] = '0;
       resp_link[g]   = '0;
       for (int b = 0; b < BANKS; b++) begin
-        deliver[g][b] = !taken && offer_valid[b] && offer_tag[b][2:0] == 3'(g);
-        taken = taken || deliver[g][b];
-        if (deliver[g][b]) begin
-          resp_valid[g]  = 1'b1;
-          resp_member[g] = resp_member[g] | offer_tag[b][TAG_W-1:3];
-          resp_link[g]   = resp_link[g] | offer_link[b];
-          hold_pop[b][offer_sub[b]] = 1'b1;
+        for (int k = 0; k < SUBBANKS; k++) begin
+          if (first_bank[b] && first_in_bank[b][k]) begin
+            resp_member[g] = resp_member[g] | offer_tag[b][k][TAG_W-1:3];
+            resp_link[g]   = resp_link[g] | offer_link[b][k];
+            hold_pop[b][k] = 1'b1;
+          end
         end
       end
     end
@@ -523,8 +558,12 @@ module qm_bank_router
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SUBBANKS; s++) begin
           hold_count[b][s] <= hold_count[b][s] + HOLD_W'(lrs_valid[b][s]) - HOLD_W'(hold_pop[b][s]);
-          hold_read[b][s]  <= hold_read[b][s] ^ hold_pop[b][s];
-          hold_write[b][s] <= hold_write[b][s] ^ lrs_valid[b][s];
+          if (hold_pop[b][s]) begin
+            hold_read[b][s] <= hold_next(hold_read[b][s]);
+          end
+          if (lrs_valid[b][s]) begin
+            hold_write[b][s] <= hold_next(hold_write[b][s]);
+          end
         end
       end
       for (int q = 0; q < LINK_QUEUES; q++) begin
@@ -549,7 +588,7 @@ module qm_bank_router
 
         qm_clock_gate u_gate (
           .clk         (clk),
-          .enable      (lrs_valid[b][s] && hold_write[b][s] == 1'(k)),
+          .enable      (lrs_valid[b][s] && hold_write[b][s] == HOLD_PTR_W'(k)),
           .test_enable (scan_en),
           .clk_gated   (hold_clk)
         );

@@ -60,7 +60,7 @@ package qm_pkg;
 
   // link reads of one sub-bank between issue and delivery to the queue table
   localparam int FETCH_GROUPS = 8;
-  localparam int FETCH_LIMIT = 2;
+  localparam int FETCH_LIMIT = 4;
 
   // credit counters of the bank request queues
   localparam int CREDIT_W = $clog2(REQ_DEPTH + 1);

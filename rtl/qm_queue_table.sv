@@ -44,13 +44,16 @@ module qm_queue_table
   localparam int MEMBER_W = $clog2(MEMBERS);
   localparam int GROUP_W = $clog2(FETCH_GROUPS);
 
-  // list state, list l of queue q at index 2q+l; the head register keeps the
-  // last loaded cell while the next head is empty, and that cell is the fetch
+  // list state, list l of queue q at index 2q+l, with up to three loaded
+  // cells in head, next and third; the head register keeps the last loaded
+  // cell while the next head is empty, and the last loaded cell is the fetch
   // pointer, whose link gives the next cell to load
   logic [LISTS-1:0][CELL_W-1:0] head_cell;
   logic [LISTS-1:0]             head_last;
   logic [LISTS-1:0][CELL_W-1:0] next_cell;
   logic [LISTS-1:0]             next_last;
+  logic [LISTS-1:0][CELL_W-1:0] third_cell;
+  logic [LISTS-1:0]             third_last;
   logic [LISTS-1:0][1:0]        loaded;
   logic [LISTS-1:0][CELL_W-1:0] tail_cell;
   logic [LISTS-1:0]             fetching;
@@ -68,7 +71,7 @@ module qm_queue_table
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      direct_ok[l] = caught_up[l] && loaded[l] != 2'd2;
+      direct_ok[l] = caught_up[l] && loaded[l] != 2'd3;
     end
   end
 
@@ -134,7 +137,7 @@ module qm_queue_table
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      givable[l] = loaded[l] == 2'd2 || (loaded[l] == 2'd1 && caught_up[l]);
+      givable[l] = loaded[l][1] || (loaded[l] == 2'd1 && caught_up[l]);
     end
   end
 
@@ -142,6 +145,7 @@ module qm_queue_table
   logic [LANES-1:0][1:0]        deq_rank;
   logic [QUEUES-1:0]            claim_first;
   logic [QUEUES-1:0]            claim_second;
+  logic [QUEUES-1:0]            named;
   logic [LISTS-1:0]             pop;
   logic [LANES-1:0]             lane_hit;
   logic [LANES-1:0][TAG_W-1:0]  lane_list;
@@ -169,6 +173,7 @@ module qm_queue_table
           one = 1'b1;
         end
       end
+      named[q]        = one;
       claim_first[q]  = one && givable[2*q + int'(deq_select[q])];
       claim_second[q] = two && claim_first[q] && givable[2*q + int'(!deq_select[q])];
       pop[2*q]     = deq_select[q] ? claim_second[q] : claim_first[q];
@@ -200,9 +205,12 @@ module qm_queue_table
     end
   end
 
+  // a queue named in this cycle shows no cell, because its claim reaches the
+  // list state only at the end of the cycle; a scheduler that acts on the
+  // hint one cycle late then still finds the cell that it was shown
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_avail[q] = givable[2*q + int'(deq_select[q])];
+      queue_avail[q] = givable[2*q + int'(deq_select[q])] && !named[q];
     end
   end
 
@@ -227,27 +235,44 @@ module qm_queue_table
   logic [LISTS-1:0]                      fetch_ready;
   logic [FETCH_GROUPS-1:0][MEMBER_W-1:0] fetch_member;
   logic [LISTS-1:0]                      fetch_start;
+  logic [LISTS-1:0][CELL_W-1:0]          pointer_cell;
 
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
-      fetch_ready[l] = !caught_up[l] && loaded[l] != 2'd2 && !fetching[l];
+      pointer_cell[l] = (loaded[l] == 2'd2) ? next_cell[l] : head_cell[l];
+      fetch_ready[l]  = !caught_up[l] && loaded[l] != 2'd3 && !fetching[l];
     end
   end
 
+  // first ready member from the rotating pointer on, else the first one
   always_comb begin
     for (int g = 0; g < FETCH_GROUPS; g++) begin
-      fetch_valid[g]  = 1'b0;
+      logic [MEMBERS-1:0] first_ahead;
+      logic [MEMBERS-1:0] first_ready;
+      logic [MEMBERS-1:0] pick;
+      logic               seen_ahead;
+      logic               seen_ready;
+      seen_ahead = 1'b0;
+      seen_ready = 1'b0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        logic ready;
+        ready          = fetch_ready[{MEMBER_W'(m), GROUP_W'(g)}];
+        first_ahead[m] = ready && MEMBER_W'(m) >= fetch_pointer && !seen_ahead;
+        first_ready[m] = ready && !seen_ready;
+        seen_ahead     = seen_ahead || (ready && MEMBER_W'(m) >= fetch_pointer);
+        seen_ready     = seen_ready || ready;
+      end
+      pick            = seen_ahead ? first_ahead : first_ready;
+      fetch_valid[g]  = seen_ready;
       fetch_member[g] = '0;
-      for (int k = MEMBERS - 1; k >= 0; k--) begin
-        logic [MEMBER_W-1:0] member;
-        member = fetch_pointer + MEMBER_W'(k);
-        if (fetch_ready[{member, GROUP_W'(g)}]) begin
-          fetch_valid[g]  = 1'b1;
-          fetch_member[g] = member;
+      fetch_cell[g]   = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (pick[m]) begin
+          fetch_member[g] = fetch_member[g] | MEMBER_W'(m);
+          fetch_cell[g]   = fetch_cell[g] | pointer_cell[{MEMBER_W'(m), GROUP_W'(g)}];
         end
       end
-      fetch_tag[g]  = {fetch_member[g], GROUP_W'(g)};
-      fetch_cell[g] = head_cell[fetch_tag[g]];
+      fetch_tag[g] = {fetch_member[g], GROUP_W'(g)};
     end
   end
 
@@ -318,25 +343,30 @@ module qm_queue_table
     end
   end
 
-  // head, next head and tail, one clock gate each; they take no reset,
-  // because a list leaves reset caught up and empty and loads its first cell
-  // directly, so neither is read before it is written
+  // head, next head, third cell and tail, one clock gate each; they take no
+  // reset, because a list leaves reset caught up and empty and loads its
+  // first cell directly, so none is read before it is written
   for (genvar l = 0; l < LISTS; l++) begin : g_list
     logic head_enable;
     logic next_enable;
+    logic third_enable;
     logic tail_enable;
     logic head_clk;
     logic next_clk;
+    logic third_clk;
     logic tail_clk;
     logic [CELL_W-1:0] head_stored;
     logic              head_stored_last;
     logic [CELL_W-1:0] next_stored;
     logic              next_stored_last;
+    logic [CELL_W-1:0] third_stored;
+    logic              third_stored_last;
     logic [CELL_W-1:0] tail_stored;
 
-    assign head_enable = (push[l] && remaining[l] == 2'd0) || (pop[l] && loaded[l] == 2'd2);
-    assign next_enable = push[l] && remaining[l] == 2'd1;
-    assign tail_enable = list_write[l];
+    assign head_enable  = (push[l] && remaining[l] == 2'd0) || (pop[l] && loaded[l][1]);
+    assign next_enable  = (push[l] && remaining[l] == 2'd1) || (pop[l] && loaded[l] == 2'd3);
+    assign third_enable = push[l] && remaining[l] == 2'd2;
+    assign tail_enable  = list_write[l];
 
     qm_clock_gate u_head_gate (
       .clk         (clk),
@@ -350,6 +380,13 @@ module qm_queue_table
       .enable      (next_enable),
       .test_enable (scan_en),
       .clk_gated   (next_clk)
+    );
+
+    qm_clock_gate u_third_gate (
+      .clk         (clk),
+      .enable      (third_enable),
+      .test_enable (scan_en),
+      .clk_gated   (third_clk)
     );
 
     qm_clock_gate u_tail_gate (
@@ -370,8 +407,18 @@ module qm_queue_table
     end
 
     always_ff @(posedge next_clk) begin
-      next_stored      <= push_value[l];
-      next_stored_last <= push_value_last[l];
+      if (push[l] && remaining[l] == 2'd1) begin
+        next_stored      <= push_value[l];
+        next_stored_last <= push_value_last[l];
+      end else begin
+        next_stored      <= third_cell[l];
+        next_stored_last <= third_last[l];
+      end
+    end
+
+    always_ff @(posedge third_clk) begin
+      third_stored      <= push_value[l];
+      third_stored_last <= push_value_last[l];
     end
 
     always_ff @(posedge tail_clk) begin
@@ -382,6 +429,8 @@ module qm_queue_table
     assign head_last[l] = head_stored_last;
     assign next_cell[l] = next_stored;
     assign next_last[l] = next_stored_last;
+    assign third_cell[l] = third_stored;
+    assign third_last[l] = third_stored_last;
     assign tail_cell[l] = tail_stored;
   end
 
