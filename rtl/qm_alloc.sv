@@ -31,7 +31,6 @@ module qm_alloc
   logic [LANES-1:0]                                       lane_valid;
   logic [LANES-1:0][CELL_W-1:0]                           lane_cell;
   logic [LANES-1:0][SLOT_W-1:0]                           lane_slot;
-  logic [LANES-1:0]                                       lane_used;
   logic [LANES-1:0][BANK_W-1:0]                           lane_bank;
   logic [LANES-1:0]                                       lane_load;
   logic [LANES-1:0]                                       lane_taken;
@@ -121,14 +120,13 @@ module qm_alloc
     end
   end
 
-  // lane i draws from bank i + rotation, and never twice in a row from one bank
+  // lane i draws from bank i + rotation
   always_comb begin
     buffer_pop = '0;
     for (int i = 0; i < LANES; i++) begin
       lane_bank[i]  = BANK_W'(i) + rotation;
       lane_load[i]  = lanes_open && (!lane_valid[i] || alloc_ready[i]) &&
-                      offer_valid[lane_bank[i]] &&
-                      !(lane_used[i] && lane_cell[i][CELL_W-1 -: BANK_W] == lane_bank[i]);
+                      offer_valid[lane_bank[i]];
       lane_taken[i] = lane_valid[i] && alloc_ready[i];
       if (lane_load[i]) begin
         buffer_pop[lane_bank[i]] = 1'b1;
@@ -140,7 +138,6 @@ module qm_alloc
     if (!rst_n) begin
       rotation   <= '0;
       lane_valid <= '0;
-      lane_used  <= '0;
       lane_cell  <= '0;
       lane_slot  <= '0;
     end else begin
@@ -148,7 +145,6 @@ module qm_alloc
       for (int i = 0; i < LANES; i++) begin
         if (lane_load[i]) begin
           lane_valid[i] <= 1'b1;
-          lane_used[i]  <= 1'b1;
           lane_cell[i]  <= {lane_bank[i], offer_cell[lane_bank[i]]};
           lane_slot[i]  <= offer_slot[lane_bank[i]];
         end else if (lane_taken[i]) begin
