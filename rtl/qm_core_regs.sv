@@ -47,14 +47,14 @@ module qm_core_regs
   assign region = request_address[9:8];
 
   // after a reset a raised request gets an error and no access; the wait
-  // covers the synchronizer, so a request from before the reset is seen
+  // covers the synchronizer, so a request from before the reset is seen;
+  // the acknowledge fields keep their value in reset, because the pclk side
+  // takes an acknowledge raised just before the reset a few cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= RECOVER;
       wait_count        <= '0;
       acknowledge       <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_data  <= '0;
       counter_clear     <= 1'b0;
     end else begin
       counter_clear <= 1'b0;

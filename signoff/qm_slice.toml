@@ -71,7 +71,7 @@ reason = "request fields, held by the APB side while the request is raised"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.acknowledge_error", "u_core_regs.acknowledge_data"]
-reason = "acknowledge fields, held by the clk side while the acknowledge is raised"
+reason = "acknowledge fields, written only as the acknowledge rises and kept through a core reset, so they are stable whenever the pclk side takes them"
 
 [[crossing]]
 scheme = "static"
