@@ -20,7 +20,7 @@ The plan of the slice was reviewed against the requirements before design work b
    * - R2
      - One list has one link read in flight, so a queue gives at most 0.33 cells a cycle at a 6-cycle loop. Eight egress ports with one queue each get 2.7 cells a cycle.
      - medium
-     - The interface specification states the per-queue limit, and the sustained workload spreads its dequeues over all queues. A list also fetches when a response fills an empty head. The loop as built is 8 cycles (0.25 cells a cycle a queue), below the interface specification's figure of 0.33.
+     - The interface specification states the per-queue limit, and the sustained workload spreads its dequeues over all queues. A list fetches ahead of its dequeues while it holds fewer than three cells. The fetch round trip as built is 7 cycles (0.29 cells a cycle a queue), below the interface specification's figure of 0.33.
      - ``+test=deq_loop`` (``deq_refetch_cycles`` and single-queue rate), ``+test=workload``
    * - R3
      - Lowest-first refills find the holes left by recent frees and yield 1.1 to 1.4 cells. The state port then needs 1.3 to 1.4 operations a cycle, and the slice allocates about 4.5 cells a cycle.
@@ -31,7 +31,7 @@ The plan of the slice was reviewed against the requirements before design work b
      - On a 5-cycle credit loop, 4 credits carry 0.8 entries a cycle against 0.75 frees plus copy updates. Lanes blocked for a credit saturate near 4.2 frees a cycle at ``REQ_DEPTH`` 4.
      - high
      - Requests waiting for a credit are held in lane queues at the top, so lanes are not blocked. The credit loop as built is 5 cycles, so at ``REQ_DEPTH`` 4 an update queue carries 0.8 entries a cycle. The implementation uses ``REQ_DEPTH`` 10.
-     - ``+test=workload``, and at ``REQ_DEPTH`` 4, 8 and 16 by ``make sweep``
+     - ``+test=workload``, and at ``REQ_DEPTH`` 4, 10 and 16 by ``make sweep``
    * - R5
      - Cells 0x2891 and 0x2899 share sub-bank 1 and word 9. A fetch of one and a link write of the other reach the macro in the same cycle, and the read returns a corrupt word.
      - high
@@ -75,7 +75,7 @@ The plan of the slice was reviewed against the requirements before design work b
    * - D
      - Credits returned only by queue type could not protect the individual sub-bank queues, and one sub-bank queue could overflow.
      - high
-     - Fixed. A credit counter for each link write queue and each update queue, five a bank, and at most two link reads outstanding per sub-bank in place of read credits.
+     - Fixed. A credit counter for each link write queue and each update queue, five a bank, and at most four link reads outstanding per sub-bank in place of read credits.
      - ``+test=link_credit`` (bursts on the link read and link write queues of every sub-bank)
    * - E
      - Asynchronous reset assertion fed the synchronous reset logic directly, untimed.

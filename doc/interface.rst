@@ -165,7 +165,7 @@ A transfer takes place on a lane in a cycle in which its ``valid`` and ``ready``
 Allocate
 ~~~~~~~~
 
-Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks, and two consecutive cells on one lane always come from different banks. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks. A bank sends its claimed cells to the slice in the order in which it claimed them, each into the lowest of its 16 slots that is free, and the slice offers the filled slots of each bank in turn, starting after the slot that it offered last. The cells of one bank are therefore offered in claim order, except that cells which are in its slots at the same time can be offered in another order.
+Every offered cell is free and claimed for the writer, and a cell is never offered on two lanes or twice. The cells that lanes newly receive in one cycle come from different banks. Two consecutive cells on one lane can come from the same bank. The lane-to-bank order rotates by one each cycle, so the load spreads over all banks. A bank sends its claimed cells to the slice in the order in which it claimed them, each into the lowest of its 16 slots that is free, and the slice offers the filled slots of each bank in turn, starting after the slot that it offered last. The cells of one bank are therefore offered in claim order, except that cells which are in its slots at the same time can be offered in another order.
 
 A bank claims cells by refills and by recycling frees. A refill takes the next state word after the one last refilled that holds a free cell, wrapping from word 127 to word 0, and claims the eight lowest free cells of that word, or all of them where fewer are free. After a core reset the first refill of each bank is of word 0. While no free of a bank's cells is in flight, refills alone claim its cells, so in claim order the cells of a word are followed by those of the next word with a free cell, and every word between the two holds no free cell.
 
@@ -185,9 +185,9 @@ Each request receives exactly one response on the same lane, exactly four cycles
 
 Requests of one cycle are taken in lane order. Several lanes that name one queue in the same cycle claim consecutive cells of that queue, at most two in a cycle. Once one of them is empty, the higher lanes on that queue are empty too.
 
-A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given. A list's next cell can wait, with no bound, for as long as link writes to the sub-bank of its fetch pointer keep waiting at the top. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
+A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is high only for a head that can be given, and it is low two cycles after a cycle in which a request on ``q`` was transferred. A list's next cell can wait, with no bound, for as long as link writes to the sub-bank of its fetch pointer keep waiting at the top. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
 
-A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time, and a list gives its next cell eight cycles after the last one without bank contention, so one queue gives at most two cells per eight cycles (0.25 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 24 busy queues. Traffic that keeps a queue above 0.25 cells a cycle is outside the sustained figure.
+A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time and loads up to three cells ahead of its dequeues, and without bank contention a list loads a cell every seven cycles, so over time one queue gives at most two cells per seven cycles (0.29 a cycle). The sustained rate of six dequeues a cycle therefore needs at least 21 busy queues. Traffic that keeps a queue above 0.29 cells a cycle is outside the sustained figure.
 
 The bench measures ``deq_refetch_cycles`` as the interval between two cells of the same list when one long queue is drained alone, with a request on it in every cycle. The limit is 10 cycles.
 
@@ -411,7 +411,7 @@ Each of the eight banks is a hardened partition that holds the states and links 
 
 A link entry is ``{parity, last, next[13:0]}``, where ``next`` is the next cell of the list, ``last`` the end-of-packet flag of that next cell and ``parity`` the XOR of ``last`` and ``next``. The link of cell ``c`` lies in sub-bank ``c[1:0]``, word ``c[10:4]``, slot ``c[3:2]``. Its state lies in word ``c[10:4]``, nibble ``c[3:0]`` of the state memory.
 
-Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per link write queue and per update queue, starting at ``REQ_DEPTH``, sends such a request only against a credit, and gets the credit back from the matching ``credit_`` bit. It keeps at most two link reads outstanding per sub-bank, from the request until it has taken the response, and does not use ``credit_lrd``. Without contention a credit is back in the slice's counter four cycles after the request left the slice.
+Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per link write queue and per update queue, starting at ``REQ_DEPTH``, sends such a request only against a credit, and gets the credit back from the matching ``credit_`` bit. It keeps at most four link reads outstanding per sub-bank, from the request until it has taken the response, and does not use ``credit_lrd``. Without contention a credit is back in the slice's counter four cycles after the request left the slice.
 
 A link read returns the value of every link write to its word that reached the bank in an earlier cycle or in the same cycle. A read waits while any write of its word is queued, so it can also return a write that arrived after it. The slice never sends a write to a cell whose link read is pending, so this does not arise in operation. Responses of one sub-bank come in request order, three cycles after the request reaches the pins when its queue is empty. A read and a write of the same word never reach the memory in the same cycle, because the memory would return a corrupt word.
 

@@ -13,7 +13,7 @@ Operation
 Allocate
 ~~~~~~~~
 
-Each bank keeps a pool of free cells that it has claimed (state 1) and sends one of them a cycle to the top (``pool_valid``), each in one of 16 slots. The top keeps every cell it receives at its bank and slot number until a lane takes it. Lane ``i`` draws from bank ``(i + r) mod 8``, where the rotation ``r`` advances by one each cycle, so the lanes of one cycle draw from different banks. A lane also skips the bank of its previous cell and then waits for the next rotation, and consecutive cells of one packet never share a bank. An offered cell stays on its lane until the writer takes it, and the lane can load its next cell at the end of the cycle in which it is taken. ``pool_taken`` for the slot is registered once at the lane and once on the way to the bank, so it reaches the bank two cycles after the take.
+Each bank keeps a pool of free cells that it has claimed (state 1) and sends one of them a cycle to the top (``pool_valid``), each in one of 16 slots. The top keeps every cell it receives at its bank and slot number until a lane takes it. Lane ``i`` draws from bank ``(i + r) mod 8``, where the rotation ``r`` advances by one each cycle, so the lanes of one cycle draw from different banks. A lane loads from that bank whatever the bank of its previous cell, so the free cells of a single bank still reach every lane. An offered cell stays on its lane until the writer takes it, and the lane can load its next cell at the end of the cycle in which it is taken. ``pool_taken`` for the slot is registered once at the lane and once on the way to the bank, so it reaches the bank two cycles after the take.
 
 Enqueue
 ~~~~~~~
@@ -27,21 +27,21 @@ An enqueue appends the cell to its list and toggles the select. When the list al
 Dequeue
 ~~~~~~~
 
-For every list the queue table holds a head, a next head, the tail, a count of loaded cells (0 to 2), a fetch-in-flight flag and a caught-up flag, and for every queue the length. It holds no count of a list's cells. The last loaded cell of a list is its fetch pointer. While the next head is empty the head register keeps that cell, also after it has been dequeued, so the fetch pointer needs no register of its own. The caught-up flag is set when the fetch pointer is the tail, and a list has cells to fetch exactly when the flag is clear.
+For every list the queue table holds a head, a next head, a third loaded cell, the tail, a count of loaded cells (0 to 3), a fetch-in-flight flag and a caught-up flag, and for every queue the length. It holds no count of a list's cells. The last loaded cell of a list is its fetch pointer. While the next head is empty the head register keeps that cell, also after it has been dequeued, so the fetch pointer needs no register of its own. The caught-up flag is set when the fetch pointer is the tail, and a list has cells to fetch exactly when the flag is clear.
 
-A dequeue takes the head of the list named by the dequeue select, moves the next head up and toggles the select. The response follows at the fixed latency given in the interface specification, section Dequeue. A list gives its head when it has two cells loaded, or one cell loaded and is caught up. A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until the link read of that cell has returned, as the protocol models require (Link protocol, rule 5). ``deq_avail[q]`` is high when the list named by the dequeue select of queue ``q`` can give its head. When it cannot, the response is empty and the select stays. Two lanes that name one queue in one cycle take the heads of both lists, and a third is empty.
+A dequeue takes the head of the list named by the dequeue select, moves the next head and the third cell up and toggles the select. The response follows at the fixed latency given in the interface specification, section Dequeue. A list gives its head when it has two or three cells loaded, or one cell loaded and is caught up. A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until the link read of that cell has returned, as the protocol models require (Link protocol, rule 5). ``deq_avail[q]`` is high when the list named by the dequeue select of queue ``q`` can give its head, except in the cycle in which the table takes a request on ``q``, whose claim reaches the list only at the end of that cycle. When it cannot, the response is empty and the select stays. Two lanes that name one queue in one cycle take the heads of both lists, and a third is empty.
 
 A list reads the link of its fetch pointer when all of the following hold:
 
-- The list has fewer than two cells loaded.
+- The list has fewer than three cells loaded.
 - The list is not caught up.
 - No fetch of the list is in flight.
-- No link write to the sub-bank of the fetch pointer waits in a lane queue at the top.
-- The sub-bank has fewer than two link reads outstanding, and no lower fetch group reads it in the same cycle.
+- No link write to the sub-bank of the fetch pointer stays in a lane queue at the top after this cycle's grants.
+- The sub-bank has fewer than four link reads outstanding, and no lower fetch group reads it in the same cycle.
 
-The 64 lists form eight fetch groups of eight, list ``l`` in group ``l mod 8``. Each group issues at most one fetch a cycle, on link read slot ``g`` of the bank, and a pointer that advances each cycle rotates the priority among its members. The response is routed back to its group, loads the successor as the next head, or as the head when the list has none loaded, and makes it the fetch pointer. The list is caught up again when the successor is the tail. A parity error in a response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that waits for a link write is issued as soon as the write has left its lane queue.
+The 64 lists form eight fetch groups of eight, list ``l`` in group ``l mod 8``. Each group issues at most one fetch a cycle, on link read slot ``g`` of the bank, and a pointer that advances each cycle rotates the priority among its members. The top holds up to four responses a sub-bank in arrival order and offers the oldest of every sub-bank to its fetch group in every cycle. Each group takes one response a cycle, from the lowest bank and then the lowest sub-bank that offers one. The response loads the successor behind the cells that the list has loaded and makes it the fetch pointer. The list is caught up again when the successor is the tail. A parity error in a response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that waits for a link write is issued as soon as the write has left its lane queue.
 
-When an enqueue reaches a list that is caught up and has fewer than two cells loaded, the cell is loaded at once and the list stays caught up. No link write is sent then, because a list reads links only from its fetch pointer onward, and the old tail lies before it. This also covers a list whose cells have all been dequeued, whose old tail may already be free.
+When an enqueue reaches a list that is caught up and has fewer than three cells loaded, the cell is loaded at once and the list stays caught up. No link write is sent then, because a list reads links only from its fetch pointer onward, and the old tail lies before it. This also covers a list whose cells have all been dequeued, whose old tail may already be free.
 
 Free, recycle and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,7 +76,7 @@ Units
    * - ``qm_queue_table``
      - top
      - strip, centre
-     - head, next head, tail, loaded count and caught-up flag of 64 lists, list selects, length of 32 queues, link writes and copy updates, fetch groups
+     - head, next head, third cell, tail, loaded count and caught-up flag of 64 lists, list selects, length of 32 queues, link writes and copy updates, fetch groups
    * - ``qm_dequeue``
      - top
      - strip, east
@@ -179,7 +179,7 @@ After reset the state pipeline clears the macro one word a cycle for 128 cycles 
 Dequeue loop
 ------------
 
-A list's next head is fetched by a link read that crosses the bank boundary twice. Without bank contention the loop takes 8 cycles:
+A list's next head is fetched by a link read that crosses the bank boundary twice. Without bank contention a list's fetch is granted again 7 cycles after the previous one:
 
 .. list-table::
    :header-rows: 1
@@ -188,34 +188,31 @@ A list's next head is fetched by a link read that crosses the bank boundary twic
      - Step
      - Place
    * - 0
-     - request captured at the lane input register
-     - strip, east
-   * - 1
-     - head claimed, the fetch pointer is left as the only loaded cell
-     - strip, centre
-   * - 2
      - fetch granted, link read request register loaded
      - strip, in front of the bank
-   * - 3
+   * - 1
      - link read registered at the bank pins
      - bank pin edge
-   * - 4
+   * - 2
      - queue entry written from the pin register
      - bank
-   * - 5
+   * - 3
      - macro read issued from the queue entry
      - bank, in front of its macro
-   * - 6
+   * - 4
      - read data, slot select, response register
      - bank
-   * - 7
+   * - 5
      - response registered at the top
      - strip, in front of the bank
-   * - 8
-     - response delivered to its fetch group, next head written
+   * - 6
+     - response delivered to its fetch group, successor loaded as the new fetch pointer
      - strip, centre
+   * - 7
+     - next fetch of the list granted
+     - strip, in front of the bank
 
-The list gives its next cell in cycle 9, 8 cycles after the previous one. The plan was 6 cycles, and the requirement is 10. Two cycles were added in the RTL. The bank writes a link read into its queue entry and issues it from there, with no bypass of an empty queue. A list fetches only while it has fewer than two cells loaded, and because it keeps its last loaded cell until that cell's link has been read, the fetch follows the claim by one cycle. The bench measures the loop as ``deq_refetch_cycles`` and gives 8.
+A list that has cells to fetch and fewer than three loaded therefore loads a cell every 7 cycles, and it fetches ahead of its dequeues rather than after them. When one long queue is drained alone with a request in every cycle, a list gives its cells 7 cycles apart, against the required 10. The plan was 6 cycles. The bank writes a link read into its queue entry and issues it from there, with no bypass of an empty queue, which adds one. The bench measures the interval as ``deq_refetch_cycles``.
 
 Credit loop
 -----------
@@ -247,11 +244,11 @@ Every bank has nine request queues: a link read queue and a link write queue for
      - the credit is spent again
      - strip
 
-A credit is therefore spent again 5 cycles after the request that used it was granted. Link reads take no credit. The top lets a sub-bank have at most two link reads outstanding, from the grant until the response is delivered to the queue table, which is below every ``REQ_DEPTH``, so ``credit_lrd`` is not used at the top. The two responses of a sub-bank are held at the top until their fetch groups take them.
+A credit is therefore spent again 5 cycles after the request that used it was granted. Link reads take no credit. The top lets a sub-bank have at most four link reads outstanding, from the grant until the response is delivered to the queue table, which is no more than the smallest ``REQ_DEPTH``, so ``credit_lrd`` is not used at the top. The four responses of a sub-bank are held at the top until their fetch groups take them.
 
 Requests that wait for a credit stay in lane queues at the top. Every enqueue lane has a queue of four entries, each holding the link write and the copy update of one enqueue, and every free lane has a queue of four frees. Bank slot ``i`` carries the requests of lane ``i``: link write slot ``i`` the link write at the head of enqueue lane ``i``, and update slot ``i`` the copy update at the head of enqueue lane ``i``, or else the free at the head of free lane ``i``. Within a request queue, grants go in lane order as far as the credits reach. An entry leaves its lane queue once its link write and its copy update have both been granted. Requests of one lane leave in arrival order, and requests of different lanes may pass each other.
 
-``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figure is measured at 4, 8 and 16 by ``make sweep``.
+``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figures are measured at 4, 10 and 16 by ``make sweep``, and the top's design and bench checks run at 4 and 16 as well (``make function-depth4`` and ``function-depth16``). At 4 the update queue's four credits come back five cycles after their grants, so a bank takes at most 0.8 frees and copy updates a cycle.
 
 Ordering rules
 --------------
@@ -266,7 +263,7 @@ The design also keeps these rules:
 
 - The enqueue, dequeue and free interfaces each have one common ``ready``, driven from one register a lane with equal values. The cells of one cycle are accepted together or not at all. The writer completes one packet on a queue before it starts another on that queue, and cells of two packets never interleave in a queue.
 - The fetch pointer of a list is its last loaded cell, not its head. A head dequeued before its successor's link write has left the top therefore cannot leave the list without a cell to fetch from.
-- A list fetches only while no link write to the sub-bank of its fetch pointer waits in a lane queue, which covers every link write of its own (design review, R6).
+- A list fetches only while no link write to the sub-bank of its fetch pointer stays in a lane queue after the cycle's grants, which covers every link write of its own (design review, R6). A write granted in the cycle of the fetch reaches the bank with the read, and the bank orders the read behind it (Ordering rules, rule 1).
 - A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until the link read of that cell has returned (protocol models, Link protocol, rule 5).
 - A bank tracks its claimed cells (the pool entries, and the 16 slots until ``pool_taken``) and drops a stale free of a claimed cell.
 - Credits are counted per link write queue and per update queue, and link reads are bounded per sub-bank, to avoid overflowing a single sub-bank queue.
@@ -290,11 +287,11 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
      - Derivation
      - Figure
    * - per-queue rate
-     - two lists, one link read in flight each, 2 cells per 8-cycle loop
-     - 0.25 a cycle
+     - two lists, one link read in flight each, 2 cells per 7-cycle fetch round trip
+     - 0.29 a cycle
    * - busy queues
-     - 6 dequeues a cycle at 0.25 a queue
-     - at least 24 of 32
+     - 6 dequeues a cycle at 0.29 a queue
+     - at least 21 of 32
    * - at the required loop
      - 2 cells per 10 cycles, which needs 30 of the 32 queues busy
      - 0.2 a cycle
@@ -316,13 +313,13 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
 
 The state port figure holds up to about 75% occupancy (*estimate*). There the next-fit front meets words whose cells have had a full sweep to be freed, and refills yield close to eight cells. Above it the yield falls, and the recycle path, which costs no state operation beyond the free itself, keeps the pool fed. Every multicast enqueue adds one copy update and its extra frees, so a workload rich in multicast lowers the margin of the update queue. The sustained run and the run near 90% occupancy measure both.
 
-The per-queue rate is below the 0.33 a cycle that a 6-cycle loop would give, and a queue driven above 0.25 cells a cycle falls behind, as the interface specification, section Dequeue, states. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
+The per-queue rate is below the 0.33 a cycle that a 6-cycle loop would give, and a queue driven above 0.29 cells a cycle falls behind, as the interface specification, section Dequeue, states. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
 
 At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one word in about 0.19 x 0.19 / 128 = 0.03% of cycles, and the wait of rule 1 costs no measurable rate.
 
 The request queues of a bank hold 175 bits for every unit of ``REQ_DEPTH``: four link read queues of 15 bits (word, slot and tag), four link write queues of 25 bits (word, slot and link) and one update queue of 15 bits (cell and op). The sub-bank bits of a cell select the queue and are not stored. That is 700 bits at depth 4, 1,750 at 10 and 2,800 at 16.
 
-Each ``ready`` is registered, and the lanes are registered at the die edge, so two more cycles of lanes can still arrive after ``ready`` was decided. ``free_ready`` falls when any free lane queue has less room than its frees, the one in its lane register and two more. ``enq_ready`` falls when any enqueue lane queue has less room than its entries, the ones in the batch and west registers and two more, and also while a batch of lanes on one queue needs more table cycles. ``deq_ready`` falls only in reset and during the clear, because a dequeue needs no room at the top. Link reads come only from the queue table, which holds a fetch back while its sub-bank has two reads outstanding, so they never lower a ``ready``.
+Each ``ready`` is registered, and the lanes are registered at the die edge, so two more cycles of lanes can still arrive after ``ready`` was decided. ``free_ready`` falls when any free lane queue has less room than its frees, the one in its lane register and two more. ``enq_ready`` falls when any enqueue lane queue has less room than its entries, the ones in the batch and west registers and two more, and also while a batch of lanes on one queue needs more table cycles. ``deq_ready`` falls only in reset and during the clear, because a dequeue needs no room at the top. Link reads come only from the queue table, which holds a fetch back while its sub-bank has four reads outstanding, so they never lower a ``ready``.
 
 Bank area and outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -514,12 +511,18 @@ Verification figures
      - Run
    * - ``FIGURE enq_per_cycle``
      - at least 6
-     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 8 and 16 by ``make sweep``
+     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 10 and 16 by ``make sweep``
    * - ``FIGURE deq_per_cycle``
      - at least 6
-     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 8 and 16 by ``make sweep``
+     - sustained workload at ``REQ_DEPTH`` 10, and at 4, 10 and 16 by ``make sweep``
+   * - ``FIGURE backlog_deq_per_cycle``
+     - at least 6
+     - drain of 32 queues of 120 cells each, in the workload run
+   * - ``FIGURE mixed_enq_per_cycle``, ``FIGURE mixed_deq_per_cycle``
+     - at least 6, with queues that stop growing
+     - 6.5 enqueues and 6.5 requests a cycle offered, in the workload run
    * - ``FIGURE deq_refetch_cycles``
-     - at most 10, planned 6, built 8
+     - at most 10, planned 6, built 7
      - one long queue drained alone
 
 The sign-off configurations are ``qm_bank`` and ``qm_slice``, and ``qm_bank_eco`` and ``qm_slice_eco`` for the late change.

@@ -1,5 +1,6 @@
 #!/bin/bash
-# the sustained figure must reach 6.0 enqueues and dequeues a cycle at every request queue depth
+# the sustained figures, with short queues, in the backlog drain and in the mixed workload, must
+# reach 6.0 enqueues and dequeues a cycle at every request queue depth
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,7 +30,7 @@ endmodule
 CELLS
 
 status=0
-for depth in 4 8 16; do
+for depth in 4 10 16; do
   folder=$build/depth_$depth
   mkdir -p "$folder"
   if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
@@ -41,15 +42,17 @@ for depth in 4 8 16; do
   fi
 
   "$folder/obj/bench" +test=workload +seed=1 +period_ns=1.25 > "$folder/run.log" 2>&1
-  enq=$(awk '$1 == "FIGURE" && $2 == "enq_per_cycle" {print $3}' "$folder/run.log")
-  deq=$(awk '$1 == "FIGURE" && $2 == "deq_per_cycle" {print $3}' "$folder/run.log")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$folder/run.log" | tail -1)
-  echo "REQ_DEPTH $depth: enq_per_cycle ${enq:-none} deq_per_cycle ${deq:-none} ${verdict:-no verdict}"
-
-  if [ -z "$enq" ] || [ -z "$deq" ] || [ "$verdict" != "BENCH PASS" ] ||
-      ! awk -v enq="$enq" -v deq="$deq" 'BEGIN {exit !(enq >= 6.0 && deq >= 6.0)}'; then
-    status=1
-  fi
+  line="REQ_DEPTH $depth:"
+  for figure in enq_per_cycle deq_per_cycle backlog_deq_per_cycle mixed_enq_per_cycle mixed_deq_per_cycle; do
+    value=$(awk -v name="$figure" '$1 == "FIGURE" && $2 == name {print $3}' "$folder/run.log")
+    line="$line $figure ${value:-none}"
+    if [ -z "$value" ] || ! awk -v value="$value" 'BEGIN {exit !(value >= 6.0)}'; then
+      status=1
+    fi
+  done
+  echo "$line ${verdict:-no verdict}"
+  [ "$verdict" = "BENCH PASS" ] || status=1
 done
 
 exit $status

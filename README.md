@@ -58,7 +58,7 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks of both levels and the late change's bench, the bank flow to placement with its checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan check with its failing case |
 | `make model` | the two protocol models (outside CI) |
-| `make sweep` | the sustained workload at `REQ_DEPTH` 4, 8 and 16 |
+| `make sweep` | the sustained workload, the backlog drain and the mixed workload at `REQ_DEPTH` 4, 10 and 16 |
 | `make final-qm_bank`, `make signoff-qm_bank` | the bank to GDS, and its whole sign-off |
 | `make layout-qm_slice`, `make flat-timing` | the top to GDS, and flat timing across both levels in both modes |
 | `make eco-qm_bank`, `make eco-qm_slice`, `make flat-timing-eco` | the late change on the routed bank, the top's GDS over it, and flat timing with it |
