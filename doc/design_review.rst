@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the slice was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the faults found there. Rows A to E are further cases found later by reading the plan, and row F is the counterexample of the link protocol model, each with its outcome. The design specification carries every fix, and the interface specification states every limit that remains. Tests are named by their bench run (``+test=``), by protocol model or by sign-off check.
+The plan of the slice was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the faults found there. Rows A to E are further cases found later by reading the plan, and row F is the counterexample of the link protocol model, each with its outcome. Rows G1 to G4 come from the same kind of review of the later change to the fetch path, in which lists hold three cells, sub-banks four outstanding reads, and every held response is offered in each cycle. The design specification carries every fix, and the interface specification states every limit that remains. Tests are named by their bench run (``+test=``), by protocol model or by sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The plan of the slice was reviewed against the requirements before design work b
    * - R2
      - One list has one link read in flight, so a queue gives at most 0.33 cells a cycle at a 6-cycle loop. Eight egress ports with one queue each get 2.7 cells a cycle.
      - medium
-     - The interface specification states the per-queue limit, and the sustained workload spreads its dequeues over all queues. A list fetches ahead of its dequeues while it holds fewer than three cells. The fetch round trip as built is 7 cycles (0.29 cells a cycle a queue), below the interface specification's figure of 0.33.
+     - The interface specification states the per-queue limit, and the sustained workload spreads its dequeues over all queues. A list fetches ahead of its dequeues while it holds fewer than three cells. The fetch round trip as built is 8 cycles (0.25 cells a cycle a queue), below the interface specification's figure of 0.33.
      - ``+test=deq_loop`` (``deq_refetch_cycles`` and single-queue rate), ``+test=workload``
    * - R3
      - Lowest-first refills find the holes left by recent frees and yield 1.1 to 1.4 cells. The state port then needs 1.3 to 1.4 operations a cycle, and the slice allocates about 4.5 cells a cycle.
@@ -87,3 +87,23 @@ The plan of the slice was reviewed against the requirements before design work b
      - high
      - Fixed. A list whose only loaded cell is its fetch pointer, and which has cells to fetch, keeps that cell until its link read has returned. This costs the dequeue loop one cycle.
      - link protocol model (``HOLD_LAST_LOADED``), ``+test=link_credit`` (its last part replays the counterexample on one sub-bank)
+   * - G1
+     - Fetch group 0 drains seven lists whose cells lie in banks 0 to 6 at the 7-cycle rate of the design then reviewed, and the eighth list's read waits two extra cycles in bank 7. From then on a lower bank offers group 0 a response in every cycle, a group that always takes the lowest bank never takes bank 7's, and that response also holds back the later ones of its sub-bank. A separate simulation of the router gave the eighth list none of its responses in 3,000 cycles.
+     - medium
+     - Fixed. Each group takes the first offer by bank and then by sub-bank from a position that a counter advances every cycle over the 32 sub-banks, so an offer waits at most 32 cycles.
+     - no bench run reaches the case; the separate simulation was not kept
+   * - G2
+     - The link protocol model still allowed two loaded cells a list and required no staged link write before a fetch, so it did not reach the states of three loaded cells or a fetch granted with a write of its sub-bank.
+     - medium
+     - The model now has three loaded cells a list, seven cells, and a fetch granted together with the link writes of its sub-bank, and passes with them. Its earlier counterexamples still fail where their rules are removed.
+     - link protocol model
+   * - G3
+     - A request takes the last cell that a queue can give, and ``deq_avail`` is still high in the next cycle, because the register does not count that request. A check written from the sentence "high only for a head that can be given" fails.
+     - low
+     - The interface specification, section Dequeue, now says that the hint does not count the requests of the cycle before.
+     - ``+test=workload`` (mixed workload, whose scheduler takes an empty response as a refused request)
+   * - G4
+     - A queue kept short has its cells loaded as they are enqueued and reads no links, so it gives more than the stated two cells per eight cycles.
+     - low
+     - The interface specification, section Dequeue, limits the figure to queues whose cells must be fetched.
+     - ``+test=workload`` (sustained workload with short queues)

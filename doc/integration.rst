@@ -39,7 +39,7 @@ The slice reaches its stated throughput and keeps its guarantees only while its 
 
 - The writer enqueues only cells that it took from an allocate lane and has not enqueued since, and gives each the number of copies that the readers will free.
 - The writer completes one packet on a queue before it starts another packet on that queue. Lanes of one cycle are taken in lane order, and the cells of one cycle are accepted together by one common ``ready``.
-- The scheduler spreads each egress port's traffic over its queues and keeps every queue within the per-queue rate. A queue gives at most two cells per seven cycles (0.29 a cycle), so six dequeues a cycle need at least 21 busy queues. An empty response is normal and carries no cell.
+- The scheduler spreads each egress port's traffic over its queues and keeps every queue within the per-queue rate. A queue gives at most two cells per eight cycles (0.25 a cycle), so six dequeues a cycle need at least 24 busy queues. An empty response is normal and carries no cell.
 - The readers free each cell exactly once per copy, and never free a cell that is still in a queue.
 - A stale free of a cell that is still claimed (in a bank's pool, in the slice's buffers or on an allocate lane) is dropped and counted as event 5. A stale free of a cell that the writer has taken again is taken as a valid free and corrupts the buffer, so the egress side must keep such frees out. A free of a cell that is already free is dropped, and with the late change it is counted as event 6.
 - Both clocks run while either reset is low. ``pclk`` may stop while the APB bus is idle and both resets are high. ``rst_n`` and ``presetn`` are held low for at least the minimum lengths of the interface specification, section Resets, and may be applied alone or together, in either order.

@@ -39,7 +39,7 @@ A list reads the link of its fetch pointer when all of the following hold:
 - No link write to the sub-bank of the fetch pointer stays in a lane queue at the top after this cycle's grants.
 - The sub-bank has fewer than four link reads outstanding, and no lower fetch group reads it in the same cycle.
 
-The 64 lists form eight fetch groups of eight, list ``l`` in group ``l mod 8``. Each group issues at most one fetch a cycle, on link read slot ``g`` of the bank, and a pointer that advances each cycle rotates the priority among its members. The top holds up to four responses a sub-bank in arrival order and offers the oldest of every sub-bank to its fetch group in every cycle. Each group takes one response a cycle, from the lowest bank and then the lowest sub-bank that offers one. The response loads the successor behind the cells that the list has loaded and makes it the fetch pointer. The list is caught up again when the successor is the tail. A parity error in a response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that waits for a link write is issued as soon as the write has left its lane queue.
+The 64 lists form eight fetch groups of eight, list ``l`` in group ``l mod 8``. Each group issues at most one fetch a cycle, on link read slot ``g`` of the bank, and a pointer that advances each cycle rotates the priority among its members. The top holds up to four responses a sub-bank in arrival order and offers the oldest of every sub-bank to its fetch group in every cycle. Each group takes one response a cycle, first by bank and then by sub-bank, each from a position that a counter advances by one every cycle over the 32 sub-banks, so an offer waits at most 32 cycles for its group. The read counts as delivered once its group takes it. The response loads the successor behind the cells that the list has loaded and makes it the fetch pointer. The list is caught up again when the successor is the tail. A parity error in a response sets the sticky bit 1 of ``STATUS``. The conditions are checked in every cycle, and a fetch that waits for a link write is issued as soon as the write has left its lane queue.
 
 When an enqueue reaches a list that is caught up and has fewer than three cells loaded, the cell is loaded at once and the list stays caught up. No link write is sent then, because a list reads links only from its fetch pointer onward, and the old tail lies before it. This also covers a list whose cells have all been dequeued, whose old tail may already be free.
 
@@ -179,7 +179,7 @@ After reset the state pipeline clears the macro one word a cycle for 128 cycles 
 Dequeue loop
 ------------
 
-A list's next head is fetched by a link read that crosses the bank boundary twice. Without bank contention a list's fetch is granted again 7 cycles after the previous one:
+A list's next head is fetched by a link read that crosses the bank boundary twice. Without bank contention a list's fetch is granted again 8 cycles after the previous one:
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +206,16 @@ A list's next head is fetched by a link read that crosses the bank boundary twic
      - response registered at the top
      - strip, in front of the bank
    * - 6
-     - response delivered to its fetch group, successor loaded as the new fetch pointer
-     - strip, centre
+     - response taken by its fetch group and registered on the way to the queue table
+     - strip
    * - 7
+     - response delivered, successor loaded as the new fetch pointer
+     - strip, centre
+   * - 8
      - next fetch of the list granted
      - strip, in front of the bank
 
-A list that has cells to fetch and fewer than three loaded therefore loads a cell every 7 cycles, and it fetches ahead of its dequeues rather than after them. When one long queue is drained alone with a request in every cycle, a list gives its cells 7 cycles apart, against the required 10. The plan was 6 cycles. The bank writes a link read into its queue entry and issues it from there, with no bypass of an empty queue, which adds one. The bench measures the interval as ``deq_refetch_cycles``.
+A list that has cells to fetch and fewer than three loaded therefore loads a cell every 8 cycles, and it fetches ahead of its dequeues rather than after them. When one long queue is drained alone with a request in every cycle, a list gives its cells 8 cycles apart, against the required 10. The plan was 6 cycles. The bank writes a link read into its queue entry and issues it from there, with no bypass of an empty queue, which adds one, and the response is registered between its fetch group's choice and the queue table, because the strip is too wide to cross in the cycle of the choice, which adds another. The bench measures the interval as ``deq_refetch_cycles``.
 
 Credit loop
 -----------
@@ -287,11 +290,11 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
      - Derivation
      - Figure
    * - per-queue rate
-     - two lists, one link read in flight each, 2 cells per 7-cycle fetch round trip
-     - 0.29 a cycle
+     - two lists, one link read in flight each, 2 cells per 8-cycle fetch round trip
+     - 0.25 a cycle
    * - busy queues
-     - 6 dequeues a cycle at 0.29 a queue
-     - at least 21 of 32
+     - 6 dequeues a cycle at 0.25 a queue
+     - at least 24 of 32
    * - at the required loop
      - 2 cells per 10 cycles, which needs 30 of the 32 queues busy
      - 0.2 a cycle
@@ -313,7 +316,7 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
 
 The state port figure holds up to about 75% occupancy (*estimate*). There the next-fit front meets words whose cells have had a full sweep to be freed, and refills yield close to eight cells. Above it the yield falls, and the recycle path, which costs no state operation beyond the free itself, keeps the pool fed. Every multicast enqueue adds one copy update and its extra frees, so a workload rich in multicast lowers the margin of the update queue. The sustained run and the run near 90% occupancy measure both.
 
-The per-queue rate is below the 0.33 a cycle that a 6-cycle loop would give, and a queue driven above 0.29 cells a cycle falls behind, as the interface specification, section Dequeue, states. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
+The per-queue rate is below the 0.33 a cycle that a 6-cycle loop would give, and a queue driven above 0.25 cells a cycle falls behind, as the interface specification, section Dequeue, states. The sustained workload of the bench spreads its dequeues over all 32 queues, about 0.2 a queue on average at 6.5 a cycle.
 
 At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one word in about 0.19 x 0.19 / 128 = 0.03% of cycles, and the wait of rule 1 costs no measurable rate.
 
@@ -522,7 +525,7 @@ Verification figures
      - at least 6, with queues that stop growing
      - 6.5 enqueues and 6.5 requests a cycle offered, in the workload run
    * - ``FIGURE deq_refetch_cycles``
-     - at most 10, planned 6, built 7
+     - at most 10, planned 6, built 8
      - one long queue drained alone
 
 The sign-off configurations are ``qm_bank`` and ``qm_slice``, and ``qm_bank_eco`` and ``qm_slice_eco`` for the late change.

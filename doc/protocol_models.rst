@@ -6,7 +6,7 @@ Two Murphi models check the rules by which the queue table and the banks share t
 Link protocol
 -------------
 
-``link_protocol.m`` models one queue of two lists, the top's request staging and credits, and one link sub-bank with its read and write queues. The model is untimed. Every step below is a rule that may fire at any time its guard holds, so messages may take any time in flight.
+``link_protocol.m`` models one queue of two lists, the top's link write staging and credits, and one link sub-bank with its read and write queues. The model is untimed. Every step below is a rule that may fire at any time its guard holds, so requests may wait at the top and in the bank for any time.
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +14,23 @@ Link protocol
    * - Place
      - Contents in the model
    * - list ``l`` of the queue table
-     - loaded FIFO of at most two cells (head, next head), tail, count of cells, last loaded cell P, fetch in flight, count of its link writes waiting in staging
+     - loaded FIFO of at most three cells (head, next head, third cell), tail, count of cells, last loaded cell P, fetch in flight
    * - queue
      - enqueue and dequeue list select (``e_sel``, ``d_sel``)
    * - top staging
-     - one FIFO per request queue (link read, link write), depth 1
+     - link write FIFO, depth 1
    * - credits
-     - one counter per request queue, 1 (a run with 2 is described below)
+     - link write counter, 1 (2 in a second run)
    * - sub-bank
-     - link read queue and link write queue, each as deep as its credits
+     - link read queue of two entries, link write queue as deep as its credits
    * - link memory
-     - one link per cell, cells 0 and 1 in word 0, cells 2 and 3 in word 1, cell 4 in word 2
+     - one link per cell, seven cells in four words, two to a word and one alone
    * - responses
      - at most one per list in flight
 
-An enqueue appends its cell to list ``e_sel`` and writes the link of the old tail. When the list has no unloaded cells and FIFO room, the cell is loaded directly. A list fetches the link of P when it has unloaded cells, FIFO room, no fetch in flight and no link write of its own in staging. A request leaves staging against a credit. In each cycle of the sub-bank the write-queue head issues if there is one, and the read-queue head issues only if no queued write, the issuing one included, targets its word. The response loads the next cell, which becomes P. A dequeue pops the head of list ``d_sel`` and toggles ``d_sel``.
+An enqueue appends its cell to list ``e_sel``. When the list has no unloaded cells and FIFO room, the cell is loaded directly and no link is written. Otherwise the link of the old tail is written. A link write is granted against a credit and enters the write queue of the sub-bank at once, because link reads and writes take the same number of cycles from the top to the bank, so they arrive in the order of their grants. A list fetches the link of P when it has unloaded cells, fewer than three loaded, and no fetch in flight. The fetch is granted only together with every link write that waits in staging for its sub-bank, its own link included. Those writes and the read enter the bank queues in one step, and the writes are queued ahead of the read. In each cycle of the sub-bank the write-queue head issues if there is one, and the read-queue head issues only if no queued write, the issuing one included, targets its word. The response loads the next cell, which becomes P. A dequeue pops the head of list ``d_sel`` and toggles ``d_sel``.
 
-Five cells is the smallest size at which a list needs a fetch, because the FIFO holds two cells and the lists take alternate cells.
+Seven cells is the smallest size at which a list with three loaded cells still fetches. The lists take alternate cells, so a list of four cells needs seven in the queue. Cells and words are Rumur scalarsets, and the word map is held as state, so states that differ only by a renaming of cells that keeps the word map are explored once.
 
 Properties
 ~~~~~~~~~~
@@ -56,16 +56,16 @@ Decisions
 
 The model had to fix the following rules, which the specification takes over:
 
-1. Staging keeps order within each request queue only. A link read and a link write may leave the top in either order.
+1. Link writes leave staging in order. A link read and a link write reach the bank in the order of their grants.
 2. A credit is spent when a request leaves staging and returned when its entry issues from the bank queue. A later return only delays the next send, which the model may delay anyway.
-3. An enqueue waits while the write staging of the old tail's bank is full, and a fetch waits while the read staging of its bank is full.
+3. An enqueue that writes a link waits while the write staging of the old tail's sub-bank is full.
 4. A dequeue of a list with no loaded head gives an empty response and leaves ``d_sel`` unchanged.
 5. A list that holds only its last loaded cell P in the FIFO and has unloaded cells does not give P until the response of its fetch has loaded the next cell. ``deq_avail[q]`` counts only a head that can be given, so the rule of the interface specification on empty responses still holds. This rule follows from the counterexample below, and the model holds it in the constant ``HOLD_LAST_LOADED``.
 
 Counterexample
 ~~~~~~~~~~~~~~
 
-With the rules of the architecture alone (``HOLD_LAST_LOADED`` false), the model fails. In the shortest trace in which the fetch enters staging in the cycle it becomes due, the cells are enqueued in the order 3, 0, 1, 2, 4, so list 0 holds 3, 1, 4 and list 1 holds 0, 2:
+With the rules of the architecture alone (``HOLD_LAST_LOADED`` false), the model fails. The trace below was found when lists held two loaded cells, with five cells. In the shortest trace in which the fetch enters staging in the cycle it becomes due, the cells are enqueued in the order 3, 0, 1, 2, 4, so list 0 holds 3, 1, 4 and list 1 holds 0, 2:
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +83,16 @@ With the rules of the architecture alone (``HOLD_LAST_LOADED`` false), the model
    * - 5
      - the read returns 2 instead of 4, and list 0 loads cell 2, which is queued in list 1
 
-The read waits whenever a write of its word is queued, so a write that reaches the bank later can pass it, and a cell that leaves the queue can be linked again before its old link is read. The same failure follows when the fetch waits at the top for a read credit or behind a link write of its own list. The 6-cycle dequeue loop makes this rare, because in that time the cell must be freed, allocated again and enqueued, and a second cell enqueued behind it, but nothing in the rules bounds the wait of a read under contention. Rule 5 closes it, because P is not given, and so cannot be enqueued again, until its link has been read.
+The read waits whenever a write of its word is queued, so a write that reaches the bank later can pass it, and a cell that leaves the queue can be linked again before its old link is read. The same failure follows when the fetch waits at the top for a link write of its sub-bank.
 
-Bench case: drain one list down to its last loaded cell while read credits of that cell's sub-bank are held by other queues, dequeue the cell, take it again from an allocate lane, enqueue it and a second cell behind it on another queue, then release the credits. The next dequeue of the first list must give its own next cell. The bench checks that no cell is given by two queues and that the loop of the list completes.
+With three loaded cells the shortest failure is simpler. A list gives P while it has an unloaded cell and before its fetch is granted, P is enqueued again behind a full list, and the fetch then reads the new link of P and loads a cell of the other list (fetch loaded a cell out of order). When P may be given only while its fetch is in flight, the model again finds the trace above, with the read of P waiting behind a write of the other cell of its word. The 8-cycle dequeue loop makes this rare, because in that time the cell must be freed, allocated again and enqueued, and a second cell enqueued behind it, but nothing in the rules bounds the wait of a read under contention. Rule 5 closes it, because P is not given, and so cannot be enqueued again, until its link has been read.
+
+Bench case: drain one list down to its last loaded cell while four link reads of that cell's sub-bank are outstanding for other queues, dequeue the cell, take it again from an allocate lane, enqueue it and a second cell behind it on another queue, then let those reads return. The next dequeue of the first list must give its own next cell. The bench checks that no cell is given by two queues and that the loop of the list completes.
 
 Left out
 ~~~~~~~~
 
-The link model has one sub-bank. A cell's link reads and writes all go to one sub-bank, and the rule that holds a fetch behind the list's own link writes is modelled across queues, so the four sub-banks add no new order. The model has no lanes, so lane order within a cycle is not checked here. The end-of-packet flag, parity and packet boundaries are not modelled. With credits of 2, the run was cut at 300 s after 30.0 million states without an error, and it is not counted as a pass.
+The link model has one sub-bank. A fetch waits only for link writes to the sub-bank of P, and a write to another sub-bank never writes the link that it reads, so one sub-bank removes only orders in which a fetch passes a write that it cannot read. The limit of four link reads outstanding a sub-bank cannot bind, because the two lists have at most one fetch each in flight. Responses are delivered in any order, where the top keeps arrival order within a sub-bank. The model has no lanes, so lane order within a cycle is not checked here, and a write granted with a fetch is modelled only as reaching the bank queues in the same step, ahead of the read. The end-of-packet flag, parity and packet boundaries are not modelled.
 
 State pipeline
 --------------
@@ -186,24 +188,24 @@ Runs were made with Rumur 2025.02.02, the checker compiled with ``cc -O2 -mcx16`
      - Result
    * - link protocol
      - rules of the architecture, credits 1
-     - 1,098,076
-     - 7 s (2 threads)
+     - 386,570
+     - 25 s (2 threads)
+     - counterexample, fetch loaded a cell out of order
+   * - link protocol
+     - same, P given only while its fetch is in flight
+     - 167,886
+     - 5 s
      - counterexample, fetch returned a link other than the last written
    * - link protocol
-     - same, fetch entering staging in the cycle it is due
-     - 2,099,225
-     - 14 s (2 threads)
-     - same counterexample
-   * - link protocol
      - with rule 5, credits 1
-     - 17,182,132
-     - 180 s
+     - 260,191
+     - 65 s
      - no error, liveness holds
    * - link protocol
      - with rule 5, credits 2
-     - over 30.0 million
-     - cut at 300 s (2 threads)
-     - not finished
+     - 319,915
+     - 98 s (2 threads)
+     - no error, liveness holds
    * - state pipeline
      - as described
      - 12,345,925
@@ -219,10 +221,13 @@ Each model was also run with a fault put in, to show that it detects it. The fau
      - States to failure
      - Failure
    * - link read issues beside a write of its word at the head of the write queue
-     - 909
+     - 337
      - read and write of one word in one cycle
-   * - fetch ignores link writes of its list in staging (design review, R6)
-     - 6,083
+   * - fetch ignores link writes of its sub-bank in staging (design review, R6)
+     - 516
+     - fetch of a link that was never written
+   * - link writes granted with a fetch reach the bank after its read
+     - 329
      - fetch of a link that was never written
    * - refill claims not forwarded from stage 3 to stage 2 (design review, R1)
      - 361

@@ -491,6 +491,9 @@ module qm_bank_router
   logic [BANKS-1:0][SUBBANKS-1:0]                              offer_valid;
   logic [BANKS-1:0][SUBBANKS-1:0][TAG_W-1:0]                   offer_tag;
   logic [BANKS-1:0][SUBBANKS-1:0][LINK_W-1:0]                  offer_link;
+  logic [FETCH_GROUPS-1:0]                                     pick_valid;
+  logic [FETCH_GROUPS-1:0][2:0]                                pick_member;
+  logic [FETCH_GROUPS-1:0][LINK_W-1:0]                         pick_link;
 
   function automatic logic [HOLD_PTR_W-1:0] hold_next(input logic [HOLD_PTR_W-1:0] pointer);
     return (pointer == HOLD_PTR_W'(FETCH_LIMIT - 1)) ? '0 : pointer + HOLD_PTR_W'(1);
@@ -506,45 +509,99 @@ module qm_bank_router
     end
   end
 
-  // each group takes its first offer by bank and then by sub-bank; a group
-  // has one read out a member at most, so no offer waits for long
+  // each group takes one offer a cycle, first by bank and then by sub-bank,
+  // each from a position that a counter advances every cycle, so that an
+  // offer waits at most one turn of the counter over the 32 sub-banks
+  localparam int SOURCE_W = $clog2(BANKS * SUBBANKS);
+
+  logic [SOURCE_W-1:0] offer_pointer;
+  logic [BANKS-1:0]    bank_ahead;
+  logic [SUBBANKS-1:0] sub_ahead;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ahead[b] = BANK_W'(b) >= offer_pointer[SOURCE_W-1:2];
+    end
+    for (int k = 0; k < SUBBANKS; k++) begin
+      sub_ahead[k] = 2'(k) >= offer_pointer[1:0];
+    end
+  end
+
   always_comb begin
     hold_pop = '0;
     for (int g = 0; g < FETCH_GROUPS; g++) begin
-      logic [BANKS-1:0][SUBBANKS-1:0] first_in_bank;
+      logic [BANKS-1:0][SUBBANKS-1:0] sub_pick;
       logic [BANKS-1:0]               bank_wants;
-      logic [BANKS-1:0]               first_bank;
-      logic                           seen;
+      logic [BANKS-1:0]               first_ahead;
+      logic [BANKS-1:0]               first_any;
+      logic [BANKS-1:0]               bank_pick;
+      logic                           seen_ahead;
+      logic                           seen_any;
       for (int b = 0; b < BANKS; b++) begin
-        logic seen_in_bank;
-        seen_in_bank = 1'b0;
+        logic [SUBBANKS-1:0] sub_first_ahead;
+        logic [SUBBANKS-1:0] sub_first_any;
+        logic                sub_seen_ahead;
+        logic                sub_seen_any;
+        sub_seen_ahead = 1'b0;
+        sub_seen_any   = 1'b0;
         for (int k = 0; k < SUBBANKS; k++) begin
           logic wants;
-          wants               = offer_valid[b][k] && offer_tag[b][k][2:0] == 3'(g);
-          first_in_bank[b][k] = wants && !seen_in_bank;
-          seen_in_bank        = seen_in_bank || wants;
+          wants              = offer_valid[b][k] && offer_tag[b][k][2:0] == 3'(g);
+          sub_first_ahead[k] = wants && sub_ahead[k] && !sub_seen_ahead;
+          sub_first_any[k]   = wants && !sub_seen_any;
+          sub_seen_ahead     = sub_seen_ahead || (wants && sub_ahead[k]);
+          sub_seen_any       = sub_seen_any || wants;
         end
-        bank_wants[b] = seen_in_bank;
+        sub_pick[b]   = sub_seen_ahead ? sub_first_ahead : sub_first_any;
+        bank_wants[b] = sub_seen_any;
       end
-      seen = 1'b0;
+      seen_ahead = 1'b0;
+      seen_any   = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        first_bank[b] = bank_wants[b] && !seen;
-        seen          = seen || bank_wants[b];
+        first_ahead[b] = bank_wants[b] && bank_ahead[b] && !seen_ahead;
+        first_any[b]   = bank_wants[b] && !seen_any;
+        seen_ahead     = seen_ahead || (bank_wants[b] && bank_ahead[b]);
+        seen_any       = seen_any || bank_wants[b];
       end
-      resp_valid[g]  = seen;
-      resp_member[g] = '0;
-      resp_link[g]   = '0;
+      bank_pick      = seen_ahead ? first_ahead : first_any;
+      pick_valid[g]  = seen_any;
+      pick_member[g] = '0;
+      pick_link[g]   = '0;
       for (int b = 0; b < BANKS; b++) begin
         for (int k = 0; k < SUBBANKS; k++) begin
-          if (first_bank[b] && first_in_bank[b][k]) begin
-            resp_member[g] = resp_member[g] | offer_tag[b][k][TAG_W-1:3];
-            resp_link[g]   = resp_link[g] | offer_link[b][k];
+          if (bank_pick[b] && sub_pick[b][k]) begin
+            pick_member[g] = pick_member[g] | offer_tag[b][k][TAG_W-1:3];
+            pick_link[g]   = pick_link[g] | offer_link[b][k];
             hold_pop[b][k] = 1'b1;
           end
         end
       end
     end
     read_delivered = hold_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_pointer <= '0;
+    end else begin
+      offer_pointer <= offer_pointer + SOURCE_W'(1);
+    end
+  end
+
+  // a taken response is registered on its way to the queue table, which the
+  // strip is too wide to reach in the cycle of the choice; the sub-bank's
+  // read counts as delivered once it is taken here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_valid <= '0;
+    end else begin
+      resp_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resp_member <= pick_member;
+    resp_link   <= pick_link;
   end
 
   always_ff @(posedge clk) begin
