@@ -67,3 +67,9 @@ qm_bank_eco-07,2026-12-25,qm_bank_eco,33b72f5,bench,,,,,,,,function checks with 
 qm_slice_eco-06,2026-12-25,qm_slice_eco,33b72f5,bench,,,,,,,,function checks with gatesim and power on the bench of 33b72f5; 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; see qm_slice-37
 qm_slice-37,2026-12-25,qm_slice,33b72f5,bench,,,,,,,,refill pace stated in the specification and timed by the state word run; function checks with gatesim and power on 33b72f5: 7 of 7 passed; mutants 96.7% and 100% (survivor 14); 261.39 mW; further draws seed 2 96.7% and 90%; seed 3 93.3% and 80%; CI 1199 s beside the draws
 qm_bank-18,2026-12-25,qm_bank,33b72f5,bench,,,,,,,,bank seed-3 mutant draw repeated as a sign-off run on the bench of 33b72f5: 100% and 90% (survivors 95 and 103; both equivalent); see qm_slice-37
+qm_slice-38,2026-12-26,qm_slice,f3e94b1,route,0.000,0.000,0.006,0,0,,73212,fetch path with three loaded cells a list and four held responses a sub-bank; credit width; one-bank allocation; acknowledge kept in core reset; flow setup +20.4 ps; flat timing passes in both modes (func +20.4 ps SS setup and +5.5 ps FF hold); a first layout with fixed response priority missed by 114 ps and one with offer registers failed global route; see qm_slice-38
+qm_bank-19,2026-12-26,qm_bank,fe34658,signoff,0.000,0.000,0.011,0,0,3746.3,25687,bank netlist and layout unchanged; whole run with the new bench; SIGNOFF PASS; mutants 100% and 95%; coverage 100% and 99.02%; 31.31 mW; see qm_slice-38
+qm_bank_eco-08,2026-12-26,qm_bank_eco,fe34658,signoff,0.000,0.000,0.011,0,0,3746.7,25691,SIGNOFF PASS but on a copy of the late change's sources made before commit f3e94b1, so its bench ran an older response path at the top; superseded by qm_bank_eco-09
+ci-fe34658,2026-12-26,both,fe34658,ci,,,,,,,,CI on a fresh clone with an empty home: 16 of 16 steps in 1085 s beside the whole sign-off runs of the top and the late change's bank
+qm_bank_eco-09,2026-12-26,qm_bank_eco,fe34658,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole run repeated on a fresh copy of the late change's sources (layout identical); SIGNOFF PASS; mutants 100% and 95%; 31.31 mW
+qm_slice-39,2026-12-26,qm_slice,fe34658,signoff,0.000,0.000,0.009,0,0,17912,137050,whole run on the layout of qm_slice-38: every check passed but size (open) and levels (the bank runs were still going at its start; levels alone passed afterwards); setup +0.034 ns; mutants 93.3% and 100% (survivors 14 and 27); coverage 99.7% and 99.0%; power 15.38 mW without the banks

@@ -1,12 +1,16 @@
 name,figure,value
+qm_bank,bench_backlog_deq_per_cycle,6.397
 qm_bank,bench_cycles,2000
-qm_bank,bench_deq_per_cycle,6.502
+qm_bank,bench_deq_per_cycle,6.498
 qm_bank,bench_deq_refetch_cycles,8
-qm_bank,bench_deq_refetch_mean_cycles,7.9
-qm_bank,bench_deq_single_queue_per_cycle,0.255
+qm_bank,bench_deq_refetch_mean_cycles,7.78
+qm_bank,bench_deq_single_queue_per_cycle,0.259
 qm_bank,bench_enq_per_cycle,6.5
-qm_bank,bench_occupied_cells,14910
-qm_bank,bench_occupied_deq_per_cycle,6.504
+qm_bank,bench_mixed_deq_per_cycle,6.491
+qm_bank,bench_mixed_enq_per_cycle,6.5
+qm_bank,bench_mixed_queued_cells,115
+qm_bank,bench_occupied_cells,14925
+qm_bank,bench_occupied_deq_per_cycle,6.495
 qm_bank,bench_occupied_enq_per_cycle,6.5
 qm_bank,cell_area_um2,3746.26
 qm_bank,core_area_um2,9336.07
@@ -15,19 +19,23 @@ qm_bank,excepted_endpoints,0
 qm_bank,exceptions,4
 qm_bank,hold_slack_ns,0.011341
 qm_bank,period_ns,1.25
-qm_bank,power_mw,31.1166
+qm_bank,power_mw,31.3135
 qm_bank,setup_slack_ns,0.046884
 qm_bank,synth_cells,20150
 qm_bank,timed_endpoints,16578
 qm_bank,wire_length_um,170102
+qm_bank_eco,bench_backlog_deq_per_cycle,6.397
 qm_bank_eco,bench_cycles,2000
-qm_bank_eco,bench_deq_per_cycle,6.502
+qm_bank_eco,bench_deq_per_cycle,6.498
 qm_bank_eco,bench_deq_refetch_cycles,8
-qm_bank_eco,bench_deq_refetch_mean_cycles,7.9
-qm_bank_eco,bench_deq_single_queue_per_cycle,0.255
+qm_bank_eco,bench_deq_refetch_mean_cycles,7.78
+qm_bank_eco,bench_deq_single_queue_per_cycle,0.259
 qm_bank_eco,bench_enq_per_cycle,6.5
-qm_bank_eco,bench_occupied_cells,14910
-qm_bank_eco,bench_occupied_deq_per_cycle,6.504
+qm_bank_eco,bench_mixed_deq_per_cycle,6.491
+qm_bank_eco,bench_mixed_enq_per_cycle,6.5
+qm_bank_eco,bench_mixed_queued_cells,115
+qm_bank_eco,bench_occupied_cells,14925
+qm_bank_eco,bench_occupied_deq_per_cycle,6.495
 qm_bank_eco,bench_occupied_enq_per_cycle,6.5
 qm_bank_eco,cell_area_um2,3746.68
 qm_bank_eco,core_area_um2,9336.07
@@ -36,33 +44,37 @@ qm_bank_eco,excepted_endpoints,0
 qm_bank_eco,exceptions,4
 qm_bank_eco,hold_slack_ns,0.011341
 qm_bank_eco,period_ns,1.25
-qm_bank_eco,power_mw,31.117
+qm_bank_eco,power_mw,31.3139
 qm_bank_eco,setup_slack_ns,0.046613
 qm_bank_eco,synth_cells,20165
 qm_bank_eco,timed_endpoints,16578
 qm_bank_eco,wire_length_um,170192
+qm_slice,bench_backlog_deq_per_cycle,6.397
 qm_slice,bench_cycles,2000
-qm_slice,bench_deq_per_cycle,6.502
+qm_slice,bench_deq_per_cycle,6.498
 qm_slice,bench_deq_refetch_cycles,8
-qm_slice,bench_deq_refetch_mean_cycles,7.9
-qm_slice,bench_deq_single_queue_per_cycle,0.255
+qm_slice,bench_deq_refetch_mean_cycles,7.78
+qm_slice,bench_deq_single_queue_per_cycle,0.259
 qm_slice,bench_enq_per_cycle,6.5
-qm_slice,bench_occupied_cells,14910
-qm_slice,bench_occupied_deq_per_cycle,6.504
+qm_slice,bench_mixed_deq_per_cycle,6.491
+qm_slice,bench_mixed_enq_per_cycle,6.5
+qm_slice,bench_mixed_queued_cells,115
+qm_slice,bench_occupied_cells,14925
+qm_slice,bench_occupied_deq_per_cycle,6.495
 qm_slice,bench_occupied_enq_per_cycle,6.5
-qm_slice,cell_area_um2,15734.1
+qm_slice,cell_area_um2,17912.4
 qm_slice,core_area_um2,62921.4
 qm_slice,die_area_um2,151607
 qm_slice,excepted_endpoints,382
 qm_slice,exceptions,17
-qm_slice,hold_slack_ns,0.010884
+qm_slice,hold_slack_ns,0.00877
 qm_slice,max_delays_ns,1.25
 qm_slice,period_ns,1.25
-qm_slice,power_mw,261.387
-qm_slice,setup_slack_ns,0.022577
-qm_slice,synth_cells,63136
-qm_slice,timed_endpoints,61426
-qm_slice,wire_length_um,1.52848e+06
+qm_slice,power_mw,15.3785
+qm_slice,setup_slack_ns,0.033903
+qm_slice,synth_cells,73204
+qm_slice,timed_endpoints,72006
+qm_slice,wire_length_um,1.66565e+06
 qm_slice_eco,bench_cycles,2000
 qm_slice_eco,bench_deq_per_cycle,6.502
 qm_slice_eco,bench_deq_refetch_cycles,8

@@ -6,47 +6,53 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The figures of `qm_bank` and its late change (`qm_bank_eco`) come from whole sign-off runs on the frozen RTL of commit 39006b9 (runs qm_bank-11 and qm_bank_eco-01), both SIGNOFF PASS, repeated with the same figures from an empty build folder at commits 63f2133 and c1b02c6 (qm_bank-12, qm_bank_eco-02, qm_bank-13, qm_bank_eco-03), and with the bench of commit 988433a (qm_bank-14, qm_bank_eco-04). Their function checks, gate simulation and power were repeated with the same figures on the bench of commit bc15135 (qm_bank-15, qm_bank_eco-05) and on those of commits 60c75ff (qm_bank-16, qm_bank_eco-06) and 33b72f5 (qm_bank-17, qm_bank_eco-07). Those of `qm_slice` come from the whole sign-off run qm_slice-33 on commit 2344df5, over the layout rebuilt from an empty build folder in qm_slice-30, which ends SIGNOFF OPEN with 29 checks passed and only the size check open. Its function checks, gate simulation and power passed again with the same figures on the benches of commits bc15135 (qm_slice-34), 60c75ff (qm_slice-35) and 33b72f5 (qm_slice-37). The top over the changed banks (`qm_slice_eco`) ends the same way in its whole run qm_slice_eco-03 on commit 279e69b, with the same bench and patience, with 30 checks passed and only size open, and its function checks, gate simulation and power passed again on the benches of commits bc15135 (qm_slice_eco-04), 60c75ff (qm_slice_eco-05) and 33b72f5 (qm_slice_eco-06). The mutant and coverage figures come from qm_bank-17 and qm_slice-37. Flat timing comes from `make flat-timing` on that layout (repeated in qm_slice-30), the last column of the own checks from `make checks-qm_slice` after `make views-qm_slice`. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The RTL of commit f3e94b1 mends four functional faults of the frozen RTL (dequeues that collapsed once queues held a backlog, credit counts cut to the counter width at small `REQ_DEPTH`, allocation that stopped with free cells in one bank only, and a core reset that could end a register read with 0), and flat timing now fails on negative slack (run record qm_slice-38). The bank's netlist and layout are unchanged by it, and the top was laid out again. All figures come from an empty build folder at commit fe34658, whose design is that of f3e94b1. The bank's come from its whole sign-off runs qm_bank-19 and, for the late change, qm_bank_eco-09, both SIGNOFF PASS. The top's layout, flat timing and own checks come from qm_slice-38, and its timing, power, mutant and coverage figures from its whole sign-off run qm_slice-39, which passed every check but size (open) and levels. Levels failed only because the bank runs were still going when the top's run started, and it passed when run alone afterwards on the same layout. Because of that, the top's power and IR drop in that run leave out the banks. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.023 ns, flat +0.008 ns |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.011 ns, flat +0.012 ns |
-| shift mode at 100 MHz, flat | slack >= 0 | | setup +0.642 ns, hold +0.012 ns |
-| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out, proved by flat timing (worst path across a bank edge +9 ps, worst functional one +26 ps) | met; port registers within 23 ps of the mean at SS (at most 62.5) |
-| slew at SS | at most 0.32 ns | met | met, worst 0.2735 ns |
-| sustained enqueues and dequeues a cycle | >= 6.0 | tested in place | 6.500 and 6.502; 6.49 to 6.50 at `REQ_DEPTH` 4, 8 and 16 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty, 1.25 ns | slack >= 0 | +0.047 ns | +0.034 ns, flat +0.020 ns |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +0.011 ns | +0.009 ns, flat +0.006 ns |
+| shift mode at 100 MHz, flat | slack >= 0 | | setup +0.577 ns, hold +0.006 ns |
+| port budgets: writer lanes 500 ps, scheduler and reader lanes 680 ps, APB 4 ns | met from the mean clock arrival | own budgets of 0.8 ns in and out, proved by flat timing (worst setup path across a bank edge +73.4 ps, worst hold path +30.6 ps) | met; port registers within 21.3 ps of the mean at SS (at most 62.5) |
+| slew at SS | at most 0.32 ns | met | met, worst 0.2403 ns |
+| sustained enqueues and dequeues a cycle, short queues | >= 6.0 | tested in place | 6.500 and 6.498; 6.489 at `REQ_DEPTH` 4 and 6.498 at 16 |
+| dequeues a cycle, 32 queues of 120 cells drained | >= 6.0 | tested in place | 6.397; 6.287 at `REQ_DEPTH` 4 and 6.43 at 16 |
+| mixed workload, 6.5 a cycle offered, 1,200 cycles | >= 6.0 | tested in place | 6.500 and 6.491, queues steady; 6.474 at `REQ_DEPTH` 4 (open in a long run, see below) |
 | dequeue loop | <= 10 cycles | | 8 cycles (`deq_refetch_cycles`) |
 | partition utilization | 56% | 55.8% (outline 138.294 x 70.740 um) | |
 | channels between banks | <= 10 um | | 9.45 um |
 | routing layers | M1-M6 bank, M1-M7 top | clean | clean |
-| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 1.43% VDD, 1.17% VSS |
+| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 0.22%, without the banks' power (see below) |
 | SLVT share | <= 35% | 0.0% | 0.0% |
-| cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 63,136 (open) |
-| DRC and LVS | clean | clean, and on two more draws of windows (qm_bank-15) | clean, and on a second draw of windows (qm_slice-34) |
-| mutants caught, all and control | 85%, 70% | 100%, 95% | 96.7%, 100% |
-| bench, 12 runs together | under 40 s | | 33.5 s one after another on an otherwise idle machine (bench of commit 33b72f5); 32.1 s for the bench of commit c1cad48 |
-| lines and branches covered | 90% | 100%, 99.0% | 99.7%, 98.95% |
-| power on the sustained workload (TT) | | 31.12 mW, 28.17 mW of it in the register files | 261.4 mW, the banks included |
+| cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 73,151 (open) |
+| DRC and LVS | clean | clean | clean |
+| mutants caught, all and control | 85%, 70% | 100%, 95% | 93.3%, 100% (survivors 14 and 27) |
+| bench, 12 runs together | under 40 s | | 28.9 s one after another beside sign-off runs; 29.4 s inside sign-off |
+| lines and branches covered | 90% | 100%, 99.0% | 99.7%, 99.0% |
+| power on the workload run (TT) | | 31.31 mW, 28.17 mW of it in the register files | 15.38 mW in the top's own cells; the banks' power was not added (see below) |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
 
 The top's die is 583.686 x 259.740 um.
 
 ## Status
 
-RTL freeze: the RTL of commit 39006b9 is frozen. Later RTL changes need a reason from a report, a review or a failing test, and the late change is kept as patches in `eco/`.
+RTL freeze: the RTL of commit 39006b9 was frozen, and later RTL changes need a reason from a report, a review or a failing test. The late change is kept as patches in `eco/`. The change set of commits f1e274d to f3e94b1 changes the top's RTL for four faults that failing tests showed, each now tested by the bench (run record qm_slice-38).
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench within its 40 s bound, CI within its 20 minutes (1,032 s on a fresh clone of commit e403ec4 and 1,083 s on one of commit 64737fc, with nothing else running, 810 s on one of commit 60c75ff, whose first 12 minutes overlapped the end of a function run of the top over the changed banks, and 1,199 s on one of commit 33b72f5 beside two mutant draws of the top), the bank partition (SIGNOFF PASS), the late change on the bank (SIGNOFF PASS, with the frozen layout kept), and, on the top and on the top over the changed banks, every check but size: timing in both modes at SS and FF, flat timing, slew and capacitance, static drop, DRC, LVS, equivalence, gate simulation, crossings, clocks, coverage and mutants.
+Closed: the specification, the protocol models (the link protocol model now has three loaded cells a list), the RTL of both levels, the self-checking bench, the own checks and their failing cases (`make checks-qm_bank checks-qm_slice check-cases`, all passed on commit fe34658), flat timing in both modes at SS and FF over the banks and over the changed banks, the bank partition and its late change (SIGNOFF PASS, qm_bank-19 and qm_bank_eco-09), CI (16 of 16 steps in 1,085 s on a fresh clone of commit fe34658 with an empty home, beside two sign-off runs), and, on the top, every check of sign-off but size and levels (qm_slice-39).
 
 Open:
 
-- The top synthesizes to 63,136 cells, against the specification's planned 16,000 and the 48,000 that sign-off's size check allows, after three rounds of rework (in `signoff/pending`). The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
+- The top synthesizes to 73,151 cells (buffers and ties aside), against the specification's planned 16,000 and the 48,000 that sign-off's size check allows (in `signoff/pending`). Three rounds of rework had reached 63,136, and the fetch path that sustains dequeues with a backlog (a third loaded cell a list and four held responses a sub-bank) added about 10,000. The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
+- The top's whole run qm_slice-39 ends SIGNOFF FAIL on levels, because its levels check found the bank runs still going when it started, so its power (15.38 mW) and IR drop (0.22%) leave out the banks. The check passed when run alone after the bank runs had ended. The top over the changed banks (`qm_slice_eco`) is judged by its own whole run, qm_slice_eco-07, started after every bank run had ended; its result is in the run table.
+- Mutant 14 of the top holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
+- A mutant of the top's free path survives (27: the room check of free lane 0 always takes the answer after a pop, which lets its lane queue take one free more than it holds). No bench run yet backs up the frees of lane 0 long enough to show it; the next bench must.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- The dequeue loop takes 8 cycles, within the required 10 but two more than the plan's 6, because the bank issues a link read from its queue entry with no bypass of an empty queue and a list fetches one cycle after the claim (specification, section Dequeue loop). A queue then gives at most 0.25 cells a cycle where 6 cycles would give 0.33, and the sustained figures still reach 6.5.
-- The top over the changed banks (`qm_slice_eco`) ends SIGNOFF OPEN on the size check alone, as the top does (run qm_slice_eco-03, 30 checks passed).
-- One mutant survives the bank's bench in place and one the top's in the whole runs' draw (runs qm_bank-17 and qm_slice-37). In the bank, it lets refills go ahead of queued updates at the state port, which changes only when a refill or a free is applied, and the specification leaves that order open. In the top, it holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- Further draws of mutants showed the bench weaker than the whole runs' draw (qm_bank-15, qm_slice-35): with the bench of commit a1eae0f the top's draw on seed 3 caught 83.3% of all mutants, below the limit of 85%. The bench of commit c1cad48 catches six of those draws' survivors, and that of commit 33b72f5, which times the refills against the pace that the specification now states, five more. Repeated as sign-off runs on that commit, the top's draws give 96.7% and 90% (seed 2) and 93.3% and 80% (seed 3) (qm_slice-37). The others are equivalent or change only when an offer or a state write happens, except one that writes a word's summary bit a cycle early after its refill is issued and can cost one refill of a word without a free cell, which is still not caught. A bit of the pool's cell count that the count never reaches survives the bank's seed-2 draw (qm_bank-15), and no test can catch it. The bank's seed-3 draw, repeated as a sign-off run on commit 33b72f5, gives 100% and 90%, and its two control survivors are equivalent (qm_slice-37).
+- At `REQ_DEPTH` 4 the frees do not reach 6 a cycle in a long run. The update queue's four credits come back five cycles after their grants (0.8 a bank a cycle), and a free that waits for its bank holds its lane. A 10,000-cycle mixed workload in a separate simulation gave 5.6 enqueues and dequeues a cycle at depth 4, with the old and the new fetch path alike. The bench's 1,200-cycle mixed window passes at depth 4 (6.474) and does not show it. At depth 10, from a backlog of 3,840 cells, the frees kept up at about 6.1 a cycle against 6.5 offered.
+- The fetch round trip is 8 cycles, within the required 10 but two more than the plan's 6 (specification, section Dequeue loop).
+- The response choice was shown to starve a response in a separate simulation of the router (design review, G1) and now rotates, but no bench run reaches that case.
+- The 12 runs of the bench took 28.9 s one after another beside the sign-off runs (bench of commit f3e94b1), about 1.2 times as long as the bench before the new tests, and closer to the 40-second bound.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
+- A mutant that writes a word's summary bit a cycle early after its refill is issued, from an earlier draw, is still not caught.
 
 The design is not signed off: the top has no SIGNOFF PASS.
 
