@@ -178,6 +178,7 @@ module qm_slice_tb;
   int     free_lanes = 8;
   pending_free_t pending_free [$];
   int     out_cells [$];
+  free_bundle_t free_script [$];
 
   // stale free of a cell that stays on its allocate lane
   bit     stale_probe = 1'b0;
@@ -348,6 +349,7 @@ module qm_slice_tb;
     out_cells.delete();
     enq_script.delete();
     deq_script.delete();
+    free_script.delete();
     claim_log.delete();
     for (int i = 0; i < 8; i++) begin
       request_ring[i] = '0;
@@ -965,7 +967,9 @@ module qm_slice_tb;
 
     if (free_done) begin
       free_bundle_t bundle = '0;
-      if (stale_probe && alloc_valid[stale_lane] && !alloc_ready[stale_lane]) begin
+      if (free_script.size() > 0) begin
+        bundle = free_script.pop_front();
+      end else if (stale_probe && alloc_valid[stale_lane] && !alloc_ready[stale_lane]) begin
         int lane = pick(0, LANES - 1);
         bundle.valid[lane] = 1'b1;
         bundle.cell_id[lane] = CELL_W'(lane_field(alloc_cell, stale_lane));
@@ -1119,7 +1123,7 @@ module qm_slice_tb;
   endfunction
 
   function automatic bit lanes_idle();
-    return enq_script.size() == 0 && deq_script.size() == 0 &&
+    return enq_script.size() == 0 && deq_script.size() == 0 && free_script.size() == 0 &&
            enq_drive.valid == '0 && deq_drive.valid == '0 && free_drive.valid == '0 &&
            pending_free.size() == 0;
   endfunction
@@ -1616,7 +1620,7 @@ module qm_slice_tb;
 
   task automatic wait_scripts(int limit = 5000);
     int waited = 0;
-    while (enq_script.size() > 0 || deq_script.size() > 0) begin
+    while (enq_script.size() > 0 || deq_script.size() > 0 || free_script.size() > 0) begin
       tick();
       waited++;
       if (waited == limit) begin
@@ -3631,6 +3635,96 @@ module qm_slice_tb;
     quiesce();
   endtask
 
+  // Frees of one bank on free lane 0 alone, sent whenever free_ready is high, while multicast
+  // enqueues of that bank fill its update queue with copy updates. The frees then wait at the top,
+  // and free_ready must fall on the room of lane 0's queue alone, or a free is lost.
+  task automatic free_lane_backlog();
+    int counts [8];
+    int bank = 0;
+    int cells [$];
+    int queues [$];
+    int held_back = 0;
+    int waited = 0;
+    string when;
+    quiesce();
+    for (int q = 0; q < 32 && queues.size() < LANES; q++) begin
+      if (model.length(q) == 0) begin
+        queues.push_back(q);
+      end
+    end
+    if (queues.size() < LANES) begin
+      fail($sformatf("free lane backlog: %0d empty queues, expected 8", queues.size()));
+      return;
+    end
+
+    // 32 cells for the copy updates and 8 for the frees, all of one bank
+    for (int round = 0; round < 4; round++) begin
+      held_by_bank(counts);
+      for (int b = 0; b < 8; b++) begin
+        if (counts[b] > counts[bank]) begin
+          bank = b;
+        end
+      end
+      if (counts[bank] >= 5 * LANES) begin
+        break;
+      end
+      collect(held.size() + 128);
+    end
+    take_cells(bank, -1, 5 * LANES, cells);
+    if (cells.size() < 5 * LANES) begin
+      fail($sformatf("free lane backlog: the writer holds %0d cells of bank %0d, expected 40", cells.size(), bank));
+      return;
+    end
+    reader_auto = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      enq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(cells.pop_front());
+        bundle.queue[i] = QUEUE_W'(queues[i]);
+        bundle.last[i] = 1'b1;
+        bundle.copies[i] = 4'(pick(2, 4));
+      end
+      enq_script.push_back(bundle);
+    end
+    // the frees start once the first copy updates wait at the top
+    repeat (3) free_script.push_back('0);
+    while (cells.size() > 0) begin
+      free_bundle_t bundle = '0;
+      bundle.valid[0] = 1'b1;
+      bundle.cell_id[0] = CELL_W'(cells.pop_front());
+      free_script.push_back(bundle);
+    end
+    while (free_script.size() > 0 || free_drive.valid != '0) begin
+      tick();
+      held_back += free_drive.valid[0] && !free_ready[0];
+    end
+    wait_scripts();
+    when = $sformatf("eight frees of bank %0d on free lane 0 behind copy updates (%0d cycles held back)",
+                     bank, held_back);
+    $display("cycle %0d: %s", cycle, when);
+
+    // the queued cells leave, and the readers free every copy
+    while (waited < 400 && cells_in_queues(queues) > 0) begin
+      if (deq_script.size() < 2) begin
+        deq_bundle_t request = '0;
+        for (int i = 0; i < LANES; i++) begin
+          request.valid[i] = 1'b1;
+          request.queue[i] = QUEUE_W'(queues[i]);
+        end
+        deq_script.push_back(request);
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (cells_in_queues(queues) > 0) begin
+      fail($sformatf("%s: %0d cells still queued after 400 cycles of requests", when, cells_in_queues(queues)));
+    end
+    quiesce();
+    check_events(1, when, bank, 5);
+  endtask
+
   // link writes whose cells all lie in one bank and sub-bank, with dequeues right behind them
   task automatic test_link_credit();
     int group_count [64];
@@ -3726,6 +3820,7 @@ module qm_slice_tb;
     end
     test_relink();
     request_queue_bursts();
+    free_lane_backlog();
   endtask
 
   // one cell on each of a run of queues, each cell a packet
