@@ -105,3 +105,17 @@ The top's whole run qm_slice-39 (``--record``, 8 threads) passed every check but
 It was started a minute after the bank runs, whose reports were then still missing, and the levels check reads them as the run starts. Run alone after the bank runs had ended, on the same layout, levels passed (``PASS levels 1 of 1 items passed``). For the same reason the run's power, 15.38 mW, and IR drop, 0.22%, count the top's own cells alone. Setup slack is +0.034 ns and hold +0.009 ns, mutants 93.3% and 100%, lines and branches 99.7% and 99.0%. Mutant 27, which lets the free lane 0 queue take one free more than it holds, survives and needs a run that backs up the frees of one lane.
 
 CI on a fresh clone of commit fe34658 with an empty home passed 16 of 16 steps in 1,085 s, beside the runs above.
+
+The top over the changed banks was judged by its own whole run qm_slice_eco-07 (``--record``, 12 threads), started after every bank run had ended:
+
+::
+
+    PASS  slack        42 of 42 items passed, 1010 s
+    PASS  ir           2 of 2 items passed, 1684 s
+    PASS  mutants      2 of 2 items passed, 2075 s
+    PASS  drc          3 of 3 items passed, 3030 s
+    PASS  sdc          23 of 23 items passed, 3174 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN qm_slice_eco (not signed off): 29 passed; open: size
+
+Its power with the banks is 265.89 mW (261.39 before the change set), and its IR drop 1.44% on VDD and 1.17% on VSS. Mutants 14 and 27 survive here as well. The bench of commit 3fb1657 catches 27 (``bank 0: EVENT codes 1 and 2 sum to 3396, expected 3397 last frees`` with the mutant applied alone to a copy of the RTL); the whole runs were not repeated with it.

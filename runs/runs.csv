@@ -73,3 +73,4 @@ qm_bank_eco-08,2026-12-26,qm_bank_eco,fe34658,signoff,0.000,0.000,0.011,0,0,3746
 ci-fe34658,2026-12-26,both,fe34658,ci,,,,,,,,CI on a fresh clone with an empty home: 16 of 16 steps in 1085 s beside the whole sign-off runs of the top and the late change's bank
 qm_bank_eco-09,2026-12-26,qm_bank_eco,fe34658,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole run repeated on a fresh copy of the late change's sources (layout identical); SIGNOFF PASS; mutants 100% and 95%; 31.31 mW
 qm_slice-39,2026-12-26,qm_slice,fe34658,signoff,0.000,0.000,0.009,0,0,17912,137050,whole run on the layout of qm_slice-38: every check passed but size (open) and levels (the bank runs were still going at its start; levels alone passed afterwards); setup +0.034 ns; mutants 93.3% and 100% (survivors 14 and 27); coverage 99.7% and 99.0%; power 15.38 mW without the banks
+qm_slice_eco-07,2026-12-26,qm_slice_eco,fe34658,signoff,0.000,0.000,0.009,0,0,17912,137050,whole run of the top over the changed banks after every bank run had ended: SIGNOFF OPEN, 29 passed, size only; levels passed; 265.89 mW with the banks; IR 1.44% and 1.17%; mutants 93.3% and 100% (survivors 14 and 27)

@@ -75,25 +75,29 @@ qm_slice,setup_slack_ns,0.033903
 qm_slice,synth_cells,73204
 qm_slice,timed_endpoints,72006
 qm_slice,wire_length_um,1.66565e+06
+qm_slice_eco,bench_backlog_deq_per_cycle,6.397
 qm_slice_eco,bench_cycles,2000
-qm_slice_eco,bench_deq_per_cycle,6.502
+qm_slice_eco,bench_deq_per_cycle,6.498
 qm_slice_eco,bench_deq_refetch_cycles,8
-qm_slice_eco,bench_deq_refetch_mean_cycles,7.9
-qm_slice_eco,bench_deq_single_queue_per_cycle,0.255
+qm_slice_eco,bench_deq_refetch_mean_cycles,7.78
+qm_slice_eco,bench_deq_single_queue_per_cycle,0.259
 qm_slice_eco,bench_enq_per_cycle,6.5
-qm_slice_eco,bench_occupied_cells,14910
-qm_slice_eco,bench_occupied_deq_per_cycle,6.504
+qm_slice_eco,bench_mixed_deq_per_cycle,6.491
+qm_slice_eco,bench_mixed_enq_per_cycle,6.5
+qm_slice_eco,bench_mixed_queued_cells,115
+qm_slice_eco,bench_occupied_cells,14925
+qm_slice_eco,bench_occupied_deq_per_cycle,6.495
 qm_slice_eco,bench_occupied_enq_per_cycle,6.5
-qm_slice_eco,cell_area_um2,15734.1
+qm_slice_eco,cell_area_um2,17912.4
 qm_slice_eco,core_area_um2,62921.4
 qm_slice_eco,die_area_um2,151607
 qm_slice_eco,excepted_endpoints,382
 qm_slice_eco,exceptions,17
-qm_slice_eco,hold_slack_ns,0.010884
+qm_slice_eco,hold_slack_ns,0.00877
 qm_slice_eco,max_delays_ns,1.25
 qm_slice_eco,period_ns,1.25
-qm_slice_eco,power_mw,261.39
-qm_slice_eco,setup_slack_ns,0.022577
-qm_slice_eco,synth_cells,63136
-qm_slice_eco,timed_endpoints,61426
-qm_slice_eco,wire_length_um,1.52848e+06
+qm_slice_eco,power_mw,265.89
+qm_slice_eco,setup_slack_ns,0.033903
+qm_slice_eco,synth_cells,73204
+qm_slice_eco,timed_endpoints,72006
+qm_slice_eco,wire_length_um,1.66565e+06

@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-The RTL of commit f3e94b1 mends four functional faults of the frozen RTL (dequeues that collapsed once queues held a backlog, credit counts cut to the counter width at small `REQ_DEPTH`, allocation that stopped with free cells in one bank only, and a core reset that could end a register read with 0), and flat timing now fails on negative slack (run record qm_slice-38). The bank's netlist and layout are unchanged by it, and the top was laid out again. All figures come from an empty build folder at commit fe34658, whose design is that of f3e94b1. The bank's come from its whole sign-off runs qm_bank-19 and, for the late change, qm_bank_eco-09, both SIGNOFF PASS. The top's layout, flat timing and own checks come from qm_slice-38, and its timing, power, mutant and coverage figures from its whole sign-off run qm_slice-39, which passed every check but size (open) and levels. Levels failed only because the bank runs were still going when the top's run started, and it passed when run alone afterwards on the same layout. Because of that, the top's power and IR drop in that run leave out the banks. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+The RTL of commit f3e94b1 mends four functional faults of the frozen RTL (dequeues that collapsed once queues held a backlog, credit counts cut to the counter width at small `REQ_DEPTH`, allocation that stopped with free cells in one bank only, and a core reset that could end a register read with 0), and flat timing now fails on negative slack (run record qm_slice-38). The bank's netlist and layout are unchanged by it, and the top was laid out again. All figures come from an empty build folder at commit fe34658, whose design is that of f3e94b1. The bank's come from its whole sign-off runs qm_bank-19 and, for the late change, qm_bank_eco-09, both SIGNOFF PASS. The top's layout, flat timing and own checks come from qm_slice-38, and its timing, power, mutant and coverage figures from its whole sign-off run qm_slice-39, which passed every check but size (open) and levels. Levels failed only because the bank runs were still going when the top's run started, and it passed when run alone afterwards on the same layout. Because of that, the top's power and IR drop in that run leave out the banks, and the table gives them from the whole run of the top over the changed banks, qm_slice_eco-07 on the same commit and layout, which ends SIGNOFF OPEN with 29 checks passed and only size open. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -22,14 +22,14 @@ The RTL of commit f3e94b1 mends four functional faults of the frozen RTL (dequeu
 | partition utilization | 56% | 55.8% (outline 138.294 x 70.740 um) | |
 | channels between banks | <= 10 um | | 9.45 um |
 | routing layers | M1-M6 bank, M1-M7 top | clean | clean |
-| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 0.22%, without the banks' power (see below) |
+| static IR drop, 3% shared out | 1.0% bank, 2.0% top | 0.69% | 1.44% VDD, 1.17% VSS (qm_slice_eco-07) |
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 73,151 (open) |
 | DRC and LVS | clean | clean | clean |
-| mutants caught, all and control | 85%, 70% | 100%, 95% | 93.3%, 100% (survivors 14 and 27) |
+| mutants caught, all and control | 85%, 70% | 100%, 95% | 93.3%, 100% (survivors 14 and 27; 27 caught by the bench of commit 3fb1657) |
 | bench, 12 runs together | under 40 s | | 28.9 s one after another beside sign-off runs; 29.4 s inside sign-off |
 | lines and branches covered | 90% | 100%, 99.0% | 99.7%, 99.0% |
-| power on the workload run (TT) | | 31.31 mW, 28.17 mW of it in the register files | 15.38 mW in the top's own cells; the banks' power was not added (see below) |
+| power on the workload run (TT) | | 31.31 mW, 28.17 mW of it in the register files | 265.9 mW, the banks included (qm_slice_eco-07) |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
 
 The top's die is 583.686 x 259.740 um.
@@ -43,9 +43,9 @@ Closed: the specification, the protocol models (the link protocol model now has 
 Open:
 
 - The top synthesizes to 73,151 cells (buffers and ties aside), against the specification's planned 16,000 and the 48,000 that sign-off's size check allows (in `signoff/pending`). Three rounds of rework had reached 63,136, and the fetch path that sustains dequeues with a backlog (a third loaded cell a list and four held responses a sub-bank) added about 10,000. The two lane crossbars of the queue table and the storage at the bank ports are the largest parts.
-- The top's whole run qm_slice-39 ends SIGNOFF FAIL on levels, because its levels check found the bank runs still going when it started, so its power (15.38 mW) and IR drop (0.22%) leave out the banks. The check passed when run alone after the bank runs had ended. The top over the changed banks (`qm_slice_eco`) is judged by its own whole run, qm_slice_eco-07, started after every bank run had ended; its result is in the run table.
+- The top's whole run qm_slice-39 ends SIGNOFF FAIL on levels, because its levels check found the bank runs still going when it started, so its power (15.38 mW) and IR drop (0.22%) leave out the banks. The check passed when run alone after the bank runs had ended. The top over the changed banks (`qm_slice_eco`), judged by its own whole run qm_slice_eco-07 after every bank run had ended, ends SIGNOFF OPEN on size alone, with levels passed.
 - Mutant 14 of the top holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way.
-- A mutant of the top's free path survives (27: the room check of free lane 0 always takes the answer after a pop, which lets its lane queue take one free more than it holds). No bench run yet backs up the frees of lane 0 long enough to show it; the next bench must.
+- Mutant 27 of the top's free path survived both top runs (the room check of free lane 0 always takes the answer after a pop, which lets its lane queue take one free more than it holds). The bench of commit 3fb1657 backs up the frees of lane 0 and fails on that mutant, applied alone to a copy of the RTL, and its design and bench checks pass at `REQ_DEPTH` 10, 4 and 16. The whole runs were not repeated with that bench.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
 - At `REQ_DEPTH` 4 the frees do not reach 6 a cycle in a long run. The update queue's four credits come back five cycles after their grants (0.8 a bank a cycle), and a free that waits for its bank holds its lane. A 10,000-cycle mixed workload in a separate simulation gave 5.6 enqueues and dequeues a cycle at depth 4, with the old and the new fetch path alike. The bench's 1,200-cycle mixed window passes at depth 4 (6.474) and does not show it. At depth 10, from a backlog of 3,840 cells, the frees kept up at about 6.1 a cycle against 6.5 offered.
 - The fetch round trip is 8 cycles, within the required 10 but two more than the plan's 6 (specification, section Dequeue loop).
