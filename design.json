@@ -71,7 +71,7 @@
       "+test=reset_both +seed=9",
       "+test=state_word +seed=10",
       "+test=link_word +seed=11",
-      "+test=link_credit +seed=12"
+      "+test=link_credit,free_order +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

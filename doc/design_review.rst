@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the slice was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the faults found there. Rows A to E are further cases found later by reading the plan, and row F is the counterexample of the link protocol model, each with its outcome. Rows G1 to G4 come from the same kind of review of the later change to the fetch path, in which lists hold three cells, sub-banks four outstanding reads, and every held response is offered in each cycle. The design specification carries every fix, and the interface specification states every limit that remains. Tests are named by their bench run (``+test=``), by protocol model or by sign-off check.
+The plan of the slice was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the faults found there. Rows A to E are further cases found later by reading the plan, and row F is the counterexample of the link protocol model, each with its outcome. Rows G1 to G4 come from the same kind of review of the later change to the fetch path, in which lists hold three cells, sub-banks four outstanding reads, and every held response is offered in each cycle. Row H is a case found later in the free path, with its outcome. The design specification carries every fix, and the interface specification states every limit that remains. Tests are named by their bench run (``+test=``), by protocol model or by sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ The plan of the slice was reviewed against the requirements before design work b
    * - R4
      - On a 5-cycle credit loop, 4 credits carry 0.8 entries a cycle against 0.75 frees plus copy updates. Lanes blocked for a credit saturate near 4.2 frees a cycle at ``REQ_DEPTH`` 4.
      - high
-     - Requests waiting for a credit are held in lane queues at the top, so lanes are not blocked. The credit loop as built is 5 cycles, so at ``REQ_DEPTH`` 4 an update queue carries 0.8 entries a cycle. The implementation uses ``REQ_DEPTH`` 10.
-     - ``+test=workload``, and at ``REQ_DEPTH`` 4, 10 and 16 by ``make sweep``
+     - A credit is spent again in the cycle in which it returns, 4 cycles after its grant, so 4 credits carry one entry a cycle. Frees wait in staging by bank at the top, so a free lane waits only while the staging of its own bank is full (row H). The implementation uses ``REQ_DEPTH`` 10.
+     - ``+test=workload`` and ``+test=free_order``, and at ``REQ_DEPTH`` 4, 10 and 16 by ``make sweep``
    * - R5
      - Cells 0x2891 and 0x2899 share sub-bank 1 and word 9. A fetch of one and a link write of the other reach the macro in the same cycle, and the read returns a corrupt word.
      - high
@@ -107,3 +107,8 @@ The plan of the slice was reviewed against the requirements before design work b
      - low
      - The interface specification, section Dequeue, limits the figure to queues whose cells must be fetched.
      - ``+test=workload`` (sustained workload with short queues)
+   * - H
+     - The readers free six cells a cycle in random bank order. Frees waited in a queue of four a lane, where a head without a credit of its bank held the frees of other banks behind it, the credit loop was 5 cycles, and ``free_ready`` fell as soon as one lane queue was nearly full. The slice took 3.5 frees a cycle at ``REQ_DEPTH`` 4, 5.5 at 8 and about 6.0 at 10, and over a long sustained run the frees fell behind at every depth up to 10.
+     - high
+     - Fixed. Lane heads move on into a staging queue of 16 frees for each bank, and the credit loop is 4 cycles, so each bank takes up to one free a cycle from its own staging.
+     - ``+test=free_order`` (frees in random bank order, 10 to 600 cycles after the response), run at ``REQ_DEPTH`` 4, 10 and 16

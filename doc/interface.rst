@@ -196,6 +196,8 @@ Free
 
 A free removes one copy of a cell. When the last copy is freed the cell becomes free and is offered again later. A cell that the writer took and did not enqueue is returned by one free. A cell counts as taken in its transfer cycle, so a free in that cycle returns it. A free of a cell that is still in a queue is outside the protocol. A free of a cell whose copies are all freed is a stale free, described below.
 
+Frees may come in any bank order. A bank applies at most one free a cycle, and fewer while it refills its pool. The slice holds up to 16 frees of each bank and four on each lane, so ``free_ready`` falls only while the frees of one bank arrive faster than that bank applies them.
+
 A stale free of a cell that is claimed (in a bank's pool, in the slice's buffers or offered on an allocate lane, and not yet taken) is dropped by the bank and counted as event 5. A stale free of a cell that is already free (state 0 and not claimed) is dropped and counted as event 6 by the design with the late change, and dropped without an event by the frozen design. A stale free of a cell that has already been taken again by the writer cannot be told from a valid free and is taken as one. Because refills take the next word after the last one refilled, a freed cell stays free for a full sweep of its bank, so a late stale free will usually find it free. After a core reset each bank refills from state word 0 upward, and at most 48 of its cells are claimed and not yet offered at any time (32 in its pool and 16 in the slice's buffers).
 
 Collisions
@@ -411,7 +413,7 @@ Each of the eight banks is a hardened partition that holds the states and links 
 
 A link entry is ``{parity, last, next[13:0]}``, where ``next`` is the next cell of the list, ``last`` the end-of-packet flag of that next cell and ``parity`` the XOR of ``last`` and ``next``. The link of cell ``c`` lies in sub-bank ``c[1:0]``, word ``c[10:4]``, slot ``c[3:2]``. Its state lies in word ``c[10:4]``, nibble ``c[3:0]`` of the state memory.
 
-Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per link write queue and per update queue, starting at ``REQ_DEPTH``, sends such a request only against a credit, and gets the credit back from the matching ``credit_`` bit. It keeps at most four link reads outstanding per sub-bank, from the request until it has taken the response, and does not use ``credit_lrd``. Without contention a credit is back in the slice's counter four cycles after the request left the slice.
+Every input is registered at the pins and every output comes from a register. A request goes to the queue that its cell names (link reads and writes by ``cell[1:0]``, updates to the single update queue), and entries of one queue that arrive in one cycle are taken in slot order. Each queue holds ``REQ_DEPTH`` entries (planned 8, range 4 to 16). The slice keeps one credit counter per link write queue and per update queue, starting at ``REQ_DEPTH``, sends such a request only against a credit, and gets the credit back from the matching ``credit_`` bit. It keeps at most four link reads outstanding per sub-bank, from the request until it has taken the response, and does not use ``credit_lrd``. Without contention the credit bit is high three cycles after the cycle in which the request is at the pins, and the slice spends the credit again in that cycle.
 
 A link read returns the value of every link write to its word that reached the bank in an earlier cycle or in the same cycle. A read waits while any write of its word is queued, so it can also return a write that arrived after it. The slice never sends a write to a cell whose link read is pending, so this does not arise in operation. Responses of one sub-bank come in request order, three cycles after the request reaches the pins when its queue is empty. A read and a write of the same word never reach the memory in the same cycle, because the memory would return a corrupt word.
 

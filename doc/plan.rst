@@ -88,7 +88,7 @@ Units
    * - ``qm_bank_router``
      - top
      - strip, in front of each bank
-     - lane queues of four entries for link writes with copy updates and for frees, bank slots, 40 credit counters, fetch grants, link-read responses by fetch group
+     - lane queues of four entries for link writes with copy updates and for frees, free staging of 16 frees a bank, bank slots, 40 credit counters, fetch grants, link-read responses by fetch group
    * - ``qm_apb``
      - top
      - strip, centre north
@@ -241,24 +241,23 @@ Every bank has nine request queues: a link read queue and a link write queue for
      - entry leaves its queue, credit bit registered
      - bank
    * - 4
-     - credit at the bank pins, counter incremented
-     - strip
-   * - 5
-     - the credit is spent again
+     - credit at the bank pins, spent again in the same cycle, counter incremented by the credits left over
      - strip
 
-A credit is therefore spent again 5 cycles after the request that used it was granted. Link reads take no credit. The top lets a sub-bank have at most four link reads outstanding, from the grant until the response is delivered to the queue table, which is no more than the smallest ``REQ_DEPTH``, so ``credit_lrd`` is not used at the top. The four responses of a sub-bank are held at the top until their fetch groups take them.
+A credit is therefore spent again 4 cycles after the request that used it was granted, so ``REQ_DEPTH`` 4 carries one entry a cycle a queue. The returned bit comes late from the bank pins, so it only selects between two comparisons that are formed from the counter. The check that holds a fetch behind a waiting link write leaves a credit returned in the same cycle out, and the fetch then waits one cycle more. Link reads take no credit. The top lets a sub-bank have at most four link reads outstanding, from the grant until the response is delivered to the queue table, which is no more than the smallest ``REQ_DEPTH``, so ``credit_lrd`` is not used at the top. The four responses of a sub-bank are held at the top until their fetch groups take them.
 
-Requests that wait for a credit stay in lane queues at the top. Every enqueue lane has a queue of four entries, each holding the link write and the copy update of one enqueue, and every free lane has a queue of four frees. Bank slot ``i`` carries the requests of lane ``i``: link write slot ``i`` the link write at the head of enqueue lane ``i``, and update slot ``i`` the copy update at the head of enqueue lane ``i``, or else the free at the head of free lane ``i``. Within a request queue, grants go in lane order as far as the credits reach. An entry leaves its lane queue once its link write and its copy update have both been granted. Requests of one lane leave in arrival order, and requests of different lanes may pass each other.
+Requests that wait for a credit stay at the top. Every enqueue lane has a queue of four entries, each holding the link write and the copy update of one enqueue. Link write slot ``i`` carries the link write at the head of enqueue lane ``i``, and update slot ``i`` the copy update at the head of enqueue lane ``i``. Within a request queue, grants go in lane order as far as the credits reach. An entry leaves its lane queue once its link write and its copy update have both been granted. Requests of one lane leave in arrival order, and requests of different lanes may pass each other.
 
-``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figures are measured at 4, 10 and 16 by ``make sweep``, and the top's design and bench checks run at 4 and 16 as well (``make function-depth4`` and ``function-depth16``). At 4 the update queue's four credits come back five cycles after their grants, so a bank takes at most 0.8 frees and copy updates a cycle.
+Frees are staged by bank, because the readers may free cells in any bank order. Every free lane has a queue of four frees, and its head moves on into the free staging of its bank, a queue of 16 frees. A staging queue takes up to four lane heads a cycle, in lane order, as far as its room at the start of the cycle reaches. A lane therefore waits only while its head's bank has more frees staged than it takes, and the frees behind that head wait with it. Update slot ``i`` carries the head of the staging of bank ``i`` when the slot has no copy update, no copy update of bank ``i`` waits in an enqueue lane queue, and the bank has a credit. Each bank thus takes at most one free a cycle, which is what its state port can apply.
+
+``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figures are measured at 4, 10 and 16 by ``make sweep``, and the top's design and bench checks run at 4 and 16 as well (``make function-depth4`` and ``function-depth16``). At 4 the four credits of an update queue carry one entry a cycle, so the state port, not the credits, limits the frees of a bank.
 
 Ordering rules
 --------------
 
 1. A link read returns the value of every link write to its cell that the top sent before it or in the same cycle. In the bank, a read waits while any write of its word is queued or in the write stage, and a read and a write of one word issue in different cycles, the write first. A read can therefore also return a write that arrived after it, and rule 5 of the protocol models keeps such a write from occurring.
 2. Within a cycle, lanes are taken in lane order. Lane 0 enqueues or dequeues ahead of lane 1 on the same queue.
-3. A copy update reaches its bank's update queue ahead of every free of the same cell. A free waits in its lane queue while any copy update of its bank waits in an enqueue lane queue, and the copy update enters its lane queue in the cycle in which its cell is enqueued, before the cell can be dequeued.
+3. A copy update reaches its bank's update queue ahead of every free of the same cell. A free waits in the staging of its bank while any copy update of that bank waits in an enqueue lane queue, and the copy update enters its lane queue in the cycle in which its cell is enqueued, before the cell can be dequeued.
 4. A cell in the pool, in a slot or on an allocate lane has state 1 and is in one place only.
 5. A free of a claimed cell is dropped and reported as event 5. A free whose cell has state 0 and is not claimed changes nothing and reports no event until the late change, which drops it and reports it as event 6. A stale free of a cell that the writer has taken again cannot be told from a valid free, and the interface specification states this limit.
 
@@ -299,11 +298,14 @@ At the sustained rate of six enqueues and six dequeues a cycle spread over eight
      - 2 cells per 10 cycles, which needs 30 of the 32 queues busy
      - 0.2 a cycle
    * - credit loop
-     - ``REQ_DEPTH`` credits on a 5-cycle loop, 10 as built and 4 at the smallest depth
-     - 2 entries a cycle a queue, 0.8 at depth 4
+     - ``REQ_DEPTH`` credits on a 4-cycle loop, 10 as built and 4 at the smallest depth
+     - 2.5 entries a cycle a queue, 1 at depth 4
    * - update queue
-     - 0.75 frees plus copy updates, against the state port less its refills, or 0.8 entries a cycle at depth 4
-     - margin about 0.05 to 0.15 a cycle, less copy updates
+     - 0.75 frees plus copy updates, against the state port less its refills, at every depth
+     - margin about 0.15 a cycle, less copy updates
+   * - free staging
+     - six frees a cycle in random bank order bring a bank three or more in about 3% of cycles, against one taken a cycle
+     - 16 frees a bank, four in and one out a cycle
    * - state port
      - 0.75 frees, plus refills of up to 8 cells (0.094), plus copy updates
      - about 0.85 of 1 operation a cycle
@@ -322,7 +324,7 @@ At 0.19 reads and 0.19 writes a cycle a sub-bank, a read and a write meet on one
 
 The request queues of a bank hold 175 bits for every unit of ``REQ_DEPTH``: four link read queues of 15 bits (word, slot and tag), four link write queues of 25 bits (word, slot and link) and one update queue of 15 bits (cell and op). The sub-bank bits of a cell select the queue and are not stored. That is 700 bits at depth 4, 1,750 at 10 and 2,800 at 16.
 
-Each ``ready`` is registered, and the lanes are registered at the die edge, so two more cycles of lanes can still arrive after ``ready`` was decided. ``free_ready`` falls when any free lane queue has less room than its frees, the one in its lane register and two more. ``enq_ready`` falls when any enqueue lane queue has less room than its entries, the ones in the batch and west registers and two more, and also while a batch of lanes on one queue needs more table cycles. ``deq_ready`` falls only in reset and during the clear, because a dequeue needs no room at the top. Link reads come only from the queue table, which holds a fetch back while its sub-bank has four reads outstanding, so they never lower a ``ready``.
+Each ``ready`` is registered, and the lanes are registered at the die edge, so two more cycles of lanes can still arrive after ``ready`` was decided. ``free_ready`` falls when any free lane queue has less room than its frees, the one in its lane register and two more. A lane queue fills only behind a head whose bank staging is full. ``enq_ready`` falls when any enqueue lane queue has less room than its entries, the ones in the batch and west registers and two more, and also while a batch of lanes on one queue needs more table cycles. ``deq_ready`` falls only in reset and during the clear, because a dequeue needs no room at the top. Link reads come only from the queue table, which holds a fetch back while its sub-bank has four reads outstanding, so they never lower a ``ready``.
 
 Bank area and outline
 ~~~~~~~~~~~~~~~~~~~~~

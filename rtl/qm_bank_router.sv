@@ -53,6 +53,9 @@ module qm_bank_router
   localparam int FREE_PTR_W = $clog2(FREE_FIFO_DEPTH);
   localparam int HOLD_W = $clog2(FETCH_LIMIT + 1);
   localparam int COUNT_W = (CREDIT_W > 4) ? CREDIT_W : 4;
+  localparam int STAGE_DEPTH = 16;
+  localparam int STAGE_PTR_W = $clog2(STAGE_DEPTH);
+  localparam int STAGE_WRITES = 4;
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic [QUEUE_ID_W-1:0] link_queue(input logic [CELL_W-1:0] pointer);
@@ -122,6 +125,24 @@ module qm_bank_router
     end
   end
 
+  // free staging, one queue a bank, filled from the heads of the free lane
+  // queues; a lane head moves on unless its own bank's staging is full
+  logic [BANKS-1:0][STAGE_DEPTH-1:0][LOCAL_W-1:0] stage_entry;
+  logic [BANKS-1:0][STAGE_DEPTH-1:0]              stage_occupied;
+  logic [BANKS-1:0][STAGE_PTR_W-1:0]              stage_head;
+  logic [BANKS-1:0][STAGE_PTR_W-1:0]              stage_tail;
+  logic [BANKS-1:0][STAGE_PTR_W:0]                stage_count;
+  logic [BANKS-1:0]                               stage_valid;
+  logic [BANKS-1:0][LOCAL_W-1:0]                  stage_cell;
+  logic [LANES-1:0]                               free_pop;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      stage_valid[b] = stage_occupied[b][stage_head[b]];
+      stage_cell[b]  = stage_entry[b][stage_head[b]];
+    end
+  end
+
   // waiting copy updates by bank
   logic [BANKS-1:0] copy_pending;
 
@@ -136,6 +157,10 @@ module qm_bank_router
     end
   end
 
+  // a credit that a bank returns can be spent in the cycle in which it
+  // arrives; the returned bit comes late from the bank pins, so it only
+  // selects between two comparisons formed from the registered counter
+
   // link writes: lane i on slot i, granted in lane order within the credits
   logic [LANES-1:0][QUEUE_ID_W-1:0] write_queue;
   logic [LANES-1:0]                 link_grant;
@@ -143,16 +168,23 @@ module qm_bank_router
   logic [LINK_QUEUES-1:0]           write_returned;
 
   always_comb begin
+    for (int q = 0; q < LINK_QUEUES; q++) begin
+      write_returned[q] = credit_lwr[q / SUBBANKS][q % SUBBANKS];
+    end
     for (int i = 0; i < LANES; i++) begin
       write_queue[i] = link_queue(head_cell[i]);
     end
     for (int i = 0; i < LANES; i++) begin
       logic [LANES-1:0] lower_hits;
+      logic [COUNT_W-1:0] ahead;
+      logic [COUNT_W-1:0] credit;
       lower_hits = '0;
       for (int j = 0; j < i; j++) begin
         lower_hits[j] = head_link[j] && write_queue[j] == write_queue[i];
       end
-      link_grant[i] = head_link[i] && COUNT_W'(count_ones(lower_hits)) < COUNT_W'(write_credit[write_queue[i]]);
+      ahead  = COUNT_W'(count_ones(lower_hits));
+      credit = COUNT_W'(write_credit[write_queue[i]]);
+      link_grant[i] = head_link[i] && (write_returned[write_queue[i]] ? ahead <= credit : ahead < credit);
     end
     for (int q = 0; q < LINK_QUEUES; q++) begin
       logic [LANES-1:0] hit;
@@ -160,41 +192,49 @@ module qm_bank_router
         hit[i] = head_link[i] && write_queue[i] == QUEUE_ID_W'(q);
       end
       write_requests[q] = count_ones(hit);
-      write_returned[q] = credit_lwr[q / SUBBANKS][q % SUBBANKS];
     end
   end
 
-  // updates: slot i takes the copy update of enqueue lane i, else the free of
-  // free lane i; a free waits while a copy update of its bank waits, so that a
-  // copy update always reaches the bank ahead of the frees that it covers
-  logic [LANES-1:0]              update_request;
+  // updates: slot i takes the copy update at the head of enqueue lane i, or
+  // else the head of the free staging of bank i; a bank's frees wait while a
+  // copy update of that bank waits, so that a copy update always reaches the
+  // bank ahead of the frees that it covers
   logic [LANES-1:0][BANK_W-1:0]  update_bank;
   logic [LANES-1:0]              update_grant;
   logic [LANES-1:0]              copy_grant;
-  logic [LANES-1:0]              free_grant;
+  logic [BANKS-1:0]              free_grant;
+  logic [BANKS-1:0]              free_request;
   logic [BANKS-1:0][3:0]         update_requests;
+  logic [BANKS-1:0]              update_returned;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      update_request[i] = head_copy[i] || (head_free[i] && !copy_pending[bank_of(head_free_cell[i])]);
-      update_bank[i]    = head_copy[i] ? bank_of(head_data[i][CELL_W-1:0]) : bank_of(head_free_cell[i]);
-    end
+    update_returned = credit_upd;
     for (int i = 0; i < LANES; i++) begin
       logic [LANES-1:0] lower_hits;
+      logic [COUNT_W-1:0] ahead;
+      logic [COUNT_W-1:0] credit;
+      logic [BANK_W-1:0] bank;
+      bank = bank_of(head_data[i][CELL_W-1:0]);
       lower_hits = '0;
       for (int j = 0; j < i; j++) begin
-        lower_hits[j] = update_request[j] && update_bank[j] == update_bank[i];
+        lower_hits[j] = head_copy[j] && bank_of(head_data[j][CELL_W-1:0]) == bank;
       end
-      update_grant[i] = update_request[i] && COUNT_W'(count_ones(lower_hits)) < COUNT_W'(update_credit[update_bank[i]]);
-      copy_grant[i]   = update_grant[i] && head_copy[i];
-      free_grant[i]   = update_grant[i] && !head_copy[i];
+      ahead  = COUNT_W'(count_ones(lower_hits));
+      credit = COUNT_W'(update_credit[bank]);
+      copy_grant[i] = head_copy[i] && (update_returned[bank] ? ahead <= credit : ahead < credit);
     end
     for (int b = 0; b < BANKS; b++) begin
       logic [LANES-1:0] hit;
       for (int i = 0; i < LANES; i++) begin
-        hit[i] = update_request[i] && update_bank[i] == BANK_W'(b);
+        hit[i] = head_copy[i] && bank_of(head_data[i][CELL_W-1:0]) == BANK_W'(b);
       end
-      update_requests[b] = count_ones(hit);
+      free_request[b] = stage_valid[b] && !copy_pending[b] && !head_copy[b];
+      free_grant[b]   = free_request[b] && (update_credit[b] != '0 || update_returned[b]);
+      update_requests[b] = count_ones(hit) + 4'(free_request[b]);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      update_bank[i]  = head_copy[i] ? bank_of(head_data[i][CELL_W-1:0]) : BANK_W'(i);
+      update_grant[i] = copy_grant[i] || free_grant[i];
     end
   end
 
@@ -231,9 +271,9 @@ module qm_bank_router
           link_wait[i][enq_tail[i]] <= push_link_valid[i];
           copy_wait[i][enq_tail[i]] <= push_copy_valid[i];
         end
-        free_head[i]  <= free_head[i] + FREE_PTR_W'(free_grant[i]);
+        free_head[i]  <= free_head[i] + FREE_PTR_W'(free_pop[i]);
         free_tail[i]  <= free_tail[i] + FREE_PTR_W'(free_valid[i]);
-        free_count[i] <= free_count[i] + (FREE_PTR_W + 1)'(free_valid[i]) - (FREE_PTR_W + 1)'(free_grant[i]);
+        free_count[i] <= free_count[i] + (FREE_PTR_W + 1)'(free_valid[i]) - (FREE_PTR_W + 1)'(free_pop[i]);
       end
     end
   end
@@ -285,6 +325,101 @@ module qm_bank_router
     end
   end
 
+  // free staging: the lane heads of one bank enter in lane order, at most
+  // STAGE_WRITES a cycle and as far as the room counted at the start of the
+  // cycle reaches; each bank's limit comes from registers alone, so that only
+  // the lane ranks wait for the lane heads
+  logic [BANKS-1:0][LANES-1:0] stage_hit;
+  logic [LANES-1:0][3:0]       stage_rank;
+  logic [BANKS-1:0][3:0]       stage_limit;
+  logic [BANKS-1:0][3:0]       stage_arrivals;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [STAGE_PTR_W:0] room;
+      logic [3:0]           hits;
+      room = (STAGE_PTR_W + 1)'(STAGE_DEPTH) - stage_count[b];
+      stage_limit[b] = (room < (STAGE_PTR_W + 1)'(STAGE_WRITES)) ? 4'(room) : 4'(STAGE_WRITES);
+      for (int i = 0; i < LANES; i++) begin
+        stage_hit[b][i] = head_free[i] && bank_of(head_free_cell[i]) == BANK_W'(b);
+      end
+      hits = count_ones(stage_hit[b]);
+      stage_arrivals[b] = (hits < stage_limit[b]) ? hits : stage_limit[b];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      logic [BANK_W-1:0] bank;
+      bank = bank_of(head_free_cell[i]);
+      stage_rank[i] = count_ones(stage_hit[bank] & LANES'((1 << i) - 1));
+      free_pop[i] = head_free[i] && stage_rank[i] < stage_limit[bank];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_stage
+    logic [STAGE_WRITES-1:0]              port_valid;
+    logic [STAGE_WRITES-1:0][LOCAL_W-1:0] port_cell;
+    logic [STAGE_DEPTH-1:0]               load;
+
+    // write ports in rank order
+    always_comb begin
+      port_cell = '0;
+      for (int p = 0; p < STAGE_WRITES; p++) begin
+        port_valid[p] = 4'(p) < stage_arrivals[b];
+        for (int i = 0; i < LANES; i++) begin
+          if (stage_hit[b][i] && stage_rank[i] == 4'(p)) begin
+            port_cell[p] = port_cell[p] | head_free_cell[i][LOCAL_W-1:0];
+          end
+        end
+      end
+    end
+
+    for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_entry
+      logic [STAGE_PTR_W-1:0] offset;
+      logic [LOCAL_W-1:0]     entry_next;
+      logic                   entry_clk;
+      logic [LOCAL_W-1:0]     stored_cell;
+
+      always_comb begin
+        offset     = STAGE_PTR_W'(e) - stage_tail[b];
+        entry_next = '0;
+        load[e]    = 1'b0;
+        for (int p = 0; p < STAGE_WRITES; p++) begin
+          if (port_valid[p] && offset == STAGE_PTR_W'(p)) begin
+            entry_next = port_cell[p];
+            load[e]    = 1'b1;
+          end
+        end
+      end
+
+      // an arrival opens every free entry, so the enable skips the ranking
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((|stage_hit[b]) && !stage_occupied[b][e]),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored_cell <= entry_next;
+      end
+
+      assign stage_entry[b][e] = stored_cell;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_occupied[b] <= '0;
+        stage_head[b]     <= '0;
+        stage_tail[b]     <= '0;
+        stage_count[b]    <= '0;
+      end else begin
+        stage_occupied[b] <= (stage_occupied[b] & ~(STAGE_DEPTH'(free_grant[b]) << stage_head[b])) | load;
+        stage_head[b]     <= stage_head[b] + STAGE_PTR_W'(free_grant[b]);
+        stage_tail[b]     <= stage_tail[b] + STAGE_PTR_W'(stage_arrivals[b]);
+        stage_count[b]    <= stage_count[b] + (STAGE_PTR_W + 1)'(stage_arrivals[b]) - (STAGE_PTR_W + 1)'(free_grant[b]);
+      end
+    end
+  end
+
   // room for every transfer that can still arrive before the next ready
   // update: the stages in flight and two more cycles of lanes; the answers
   // with and without this cycle's pop are formed first, because the pop comes
@@ -309,7 +444,7 @@ module qm_bank_router
       if (!(enq_pop[i] ? enq_fits_after_pop : enq_fits)) begin
         enq_room = 1'b0;
       end
-      if (!(free_grant[i] ? free_fits_after_pop : free_fits)) begin
+      if (!(free_pop[i] ? free_fits_after_pop : free_fits)) begin
         free_room = 1'b0;
       end
     end
@@ -351,10 +486,12 @@ module qm_bank_router
     end
   end
 
-  // link writes that stay in a lane queue after this cycle: every one behind
-  // a lane head, and the heads of a queue whose credits do not cover them; a
-  // fetch may go with a write granted in the same cycle, because the bank
-  // orders a read behind a write of its word that arrives with it
+  // link writes that may stay in a lane queue after this cycle: every one
+  // behind a lane head, and the heads of a queue whose counted credits do not
+  // cover them, leaving out a credit returned in this cycle, which arrives too
+  // late for the fetch grants; a fetch may go with a write granted in the same
+  // cycle, because the bank orders a read behind a write of its word that
+  // arrives with it
   logic [LINK_QUEUES-1:0] write_waiting;
 
   always_comb begin
@@ -389,38 +526,30 @@ module qm_bank_router
   end
 
   // credit counters; the grants of a queue in one cycle are the fewer of its
-  // requests and its credits, and the returned credit is added first, since
-  // the requests come late; counts are compared at full width, because eight
-  // requests do not fit the counter width of a small REQ_DEPTH
-  logic [LINK_QUEUES-1:0][CREDIT_W-1:0] write_refill;
-  logic [BANKS-1:0][CREDIT_W-1:0]       update_refill;
-
-  always_comb begin
-    for (int q = 0; q < LINK_QUEUES; q++) begin
-      write_refill[q] = write_credit[q] + CREDIT_W'(write_returned[q]);
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      update_refill[b] = update_credit[b] + CREDIT_W'(credit_upd[b]);
-    end
-  end
-
+  // requests and its credits with the returned one, and counts are compared
+  // at full width, because eight requests do not fit the counter width of a
+  // small REQ_DEPTH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_credit  <= {LINK_QUEUES{CREDIT_W'(REQ_DEPTH)}};
       update_credit <= {BANKS{CREDIT_W'(REQ_DEPTH)}};
     end else begin
       for (int q = 0; q < LINK_QUEUES; q++) begin
-        if (COUNT_W'(write_requests[q]) >= COUNT_W'(write_credit[q])) begin
-          write_credit[q] <= CREDIT_W'(write_returned[q]);
+        logic [COUNT_W-1:0] credit;
+        credit = COUNT_W'(write_credit[q]) + COUNT_W'(write_returned[q]);
+        if (COUNT_W'(write_requests[q]) >= credit) begin
+          write_credit[q] <= '0;
         end else begin
-          write_credit[q] <= CREDIT_W'(COUNT_W'(write_refill[q]) - COUNT_W'(write_requests[q]));
+          write_credit[q] <= CREDIT_W'(credit - COUNT_W'(write_requests[q]));
         end
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (COUNT_W'(update_requests[b]) >= COUNT_W'(update_credit[b])) begin
-          update_credit[b] <= CREDIT_W'(credit_upd[b]);
+        logic [COUNT_W-1:0] credit;
+        credit = COUNT_W'(update_credit[b]) + COUNT_W'(update_returned[b]);
+        if (COUNT_W'(update_requests[b]) >= credit) begin
+          update_credit[b] <= '0;
         end else begin
-          update_credit[b] <= CREDIT_W'(COUNT_W'(update_refill[b]) - COUNT_W'(update_requests[b]));
+          update_credit[b] <= CREDIT_W'(credit - COUNT_W'(update_requests[b]));
         end
       end
     end
@@ -450,7 +579,7 @@ module qm_bank_router
         update_out_cell_n[i] <= ~head_data[i][LOCAL_W-1:0];
         update_out_op_n[i]   <= ~head_op[i];
       end else begin
-        update_out_cell_n[i] <= ~head_free_cell[i][LOCAL_W-1:0];
+        update_out_cell_n[i] <= ~stage_cell[i];
         update_out_op_n[i]   <= ~OP_FREE;
       end
     end

@@ -1,6 +1,7 @@
 #!/bin/bash
-# the sustained figures, with short queues, in the backlog drain and in the mixed workload, must
-# reach 6.0 enqueues and dequeues a cycle at every request queue depth
+# the sustained figures, with short queues, in the backlog drain, in the mixed workload and with
+# frees in random bank order, must reach 6.0 enqueues, dequeues and frees a cycle at every
+# request queue depth
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -41,18 +42,26 @@ for depth in 4 10 16; do
     continue
   fi
 
-  "$folder/obj/bench" +test=workload +seed=1 +period_ns=1.25 > "$folder/run.log" 2>&1
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$folder/run.log" | tail -1)
-  line="REQ_DEPTH $depth:"
-  for figure in enq_per_cycle deq_per_cycle backlog_deq_per_cycle mixed_enq_per_cycle mixed_deq_per_cycle; do
-    value=$(awk -v name="$figure" '$1 == "FIGURE" && $2 == name {print $3}' "$folder/run.log")
-    line="$line $figure ${value:-none}"
-    if [ -z "$value" ] || ! awk -v value="$value" 'BEGIN {exit !(value >= 6.0)}'; then
-      status=1
-    fi
+  for run in "workload +seed=1" "free_order +seed=13"; do
+    test=${run%% *}
+    log=$folder/$test.log
+    case $test in
+      workload) figures="enq_per_cycle deq_per_cycle backlog_deq_per_cycle mixed_enq_per_cycle mixed_deq_per_cycle" ;;
+      free_order) figures="free_order_enq_per_cycle free_order_deq_per_cycle free_order_free_per_cycle" ;;
+    esac
+    "$folder/obj/bench" +test=$run +period_ns=1.25 > "$log" 2>&1
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+    line="REQ_DEPTH $depth, $test:"
+    for figure in $figures; do
+      value=$(awk -v name="$figure" '$1 == "FIGURE" && $2 == name {print $3}' "$log")
+      line="$line $figure ${value:-none}"
+      if [ -z "$value" ] || ! awk -v value="$value" 'BEGIN {exit !(value >= 6.0)}'; then
+        status=1
+      fi
+    done
+    echo "$line ${verdict:-no verdict}"
+    [ "$verdict" = "BENCH PASS" ] || status=1
   done
-  echo "$line ${verdict:-no verdict}"
-  [ "$verdict" = "BENCH PASS" ] || status=1
 done
 
 exit $status

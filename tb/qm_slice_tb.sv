@@ -12,6 +12,13 @@ module qm_slice_tb;
   localparam int MIXED_WARMUP = 300;
   localparam int MIXED_WINDOW = 1200;
   localparam int MIXED_GROWTH = 256;
+  localparam int HANDOVER_CELLS = 9000;
+  localparam int HANDOVER_RATE = 6;
+  localparam int HANDOVER_WAITING = 64;
+  localparam int FREE_ORDER_WARMUP = 800;
+  localparam int FREE_ORDER_WINDOW = 3200;
+  localparam int FREE_ORDER_GROWTH = 128;
+  localparam int WHEEL_SLOTS = 1024;
 
   // clocks and resets
 
@@ -180,6 +187,12 @@ module qm_slice_tb;
   int     out_cells [$];
   free_bundle_t free_script [$];
 
+  // delayed frees by due cycle, and frees that are due and not yet on a lane
+  bit     free_wheel = 1'b0;
+  int     wheel [WHEEL_SLOTS][$];
+  int     wheel_count = 0;
+  int     due_frees [$];
+
   // stale free of a cell that stays on its allocate lane
   bit     stale_probe = 1'b0;
   int     stale_lane = 7;
@@ -347,6 +360,11 @@ module qm_slice_tb;
     held.delete();
     pending_free.delete();
     out_cells.delete();
+    for (int slot = 0; slot < WHEEL_SLOTS; slot++) begin
+      wheel[slot].delete();
+    end
+    wheel_count = 0;
+    due_frees.delete();
     enq_script.delete();
     deq_script.delete();
     free_script.delete();
@@ -658,7 +676,13 @@ module qm_slice_tb;
   endfunction
 
   function automatic void take_claim(int cell_id);
-    if (reader_auto) begin
+    if (free_wheel) begin
+      for (int k = 0; k < model.copies_total[cell_id]; k++) begin
+        longint due = cycle + pick(free_delay_min, free_delay_max);
+        wheel[due % WHEEL_SLOTS].push_back(cell_id);
+        wheel_count++;
+      end
+    end else if (reader_auto) begin
       int copies = model.copies_total[cell_id];
       longint due = cycle + pick(free_delay_min, free_delay_max);
       for (int k = 0; k < copies; k++) begin
@@ -908,6 +932,9 @@ module qm_slice_tb;
     int cells [$];
     int lanes [$];
     int i = 0;
+    while (due_frees.size() > 0 && cells.size() < free_lanes) begin
+      cells.push_back(due_frees.pop_front());
+    end
     while (i < pending_free.size() && cells.size() < free_lanes) begin
       if (pending_free[i].due <= cycle + 1) begin
         cells.push_back(pending_free[i].cell_id);
@@ -938,6 +965,16 @@ module qm_slice_tb;
     end
     if (deq_auto) begin
       deq_credit = (deq_credit + deq_rate > 16.0) ? 16.0 : deq_credit + deq_rate;
+    end
+
+    // frees that fall due in the next cycle
+    if (wheel_count > 0) begin
+      int slot = int'((cycle + 1) % WHEEL_SLOTS);
+      for (int k = 0; k < wheel[slot].size(); k++) begin
+        due_frees.push_back(wheel[slot][k]);
+      end
+      wheel_count -= wheel[slot].size();
+      wheel[slot].delete();
     end
 
     if (held.size() + LANES > held_limit) begin
@@ -1125,7 +1162,11 @@ module qm_slice_tb;
   function automatic bit lanes_idle();
     return enq_script.size() == 0 && deq_script.size() == 0 && free_script.size() == 0 &&
            enq_drive.valid == '0 && deq_drive.valid == '0 && free_drive.valid == '0 &&
-           pending_free.size() == 0;
+           pending_free.size() == 0 && wheel_count == 0 && due_frees.size() == 0;
+  endfunction
+
+  function automatic int overdue_frees();
+    return due_frees.size() + $countones(free_drive.valid);
   endfunction
 
   task automatic quiesce(int extra = 48);
@@ -1786,6 +1827,115 @@ module qm_slice_tb;
     deq_rate = 8.0;
     deq_step_max = 5;
     deq_refund = 1'b0;
+  endtask
+
+  // Nothing orders the banks of the frees that the readers send, so the slice must take six
+  // frees a cycle in any bank order. The held cells go back in random order, six a cycle, and
+  // then the sustained unicast mix frees each cell 10 to 600 cycles after its response.
+  task automatic test_free_order();
+    free_handover();
+    free_order_workload();
+  endtask
+
+  task automatic free_handover();
+    int cells [$];
+    int waiting;
+    int waited = 0;
+    longint free_start;
+    longint cycle_start;
+    real free_per_cycle;
+    collect(HANDOVER_CELLS);
+    cells = held;
+    held.delete();
+    cells.shuffle();
+
+    // hand-over
+    free_start = free_total;
+    cycle_start = cycle;
+    while (cells.size() > 0) begin
+      for (int k = 0; k < HANDOVER_RATE && cells.size() > 0; k++) begin
+        due_frees.push_back(cells.pop_front());
+      end
+      tick();
+    end
+    free_per_cycle = real'(free_total - free_start) / real'(cycle - cycle_start);
+    waiting = overdue_frees();
+    $display("FIGURE free_order_handover_per_cycle %0.3f", free_per_cycle);
+    $display("FIGURE free_order_handover_waiting %0d", waiting);
+    // 64 is the last cycle's six and a late stall as deep as the 32 lane queue entries, the lane registers and two cycles in flight
+    if (waiting > HANDOVER_WAITING) begin
+      fail($sformatf("free hand-over: %0d frees still waiting after %0d cycles of six frees a cycle in random bank order, %0.3f taken a cycle, expected at most %0d waiting",
+                     waiting, cycle - cycle_start, free_per_cycle, HANDOVER_WAITING));
+    end
+
+    // backlog
+    while (overdue_frees() > 0 && waited < 8000) begin
+      tick();
+      waited++;
+    end
+    $display("cycle %0d: the last free taken %0d cycles after the hand-over", cycle, waited);
+    quiesce();
+  endtask
+
+  task automatic free_order_workload();
+    longint enq_start;
+    longint deq_start;
+    longint free_start;
+    longint cycle_start;
+    real enq_per_cycle;
+    real deq_per_cycle;
+    real free_per_cycle;
+    real overdue_mean [2];
+    int overdue;
+    traffic_profile(6.5, 0.0, 1);
+    deq_rate = 6.5;
+    free_delay_min = 10;
+    free_delay_max = 600;
+    free_wheel = 1'b1;
+    tick(FREE_ORDER_WARMUP);
+    enq_start = enq_total;
+    deq_start = deq_total;
+    free_start = free_total;
+    cycle_start = cycle;
+    overdue_mean = '{0.0, 0.0};
+    for (int n = 0; n < FREE_ORDER_WINDOW; n++) begin
+      tick();
+      overdue = overdue_frees();
+      overdue_mean[2 * n / FREE_ORDER_WINDOW] += real'(overdue) * 2.0 / real'(FREE_ORDER_WINDOW);
+      if ((n + 1) % (FREE_ORDER_WINDOW / 8) == 0) begin
+        $display("free order workload: %0d frees overdue at cycle %0d", overdue, cycle);
+      end
+    end
+    enq_per_cycle = real'(enq_total - enq_start) / real'(cycle - cycle_start);
+    deq_per_cycle = real'(deq_total - deq_start) / real'(cycle - cycle_start);
+    free_per_cycle = real'(free_total - free_start) / real'(cycle - cycle_start);
+    $display("FIGURE free_order_enq_per_cycle %0.3f", enq_per_cycle);
+    $display("FIGURE free_order_deq_per_cycle %0.3f", deq_per_cycle);
+    $display("FIGURE free_order_free_per_cycle %0.3f", free_per_cycle);
+    $display("FIGURE free_order_overdue_frees %0d", overdue);
+    $display("free order workload: %0.1f frees overdue on average in the first half of the window, %0.1f in the second",
+             overdue_mean[0], overdue_mean[1]);
+
+    // rates and steady state. Bursts on one bank move the mean of a half window by tens of
+    // frees, and a shortfall of 0.1 frees a cycle moves it by 160.
+    if (enq_per_cycle < 6.0) begin
+      fail($sformatf("free order workload: %0.3f enqueues a cycle, expected at least 6.0", enq_per_cycle));
+    end
+    if (deq_per_cycle < 6.0) begin
+      fail($sformatf("free order workload: %0.3f dequeues a cycle, expected at least 6.0", deq_per_cycle));
+    end
+    if (free_per_cycle < 6.0) begin
+      fail($sformatf("free order workload: %0.3f frees a cycle in random bank order, expected at least 6.0", free_per_cycle));
+    end
+    if (overdue_mean[1] > overdue_mean[0] + real'(FREE_ORDER_GROWTH)) begin
+      fail($sformatf("free order workload: the overdue frees kept growing, from %0.1f on average in the first half of %0d cycles to %0.1f in the second",
+                     overdue_mean[0], FREE_ORDER_WINDOW, overdue_mean[1]));
+    end
+
+    // the frees still delayed go out before the final check
+    quiesce();
+    free_wheel = 1'b0;
+    deq_rate = 8.0;
   endtask
 
   // a cell of the bank half a sweep ahead of every word that its refills can have reached since
@@ -4240,6 +4390,8 @@ module qm_slice_tb;
 
   initial begin
     real watchdog_ns;
+    string tests [$];
+    int start;
     model = new();
     flush_core();
     for (int q = 0; q < 32; q++) begin
@@ -4252,7 +4404,19 @@ module qm_slice_tb;
     core_reset_ns = (32.0 * clk_period > 4.0 * pclk_period) ? 32.0 * clk_period : 4.0 * pclk_period;
     apb_reset_ns = 4.0 * pclk_period;
     $display("test %s seed %0d", test_name, seed);
-    watchdog_ns = (test_name == "full" || test_name == "state_word" || test_name == "apb") ? 100000.0 : 60000.0;
+
+    // a run may name several tests, each one after a core reset and with the next seed
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (tests[k]) begin
+      watchdog_ns += (tests[k] == "full" || tests[k] == "state_word" || tests[k] == "apb") ? 100000.0 : 60000.0;
+    end
     fork
       begin
         #(watchdog_ns);
@@ -4272,7 +4436,21 @@ module qm_slice_tb;
     rst_n = 1'b1;
     wait_open();
 
-    case (test_name)
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        seed++;
+        void'($urandom(seed));
+        $display("test %s seed %0d", tests[k], seed);
+        pulse_core_reset();
+        wait_open();
+      end
+      run_test(tests[k]);
+    end
+    finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "deq_loop": test_deq_loop();
       "multicast": test_multicast();
@@ -4285,14 +4463,14 @@ module qm_slice_tb;
       "state_word": test_state_word();
       "link_word": test_link_word();
       "link_credit": test_link_credit();
-      default: fail($sformatf("unknown test %s", test_name));
+      "free_order": test_free_order();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    case (test_name)
+    case (name)
       "workload": final_check(8, 1'b0, 8, 1'b1);
       "multicast": final_check(8, 1'b1, 2, 1'b1);
       default: final_check(8, 1'b0, 2, 1'b0);
     endcase
-    finish_bench();
-  end
+  endtask
 
 endmodule

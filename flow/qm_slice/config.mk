@@ -82,8 +82,10 @@ export PLACE_DENSITY = 0.61
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# margins in ps, the unit of the libraries
-export SETUP_SLACK_MARGIN = 0
+# margins in ps, the unit of the libraries; global and detailed routing took
+# 20 to 40 ps from the fetch loop of the queue table after the tree's repair
+# (run qm_slice-40), so repair leaves that much setup in hand
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # clock tree: repair waits for the constraints to be read again behind the tree,
