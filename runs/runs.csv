@@ -74,3 +74,7 @@ ci-fe34658,2026-12-26,both,fe34658,ci,,,,,,,,CI on a fresh clone with an empty h
 qm_bank_eco-09,2026-12-26,qm_bank_eco,fe34658,signoff,0.000,0.000,0.011,0,0,3746.7,25691,whole run repeated on a fresh copy of the late change's sources (layout identical); SIGNOFF PASS; mutants 100% and 95%; 31.31 mW
 qm_slice-39,2026-12-26,qm_slice,fe34658,signoff,0.000,0.000,0.009,0,0,17912,137050,whole run on the layout of qm_slice-38: every check passed but size (open) and levels (the bank runs were still going at its start; levels alone passed afterwards); setup +0.034 ns; mutants 93.3% and 100% (survivors 14 and 27); coverage 99.7% and 99.0%; power 15.38 mW without the banks
 qm_slice_eco-07,2026-12-26,qm_slice_eco,fe34658,signoff,0.000,0.000,0.009,0,0,17912,137050,whole run of the top over the changed banks after every bank run had ended: SIGNOFF OPEN, 29 passed, size only; levels passed; 265.89 mW with the banks; IR 1.44% and 1.17%; mutants 93.3% and 100% (survivors 14 and 27)
+qm_slice-40,2026-12-26,qm_slice,49f6eda,route,-0.001,-0.001,0.011,0,0,,82008,first layout of the free staging by bank and the 4-cycle credit loop; sign-off timing missed setup at SS by 1.3 ps on the queue table's fetch loop (flow report -17.7 ps); superseded by qm_slice-41
+qm_slice-41,2026-12-26,qm_slice,49f6eda,route,0.000,0.000,0.007,0,0,,82008,second layout with a 20 ps setup margin of repair; sign-off timing +28.2 ps setup at SS and +6.7 ps hold at FF; flat timing +10.8 ps and +6.7 ps; own checks and their cases passed
+qm_bank-20,2026-12-26,qm_bank,37636f8,signoff,0.000,0.000,0.011,0,0,3746.3,25687,bank netlist unchanged and layout run again; whole run with the bench of the free staging; SIGNOFF PASS; mutants 100% and 95%; coverage 100% and 99.02%; 31.32 mW
+qm_bank_eco-10,2026-12-26,qm_bank_eco,37636f8,signoff,0.000,0.000,0.011,0,0,3746.7,25691,late change applied again over the bank; whole run on a fresh copy of its sources; SIGNOFF PASS; 4 cells added and none moved; mutants 100% and 95%
