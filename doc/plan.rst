@@ -248,7 +248,7 @@ A credit is therefore spent again 4 cycles after the request that used it was gr
 
 Requests that wait for a credit stay at the top. Every enqueue lane has a queue of four entries, each holding the link write and the copy update of one enqueue. Link write slot ``i`` carries the link write at the head of enqueue lane ``i``, and update slot ``i`` the copy update at the head of enqueue lane ``i``. Within a request queue, grants go in lane order as far as the credits reach. An entry leaves its lane queue once its link write and its copy update have both been granted. Requests of one lane leave in arrival order, and requests of different lanes may pass each other.
 
-Frees are staged by bank, because the readers may free cells in any bank order. Every free lane has a queue of four frees, and its head moves on into the free staging of its bank, a queue of 16 frees. A staging queue takes up to four lane heads a cycle, in lane order, as far as its room at the start of the cycle reaches. A lane therefore waits only while its head's bank has more frees staged than it takes, and the frees behind that head wait with it. Update slot ``i`` carries the head of the staging of bank ``i`` when the slot has no copy update, no copy update of bank ``i`` waits in an enqueue lane queue, and the bank has a credit. Each bank thus takes at most one free a cycle, which is what its state port can apply.
+Frees are staged by bank, because the readers may free cells in any bank order. Every free lane has a queue of four frees, and its head moves on into the free staging of its bank, a queue of 16 frees. A staging queue takes up to four lane heads a cycle, in lane order, as far as its room at the start of the cycle reaches. A lane therefore waits only while the staging of its head's bank is full, and the frees behind that head wait with it. Update slot ``i`` carries the head of the staging of bank ``i`` when the slot has no copy update, no copy update of bank ``i`` waits in an enqueue lane queue, and the bank has a credit. Each bank thus takes at most one free a cycle, which is what its state port can apply.
 
 ``REQ_DEPTH`` is set in ``qm_pkg`` (planned 8, range 4 to 16). The implementation uses 10, the depth whose bank synthesis comes nearest the planned 20,000 cells (16,661 at 8, 20,160 at 10 and 22,680 at 11, run qm_bank-05 in ``runs/``). The sustained figures are measured at 4, 10 and 16 by ``make sweep``, and the top's design and bench checks run at 4 and 16 as well (``make function-depth4`` and ``function-depth16``). At 4 the four credits of an update queue carry one entry a cycle, so the state port, not the credits, limits the frees of a bank.
 
@@ -526,6 +526,9 @@ Verification figures
    * - ``FIGURE mixed_enq_per_cycle``, ``FIGURE mixed_deq_per_cycle``
      - at least 6, with queues that stop growing
      - 6.5 enqueues and 6.5 requests a cycle offered, in the workload run
+   * - ``FIGURE free_order_free_per_cycle``, with ``free_order_enq_per_cycle`` and ``free_order_deq_per_cycle``
+     - at least 6, with overdue frees that stop growing
+     - sustained unicast mix with frees 10 to 600 cycles after the response, after a hand-over of 9,000 cells in random order at six a cycle that leaves at most 64 waiting, at ``REQ_DEPTH`` 10, and at 4, 10 and 16 by ``make sweep``
    * - ``FIGURE deq_refetch_cycles``
      - at most 10, planned 6, built 8
      - one long queue drained alone
