@@ -78,3 +78,6 @@ qm_slice-40,2026-12-26,qm_slice,49f6eda,route,-0.001,-0.001,0.011,0,0,,82008,fir
 qm_slice-41,2026-12-26,qm_slice,49f6eda,route,0.000,0.000,0.007,0,0,,82008,second layout with a 20 ps setup margin of repair; sign-off timing +28.2 ps setup at SS and +6.7 ps hold at FF; flat timing +10.8 ps and +6.7 ps; own checks and their cases passed
 qm_bank-20,2026-12-26,qm_bank,37636f8,signoff,0.000,0.000,0.011,0,0,3746.3,25687,bank netlist unchanged and layout run again; whole run with the bench of the free staging; SIGNOFF PASS; mutants 100% and 95%; coverage 100% and 99.02%; 31.32 mW
 qm_bank_eco-10,2026-12-26,qm_bank_eco,37636f8,signoff,0.000,0.000,0.011,0,0,3746.7,25691,late change applied again over the bank; whole run on a fresh copy of its sources; SIGNOFF PASS; 4 cells added and none moved; mutants 100% and 95%
+ci-37636f8,2026-12-26,both,37636f8,ci,,,,,,,,CI on a fresh clone with an empty home: 16 of 16 steps in 2897 s beside the top's whole sign-off run (the top's mutant step 2895 s)
+qm_slice-42,2026-12-26,qm_slice,37636f8,signoff,0.000,0.000,0.007,0,0,19936,151520,whole run on the layout of qm_slice-41 after both bank runs had ended: SIGNOFF OPEN, 28 passed, size only; setup +0.028 ns, hold +0.007 ns; 267.95 mW with the banks; IR 1.44% VDD and 1.17% VSS; mutants 96.7% and 90% (survivors 14, 109, 110); lines 99.76%, branches 99.05%; bench runs 44.4 s beside CI
+qm_slice_eco-08,2026-12-26,qm_slice_eco,37636f8,signoff,0.000,0.000,0.007,0,0,19936,151520,whole run of the top over the changed banks after the top's run had ended: SIGNOFF OPEN, 29 passed, size only; 267.96 mW with the banks; IR 1.44% VDD and 1.17% VSS; mutants 96.7% and 90% (survivors 14, 109, 110)
