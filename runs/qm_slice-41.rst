@@ -147,5 +147,5 @@ Not met or not checked
 - The backlog drain falls below 6.0 with some seeds (5.960 at depth 10 with seed 2, 5.905 and 5.960 at depth 4 with seeds 5 and 9). The bench's seed 1 passes at every depth.
 - The run with frees in random bank order is unicast only, so copy updates, which share the update queue with frees, do not load it.
 - Its growth check holds the frees to the offered 6.5 a cycle, not to the required 6.0.
-- The bench's twelve runs took 44.4 s inside sign-off beside CI, over the 40 s that sign-off asks for, and CI took 2,897 s against its aim of 20 minutes. Neither was timed alone.
+- The bench's twelve runs took 44.4 s inside sign-off beside CI, over the 40 s that sign-off asks for, and CI took 2,897 s against its aim of 20 minutes. Alone, CI on a fresh clone of commit 89e485a passed 16 of 16 steps in 959 s, and the top's bench runs took 36.0 s in it.
 - Mutants 14, 109 and 110 survive the top's run.
