@@ -187,7 +187,7 @@ Requests of one cycle are taken in lane order. Several lanes that name one queue
 
 A response is empty when the queue holds no cell at the time of the request. It is never empty when ``deq_avail[q]`` was high in the request's transfer cycle, the lane is the lowest one that names ``q`` in that cycle, and no request on ``q`` was transferred in the two cycles before. In other cases a non-empty queue may give an empty response, because the next cell of its list may not be fetched yet. A list whose only loaded cell is the last one it loaded, and which holds further cells, keeps that cell until the link read of that cell has returned, so that the cell cannot be freed and linked again while its link is being read. ``deq_avail[q]`` is registered and does not count the requests of the cycle before, so it can be high in the cycle after a request that took the last cell that could be given. It is low two cycles after a cycle in which a request on ``q`` was transferred. A list's next cell can wait, with no bound, for as long as link writes to the sub-bank of its fetch pointer keep waiting at the top. A dequeue never returns a cell whose enqueue transfer is in the same cycle as the request or later.
 
-A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time and loads up to three cells ahead of its dequeues, and without bank contention a list loads a cell every eight cycles, so over time a queue whose cells must be fetched gives at most two cells per eight cycles (0.25 a cycle). A queue kept so short that its cells are loaded as they are enqueued reads no links and can give more. The sustained rate of six dequeues a cycle therefore needs at least 24 busy queues. Traffic that keeps a queue above 0.25 cells a cycle is outside the sustained figure.
+A queue is kept as two linked lists that take alternate cells. Each list has one link read in flight at a time and loads up to three cells ahead of its dequeues, and without bank contention a list loads a cell every eight cycles, so over time a queue whose cells must be fetched gives at most two cells per eight cycles (0.25 a cycle). With contention a fetch waits for the lower fetch groups that read its sub-bank in the same cycle (specification, section Dequeue). The lists of queue ``q`` are in fetch groups ``2 * (q mod 4)`` and ``2 * (q mod 4) + 1``, so while many queues fetch at once, queues with a higher number modulo 4 load their cells more slowly. A queue kept so short that its cells are loaded as they are enqueued reads no links and can give more. The sustained rate of six dequeues a cycle therefore needs at least 24 busy queues. Traffic that keeps a queue above 0.25 cells a cycle is outside the sustained figure.
 
 The bench measures ``deq_refetch_cycles`` as the interval between two cells of the same list when one long queue is drained alone, with a request on it in every cycle. The limit is 10 cycles.
 

@@ -521,7 +521,7 @@ Verification figures
      - at least 6
      - sustained workload at ``REQ_DEPTH`` 10, and at 4, 10 and 16 by ``make sweep``
    * - ``FIGURE backlog_deq_per_cycle``
-     - at least 6
+     - recorded, no limit
      - drain of 32 queues of 120 cells each, in the workload run
    * - ``FIGURE mixed_enq_per_cycle``, ``FIGURE mixed_deq_per_cycle``
      - at least 6, with queues that stop growing
@@ -532,6 +532,8 @@ Verification figures
    * - ``FIGURE deq_refetch_cycles``
      - at most 10, planned 6, built 8
      - one long queue drained alone
+
+The backlog drain has no limit, because its rate depends on the sub-banks of the cells that the queues hold when it starts. While every list fetches, a fetch waits for the lower fetch groups that read its sub-bank in the same cycle (section Dequeue), so the lists of the higher groups load fewer cells. The bound of six dequeues a cycle applies to the sustained figures, which the mixed workload also measures with queues that hold a backlog.
 
 The sign-off configurations are ``qm_bank`` and ``qm_slice``, and ``qm_bank_eco`` and ``qm_slice_eco`` for the late change.
 

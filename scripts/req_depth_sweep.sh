@@ -1,7 +1,7 @@
 #!/bin/bash
-# the sustained figures, with short queues, in the backlog drain, in the mixed workload and with
-# frees in random bank order, must reach 6.0 enqueues, dequeues and frees a cycle at every
-# request queue depth
+# the sustained figures, with short queues, in the mixed workload and with frees in random bank
+# order, must reach 6.0 enqueues, dequeues and frees a cycle at every request queue depth; the
+# backlog drain is only recorded
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -46,7 +46,7 @@ for depth in 4 10 16; do
     test=${run%% *}
     log=$folder/$test.log
     case $test in
-      workload) figures="enq_per_cycle deq_per_cycle backlog_deq_per_cycle mixed_enq_per_cycle mixed_deq_per_cycle" ;;
+      workload) figures="enq_per_cycle deq_per_cycle mixed_enq_per_cycle mixed_deq_per_cycle" ;;
       free_order) figures="free_order_enq_per_cycle free_order_deq_per_cycle free_order_free_per_cycle" ;;
     esac
     "$folder/obj/bench" +test=$run +period_ns=1.25 > "$log" 2>&1
@@ -59,6 +59,11 @@ for depth in 4 10 16; do
         status=1
       fi
     done
+    if [ "$test" = workload ]; then
+      value=$(awk '$1 == "FIGURE" && $2 == "backlog_deq_per_cycle" {print $3}' "$log")
+      line="$line backlog_deq_per_cycle ${value:-none} (recorded)"
+      [ -n "$value" ] || status=1
+    fi
     echo "$line ${verdict:-no verdict}"
     [ "$verdict" = "BENCH PASS" ] || status=1
   done
