@@ -82,3 +82,7 @@ ci-37636f8,2026-12-26,both,37636f8,ci,,,,,,,,CI on a fresh clone with an empty h
 qm_slice-42,2026-12-26,qm_slice,37636f8,signoff,0.000,0.000,0.007,0,0,19936,151520,whole run on the layout of qm_slice-41 after both bank runs had ended: SIGNOFF OPEN, 28 passed, size only; setup +0.028 ns, hold +0.007 ns; 267.95 mW with the banks; IR 1.44% VDD and 1.17% VSS; mutants 96.7% and 90% (survivors 14, 109, 110); lines 99.76%, branches 99.05%; bench runs 44.4 s beside CI
 qm_slice_eco-08,2026-12-26,qm_slice_eco,37636f8,signoff,0.000,0.000,0.007,0,0,19936,151520,whole run of the top over the changed banks after the top's run had ended: SIGNOFF OPEN, 29 passed, size only; 267.96 mW with the banks; IR 1.44% VDD and 1.17% VSS; mutants 96.7% and 90% (survivors 14, 109, 110)
 ci-89e485a,2026-12-26,both,89e485a,ci,,,,,,,,CI on a fresh clone with an empty home, alone: 16 of 16 steps in 959 s; the top's bench runs 36.0 s; mutants 96.7% and 90%
+qm_bank-21,2026-12-26,qm_bank,1c3f505,signoff,0.000,0.000,0.011,0,0,3746.3,25687,make signoff from an empty build folder on a fresh clone; layout identical to qm_bank-20; SIGNOFF PASS (lock not applicable in the clone; passed alone in the checkout); see qm_slice-43
+qm_bank_eco-11,2026-12-26,qm_bank_eco,1c3f505,signoff,0.000,0.000,0.011,0,0,3746.7,25691,same run; late change applied again from an empty build folder; SIGNOFF PASS; 4 cells added and none moved; see qm_slice-43
+qm_slice-43,2026-12-26,qm_slice,1c3f505,signoff,0.000,0.000,0.007,0,0,19936,151520,same run; layout identical to qm_slice-41; SIGNOFF OPEN, 28 passed, size only; flat timing and own checks passed; mutants 96.7% and 90%; see qm_slice-43
+qm_slice_eco-09,2026-12-26,qm_slice_eco,1c3f505,signoff,0.000,0.000,0.007,0,0,19936,151520,same run; SIGNOFF OPEN, 29 passed, size only; 267.96 mW with the banks; see qm_slice-43

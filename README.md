@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-All figures come from commit 37636f8, whose design is that of commit 49f6eda. They were built in a build folder that held the previous commit's results, not an empty one. The bank's netlist is unchanged and its layout was run again, and the top was laid out again. The bank's figures come from its whole sign-off runs qm_bank-20 and, for the late change, qm_bank_eco-10, both SIGNOFF PASS. The top's layout, flat timing and own checks come from qm_slice-41, and its sign-off figures from its whole run qm_slice-42 (SIGNOFF OPEN, every check passed but size) and the run of the top over the changed banks, qm_slice_eco-08 (SIGNOFF OPEN, every check passed but size). The sustained figures are the bench's in sign-off at the design's `REQ_DEPTH` of 10 and in `make sweep` at 4 and 16. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+All figures come from commit 1c3f505, whose design is that of commit 49f6eda, rebuilt from an empty build folder by `make signoff` (run record qm_slice-43). Every layout came out identical to the earlier step-by-step build. The bank's figures come from that run's qm_bank-21 and, for the late change, qm_bank_eco-11, both SIGNOFF PASS. The top's come from qm_slice-43 (SIGNOFF OPEN, every check passed but size) and from the top over the changed banks, qm_slice_eco-09 (SIGNOFF OPEN, every check passed but size), with the same run's flat timing and own checks. Sign-off's lock check was not applicable in that clone and passed on its own in the project's checkout. The sustained figures are the bench's in sign-off at the design's `REQ_DEPTH` of 10 and in `make sweep` at 4 and 16. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -28,7 +28,7 @@ All figures come from commit 37636f8, whose design is that of commit 49f6eda. Th
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 81,895 (open) |
 | DRC and LVS | clean | clean | clean |
 | mutants caught, all and control | 85%, 70% | 100%, 95% | 96.7%, 90% (survivors 14, 109 and 110, below) |
-| bench, 12 runs together | under 40 s | | 36.0 s in CI's run of the design checks, 44.4 s inside the top's sign-off run beside CI |
+| bench, 12 runs together | under 40 s | 40.7 s inside its sign-off run beside the late change's | 36.0 s in CI's run of the design checks alone (commit 89e485a), 43.0 s inside the top's sign-off run (open, see below) |
 | lines and branches covered | 90% | 100%, 99.0% | 99.8%, 99.1% |
 | power on the workload run (TT) | | 31.32 mW, 28.17 mW of it in the register files | 267.95 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -39,7 +39,7 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 was frozen, and later RTL changes need a reason from a report, a review or a failing test. The late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the own checks and their failing cases (`make checks-qm_bank checks-qm_slice check-cases`, all passed on commit 37636f8), flat timing in both modes at SS and FF over the banks and over the changed banks, the bank partition and its late change (SIGNOFF PASS, qm_bank-20 and qm_bank_eco-10), CI (16 of 16 steps in 959 s on a fresh clone of commit 89e485a with an empty home, alone, and in 2,897 s on commit 37636f8 beside the top's whole sign-off run), and on the top and on the top over the changed banks, every check of sign-off but size (qm_slice-42 and qm_slice_eco-08).
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the own checks and their failing cases (`make checks-qm_bank checks-qm_slice check-cases`, all passed on commit 1c3f505), flat timing in both modes at SS and FF over the banks and over the changed banks, the bank partition and its late change (SIGNOFF PASS, qm_bank-21 and qm_bank_eco-11), CI (16 of 16 steps in 959 s on a fresh clone of commit 89e485a with an empty home, alone, and in 2,897 s on commit 37636f8 beside the top's whole sign-off run), and on the top and on the top over the changed banks, every check of sign-off but size (qm_slice-43 and qm_slice_eco-09), all from an empty build folder.
 
 Open:
 
@@ -51,8 +51,8 @@ Open:
 - The fetch round trip is 8 cycles, within the required 10 but two more than the plan's 6 (specification, section Dequeue loop).
 - The response choice was shown to starve a response in a separate simulation of the router (design review, G1) and now rotates, but no bench run reaches that case.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
+- The bench's twelve runs take 40.7 s inside the bank's sign-off run and 43.0 s inside the top's (qm_slice-43), over the 40 s that sign-off asks of them together. In CI's run alone they took 36.0 s.
 - A mutant that writes a word's summary bit a cycle early after its refill is issued, from an earlier draw, is still not caught.
-- These figures were not made from an empty build folder.
 
 The design is not signed off: the top has no SIGNOFF PASS.
 
