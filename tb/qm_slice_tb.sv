@@ -3548,6 +3548,143 @@ module qm_slice_tb;
     collect_all(4096, 1'b1);
   endtask
 
+  // An update queue that fills up keeps its oldest entry after it drains, and the idle state
+  // pipeline still looks at that entry, which must write no summary bit. With every cell taken,
+  // each bank gets 20 frees of two other words, which its pool recycles into the 16 slots and
+  // four entries, and then frees of 15 cells of word 37. The pool recycles the first of these,
+  // and a refill of the word takes its last entry, so the rest stay free as the only free cells
+  // of the bank. A copy update of the word's 16th cell then leads a burst of copy updates of a
+  // word that the writer holds whole, which is the last word read. The slice does not show the
+  // depth of its update queues, and only a burst of exactly that depth leaves its first entry at
+  // the head, so every depth from 4 to 16 gets a round. Every lane then takes, and every bank
+  // must offer all of its free cells.
+  task automatic test_update_head();
+    int longest = 0;
+    collect_all();
+    for (int depth = 4; depth <= 16 && errors == 0; depth++) begin
+      update_head_round(37, depth, longest);
+    end
+    $display("update head: bursts of 4 to 16 copy updates led by word 37 of every bank, all free cells offered within %0d cycles",
+             longest);
+  endtask
+
+  task automatic update_head_round(int word, int depth, ref int longest);
+    int fillers [8][$];
+    int freed [8][$];
+    int lead [8];
+    int companions [8][$];
+    int kept [$];
+    int companion_word = (word + 64) % 128;
+    int waited = 0;
+    take_mask = '0;
+    reader_auto = 1'b0;
+    held_limit = 16384 + 64;
+    if (taken_cells() < 16384) begin
+      fail($sformatf("update head: the writer holds %0d of 16384 cells before the burst of %0d", taken_cells(), depth));
+      return;
+    end
+
+    // the word's cells, a whole word for the burst and fillers from two other words
+    held.shuffle();
+    foreach (held[i]) begin
+      int cell_id = held[i];
+      int bank = slice_model::bank_of(cell_id);
+      int w = slice_model::state_word_of(cell_id);
+      if (w == word) begin
+        freed[bank].push_back(cell_id);
+      end else if (w == companion_word && companions[bank].size() < depth - 1) begin
+        companions[bank].push_back(cell_id);
+      end else if ((w == (word + 32) % 128 || w == (word + 33) % 128) && fillers[bank].size() < 20) begin
+        fillers[bank].push_back(cell_id);
+      end else begin
+        kept.push_back(cell_id);
+      end
+    end
+    held = kept;
+    for (int b = 0; b < 8; b++) begin
+      if (freed[b].size() != 16 || companions[b].size() != depth - 1 || fillers[b].size() != 20) begin
+        fail($sformatf("update head: bank %0d lacks held cells for the burst of %0d", b, depth));
+        return;
+      end
+      lead[b] = freed[b].pop_front();
+    end
+
+    // one free of each bank a cycle, fillers first
+    for (int k = 0; k < 35; k++) begin
+      free_bundle_t bundle = '0;
+      for (int b = 0; b < 8; b++) begin
+        bundle.valid[b] = 1'b1;
+        bundle.cell_id[b] = CELL_W'((k < 20) ? fillers[b][k] : freed[b][k - 20]);
+      end
+      free_script.push_back(bundle);
+    end
+    wait_scripts();
+    tick(32);
+
+    // bank by bank, the lead on lane 0 and each queue two lanes a cycle
+    for (int b = 0; b < 8; b++) begin
+      enq_bundle_t bundle = '0;
+      for (int k = 0; k < depth; k++) begin
+        int cell_id = (k == 0) ? lead[b] : companions[b][k - 1];
+        bundle = enq_bundle_t'(bundle | one_enqueue(k % 8, cell_id, b * 4 + (k % 8) / 2, 1'b1, 2));
+        if (k % 8 == 7 || k == depth - 1) begin
+          enq_script.push_back(bundle);
+          bundle = '0;
+        end
+      end
+    end
+    wait_scripts();
+    tick(32);
+
+    // A bank with free cells offers one at least every six cycles while every lane takes, and
+    // each bank has at most 48 claimed cells and 15 free ones to offer here.
+    take_mask = '1;
+    while (taken_cells() < 16384 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    take_mask = '0;
+    if (waited > longest) begin
+      longest = waited;
+    end
+    for (int b = 0; b < 8; b++) begin
+      string words = "";
+      for (int w = 0; w < 128; w++) begin
+        if (model.free_in_word[b][w] > 0) begin
+          words = {words, $sformatf(" %0d (%0d)", w, model.free_in_word[b][w])};
+        end
+      end
+      if (words != "") begin
+        fail($sformatf("update head: after a burst of %0d copy updates led by cell 0x%04h, bank %0d still holds free cells in words%s after %0d cycles with every lane taking",
+                       depth, lead[b], b, words, waited));
+      end
+    end
+    if (errors > 0) begin
+      return;
+    end
+
+    // the burst's cells are dequeued and freed, and every cell is taken again
+    reader_auto = 1'b1;
+    deq_allowed = '1;
+    deq_auto = 1'b1;
+    take_mask = '1;
+    waited = 0;
+    while ((queued_cells() > 0 || !lanes_idle() || taken_cells() < 16384) && waited < 2000) begin
+      if (queued_cells() == 0) begin
+        deq_auto = 1'b0;
+      end
+      tick();
+      waited++;
+    end
+    deq_auto = 1'b0;
+    take_mask = '0;
+    if (waited == 2000) begin
+      fail($sformatf("update head: %0d cells queued and %0d of 16384 taken 2000 cycles after the burst of %0d",
+                     queued_cells(), taken_cells(), depth));
+    end
+    tick(16);
+  endtask
+
   // a link read and a link write of two cells in one link word
   task automatic test_link_word();
     int pairs_a [$];
@@ -4459,6 +4596,7 @@ module qm_slice_tb;
       "state_word": test_state_word();
       "link_word": test_link_word();
       "link_credit": test_link_credit();
+      "update_head": test_update_head();
       "free_order": test_free_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
