@@ -70,7 +70,7 @@
       "+test=reset_apb +seed=8",
       "+test=reset_both +seed=9",
       "+test=state_word +seed=10",
-      "+test=link_word,update_head +seed=11",
+      "+test=link_word,update_head,link_hold +seed=11",
       "+test=link_credit,free_order +seed=12"
     ]
   },

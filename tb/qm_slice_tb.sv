@@ -4519,6 +4519,151 @@ module qm_slice_tb;
     end
   endtask
 
+  function automatic int held_in(int bank, int sub);
+    int count = 0;
+    foreach (held[i]) begin
+      if (slice_model::bank_of(held[i]) == bank && slice_model::subbank_of(held[i]) == sub) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Link responses of one sub-bank that wait at the top behind the choice of their fetch groups.
+  // Queues 0 to 3 keep three loaded cells on each list, all in bank 5 sub-bank 3, and each round
+  // appends one cell to one list of each, which writes the link of that list's tail, and takes
+  // that list's head in the next cycle. The four lists, in four fetch groups, then read the links
+  // of their tails behind the writes of their own words, and the lane order puts the write of the
+  // lowest group last, so the reads wait together and leave the bank one a cycle. Queues 4 to 31
+  // drain a backlog from the other sub-banks meanwhile, which keeps every fetch group busy, so a
+  // response of sub-bank 3 can lose its group's choice while the next one arrives behind it.
+  task automatic test_link_hold();
+    int bank = 5;
+    int sub = 3;
+    int backlog = 120;
+    int rounds = 40;
+    int needed = 24 + 4 * rounds;
+    int spacing = 14;
+    int target [$];
+    int others [$];
+    int remaining [32];
+    int next_queue = 4;
+    int waited = 0;
+
+    // a refill claims as many cells of each sub-bank, so about a 32nd of the cells taken lie in one
+    for (int attempt = 0; attempt < 8 && held_in(bank, sub) < needed; attempt++) begin
+      collect(held.size() + 32 * (needed - held_in(bank, sub)) + 64);
+    end
+    take_cells(bank, sub, needed, target);
+    while (held.size() > 0 && others.size() < 28 * backlog) begin
+      others.push_back(held.pop_front());
+    end
+    if (target.size() < needed || others.size() < 28 * backlog) begin
+      fail($sformatf("link hold run: the writer holds %0d cells of bank %0d sub-bank %0d and %0d for the backlog, expected %0d and %0d",
+                     target.size(), bank, sub, others.size(), needed, 28 * backlog));
+      foreach (target[i]) begin
+        held.push_back(target[i]);
+      end
+      foreach (others[i]) begin
+        held.push_back(others[i]);
+      end
+      return;
+    end
+    target.shuffle();
+    others.shuffle();
+
+    // three cells on each list of queues 0 to 3, and the backlog of queues 4 to 31
+    for (int k = 0; k < 3; k++) begin
+      enq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(target.pop_front());
+        bundle.queue[i] = QUEUE_W'(i / 2);
+        bundle.last[i] = 1'b1;
+        bundle.copies[i] = 4'd1;
+      end
+      enq_script.push_back(bundle);
+    end
+    for (int q = 0; q < 32; q++) begin
+      remaining[q] = backlog;
+    end
+    for (int k = 0; k < 28 * backlog / LANES; k++) begin
+      enq_bundle_t bundle = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bundle.valid[i] = 1'b1;
+        bundle.cell_id[i] = CELL_W'(others.pop_front());
+        bundle.queue[i] = QUEUE_W'(next_queue);
+        bundle.last[i] = remaining[next_queue] == 1 || chance(0.3);
+        bundle.copies[i] = 4'd1;
+        remaining[next_queue]--;
+        next_queue = (next_queue == 31) ? 4 : next_queue + 1;
+      end
+      enq_script.push_back(bundle);
+    end
+    wait_scripts();
+    $display("link hold run: %0d cells of bank %0d sub-bank %0d on queues 0 to 3, %0d cells of other sub-banks on queues 4 to 31",
+             cells_in_queues('{0, 1, 2, 3}), bank, sub, queued_cells() - cells_in_queues('{0, 1, 2, 3}));
+
+    // the scheduler drains queues 4 to 31, and each round's requests take the place of one of its cycles
+    reader_auto = 1'b1;
+    free_delay_min = 10;
+    free_delay_max = 60;
+    deq_allowed = ~32'hf;
+    deq_lanes = 8;
+    deq_rate = 8.0;
+    deq_step_max = 1;
+    deq_auto = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      enq_bundle_t bundle = '0;
+      deq_bundle_t request = '0;
+      int lane = 0;
+      // now and then fewer than four, so that the first response of a round moves round the
+      // sub-bank's four held entries
+      int count = chance(0.8) ? 4 : pick(1, 3);
+      for (int q = 3; q >= 0; q--) begin
+        if (chance(real'(count - lane) / real'(q + 1))) begin
+          bundle.valid[lane] = 1'b1;
+          bundle.cell_id[lane] = CELL_W'(target.pop_front());
+          bundle.queue[lane] = QUEUE_W'(q);
+          bundle.last[lane] = 1'b1;
+          bundle.copies[lane] = 4'd1;
+          request.valid[lane] = 1'b1;
+          request.queue[lane] = QUEUE_W'(q);
+          lane++;
+        end
+      end
+      enq_script.push_back(bundle);
+      while (enq_script.size() > 0) begin
+        tick();
+      end
+      deq_script.push_back(request);
+      tick(spacing);
+    end
+    deq_auto = 1'b0;
+    deq_allowed = '1;
+    deq_step_max = 5;
+
+    // every queue must give its cells
+    while (queued_cells() > 0 && waited < 400) begin
+      if (deq_script.size() < 2) begin
+        request_queues(32);
+      end
+      tick();
+      waited++;
+    end
+    deq_script.delete();
+    if (queued_cells() > 0) begin
+      fail($sformatf("link hold run: %0d cells of queues 0 to 3 and %0d of queues 4 to 31 still queued after 400 cycles of requests",
+                     cells_in_queues('{0, 1, 2, 3}), queued_cells() - cells_in_queues('{0, 1, 2, 3})));
+    end
+    foreach (target[i]) begin
+      held.push_back(target[i]);
+    end
+    foreach (others[i]) begin
+      held.push_back(others[i]);
+    end
+  endtask
+
   // run control
 
   initial begin
@@ -4598,6 +4743,7 @@ module qm_slice_tb;
       "link_credit": test_link_credit();
       "update_head": test_update_head();
       "free_order": test_free_order();
+      "link_hold": test_link_hold();
       default: fail($sformatf("unknown test %s", name));
     endcase
     case (name)
