@@ -16,7 +16,7 @@ The plan of the slice was reviewed against the requirements before design work b
      - A refill reads word 5 and claims cells 80 to 87. A free of cell 93 reads word 5 in the next cycle, still sees the claimed cells at state 0 and writes them back as free. The next refill hands them out again.
      - high
      - Every write still in the state pipeline, refill claims included, is forwarded to later reads of its word. Every write is masked to its own nibbles, and the summary bit comes from the forwarded word.
-     - state pipeline model (three stages, one fewer than built), ``+test=state_word`` (frees of cells in a word that the refills reach, and for every word with free cells a full update queue led by copy updates of the word, after which the refills must reach every free cell)
+     - state pipeline model (three stages, one fewer than built), ``+test=state_word`` (frees of cells in a word that the refills reach, and for every word with free cells a full update queue led by copy updates of the word, after which the refills must reach every free cell), ``+test=update_head`` (a drained update queue whose head still shows an old copy update of word 37 of each bank, after which every free cell must be offered)
    * - R2
      - One list has one link read in flight, so a queue gives at most 0.33 cells a cycle at a 6-cycle loop. Eight egress ports with one queue each get 2.7 cells a cycle.
      - medium

@@ -86,3 +86,5 @@ qm_bank-21,2026-12-26,qm_bank,1c3f505,signoff,0.000,0.000,0.011,0,0,3746.3,25687
 qm_bank_eco-11,2026-12-26,qm_bank_eco,1c3f505,signoff,0.000,0.000,0.011,0,0,3746.7,25691,same run; late change applied again from an empty build folder; SIGNOFF PASS; 4 cells added and none moved; see qm_slice-43
 qm_slice-43,2026-12-26,qm_slice,1c3f505,signoff,0.000,0.000,0.007,0,0,19936,151520,same run; layout identical to qm_slice-41; SIGNOFF OPEN, 28 passed, size only; flat timing and own checks passed; mutants 96.7% and 90%; see qm_slice-43
 qm_slice_eco-09,2026-12-26,qm_slice_eco,1c3f505,signoff,0.000,0.000,0.007,0,0,19936,151520,same run; SIGNOFF OPEN, 29 passed, size only; 267.96 mW with the banks; see qm_slice-43
+ci-dbdb7e4,2026-12-26,both,dbdb7e4,ci,,,,,,,,CI on a fresh clone with an empty home, alone: 16 of 16 steps in 859 s; the top's bench runs 38.3 s; mutants 96.7% and 95% (survivors 14 and 109; 110 caught by update_head)
+ci-c1f419c,2026-12-26,both,c1f419c,ci,,,,,,,,CI on a fresh clone with an empty home, alone: 16 of 16 steps in 907 s; the top's bench runs 40.5 s; mutants 96.7% and 100% (survivor 14; 109 caught by link_hold and 110 by update_head)

@@ -6,7 +6,7 @@ Waipukurau-QM is the cell allocator and queue manager slice of a 25.6 Tb/s switc
 
 ## Targets and results
 
-All figures come from commit 1c3f505, whose design is that of commit 49f6eda, rebuilt from an empty build folder by `make signoff` (run record qm_slice-43). Every layout came out identical to the earlier step-by-step build. The bank's figures come from that run's qm_bank-21 and, for the late change, qm_bank_eco-11, both SIGNOFF PASS. The top's come from qm_slice-43 (SIGNOFF OPEN, every check passed but size) and from the top over the changed banks, qm_slice_eco-09 (SIGNOFF OPEN, every check passed but size), with the same run's flat timing and own checks. Sign-off's lock check was not applicable in that clone and passed on its own in the project's checkout. The sustained figures are the bench's in sign-off at the design's `REQ_DEPTH` of 10 and in `make sweep` at 4 and 16. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
+All figures come from commit 1c3f505, whose design is that of commit 49f6eda, rebuilt from an empty build folder by `make signoff` (run record qm_slice-43). Every layout came out identical to the earlier step-by-step build. The bank's figures come from that run's qm_bank-21 and, for the late change, qm_bank_eco-11, both SIGNOFF PASS. The top's come from qm_slice-43 (SIGNOFF OPEN, every check passed but size) and from the top over the changed banks, qm_slice_eco-09 (SIGNOFF OPEN, every check passed but size), with the same run's flat timing and own checks. The bench runs update_head and link_hold were added after that run, and the bench, coverage and mutant figures of both levels come from CI on commit c1f419c (16 of 16 steps in 907 s on a fresh clone, alone). Sign-off's lock check was not applicable in that clone and passed on its own in the project's checkout. The sustained figures are the bench's in sign-off at the design's `REQ_DEPTH` of 10 and in `make sweep` at 4 and 16. The register files have a typical-only timing view, so every figure that depends on them is an estimate.
 
 | target | limit | qm_bank | qm_slice |
 |---|---|---|---|
@@ -27,8 +27,8 @@ All figures come from commit 1c3f505, whose design is that of commit 49f6eda, re
 | SLVT share | <= 35% | 0.0% | 0.0% |
 | cells after synthesis | planned 20,000 bank, 16,000 top | 20,150 (`REQ_DEPTH` 10) | 81,895 (open) |
 | DRC and LVS | clean | clean | clean |
-| mutants caught, all and control | 85%, 70% | 100%, 95% | 96.7%, 90% (survivors 14, 109 and 110, below) |
-| bench, 12 runs together | under 40 s | 40.7 s inside its sign-off run beside the late change's | 36.0 s in CI's run of the design checks alone (commit 89e485a), 43.0 s inside the top's sign-off run (open, see below) |
+| mutants caught, all and control | 85%, 70% | 100%, 95% | 96.7%, 100% (survivor 14, below; CI on commit c1f419c) |
+| bench, 12 runs together | under 40 s | 43.6 s in CI's run beside the top's checks (commit c1f419c) | 40.5 s in CI's run of the design checks alone (commit c1f419c), 43.0 s inside the top's sign-off run before the runs update_head and link_hold (open, see below) |
 | lines and branches covered | 90% | 100%, 99.0% | 99.8%, 99.1% |
 | power on the workload run (TT) | | 31.32 mW, 28.17 mW of it in the register files | 267.95 mW, the banks included |
 | late change: cells added and moved | moved < 2% of 25,687 | 4 added, 0 moved | top unchanged |
@@ -39,19 +39,19 @@ The top's die is 583.686 x 259.740 um.
 
 RTL freeze: the RTL of commit 39006b9 was frozen, and later RTL changes need a reason from a report, a review or a failing test. The late change is kept as patches in `eco/`.
 
-Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the own checks and their failing cases (`make checks-qm_bank checks-qm_slice check-cases`, all passed on commit 1c3f505), flat timing in both modes at SS and FF over the banks and over the changed banks, the bank partition and its late change (SIGNOFF PASS, qm_bank-21 and qm_bank_eco-11), CI (16 of 16 steps in 959 s on a fresh clone of commit 89e485a with an empty home, alone, and in 2,897 s on commit 37636f8 beside the top's whole sign-off run), and on the top and on the top over the changed banks, every check of sign-off but size (qm_slice-43 and qm_slice_eco-09), all from an empty build folder.
+Closed: the specification, the protocol models, the RTL of both levels, the self-checking bench, the own checks and their failing cases (`make checks-qm_bank checks-qm_slice check-cases`, all passed on commit 1c3f505), flat timing in both modes at SS and FF over the banks and over the changed banks, the bank partition and its late change (SIGNOFF PASS, qm_bank-21 and qm_bank_eco-11), CI (16 of 16 steps in 907 s on a fresh clone of commit c1f419c with an empty home, alone), and on the top and on the top over the changed banks, every check of sign-off but size (qm_slice-43 and qm_slice_eco-09), all from an empty build folder.
 
 Open:
 
 - The top synthesizes to 81,895 cells (buffers and ties aside), against the specification's planned 16,000 and the 48,000 that sign-off's size check allows (in `signoff/pending`). The queue table's lane crossbars, the storage at the bank ports, the fetch path that sustains dequeues with a backlog (about 10,000 cells) and the staging of frees by bank (about 8,800) are the largest parts.
 - The locked planned sizes (40,000 and 32,000 cells) are twice the requirements' estimates (in `signoff/pending`).
-- Mutants 14, 109 and 110 survive the top's run, and none has a test yet. Mutant 14 holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. Mutant 109 loads hold entry 0 of bank 5, sub-bank 3 with every response of that sub-bank, which changes a result only while that sub-bank holds two responses at once. A count over the runs workload, deq_loop and link_credit found no such cycle in any sub-bank. Mutant 110 writes bank 3's summary bit of word 37 in cycles without a set. The run state_word fails when the same fault covers every word, but no run leaves word 37 at the head of bank 3's update queue.
+- Mutant 14 survives the top's run and has no test. It holds the APB block's copy of the core reset high and changes only an access that the specification lets end either way. The runs update_head and link_hold, which catch mutants 110 and 109, aim at word 37 of each bank's state words and at bank 5, sub-bank 3, where those mutants lie. A like fault in another word or sub-bank is reached only by chance. The whole sign-off runs (qm_slice-43) predate these two runs.
 - The backlog drain of 32 queues of 120 cells gives 6.200 dequeues a cycle with the bench's seed, and 5.905 to 6.230 over seeds 1 to 12 at `REQ_DEPTH` 4 and 5.960 to 6.230 over seeds 1 to 5 at 10 (run record qm_slice-41). While every list fetches, a fetch waits for the lower fetch groups that read its sub-bank in the same cycle, so queues with a higher number modulo 4 give fewer cells, and the figure depends on the sub-banks of the cells that the queues hold. The specification gives it no limit. The bound of six a cycle holds on the sustained and mixed workloads.
 - The run with frees in random bank order is unicast, so the copy updates that share a bank's update queue with the frees do not load it. Its steady-state check holds the frees to the offered 6.5 a cycle, not to the required 6.0.
 - The fetch round trip is 8 cycles, within the required 10 but two more than the plan's 6 (specification, section Dequeue loop).
 - The response choice was shown to starve a response in a separate simulation of the router (design review, G1) and now rotates, but no bench run reaches that case.
 - The shift mode leaves the APB ports' paths from inputs to outputs untimed. That rests on the bus being idle while the chains shift, a rule of the integration notes. The checker `tests/shift_bus_rule.sv` enforces it in the project's scan shift simulation, where the bus is held idle, and fails on the case `apb_busy_in_shift`. The chip's own test sequence must keep the rule.
-- The bench's twelve runs take 40.7 s inside the bank's sign-off run and 43.0 s inside the top's (qm_slice-43), over the 40 s that sign-off asks of them together. In CI's run alone they took 36.0 s.
+- The bench's twelve runs take 40.5 s in CI's run of the top's design checks and 43.6 s in its run of the bank's (commit c1f419c), over the 40 s that sign-off asks of them together. The runs update_head and link_hold added about 4 s.
 - A mutant that writes a word's summary bit a cycle early after its refill is issued, from an earlier draw, is still not caught.
 
 The design is not signed off: the top has no SIGNOFF PASS.
